@@ -1,0 +1,181 @@
+=========================
+Bhola-MCE design review
+=========================
+
+The plan was reviewed against the Bhola-MCE requirements before design work began, and a
+second review of the plan followed. Each row is a fault shown with a concrete case, the
+fix that the plan took, and the test or run that covers it. Tests are runs of the
+top-level testbench, named by their ``+test`` option.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 29 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Order A rests in slot H and is filled, H is reused by order B, and a cancel for A
+       queued before the reuse removes B.
+     - Serious
+     - A cancel carries side, handle and order ID and acts only on a live record whose ID
+       matches. Otherwise it is answered NOT_FOUND.
+     - ``cancel`` (stale handle after a fill with the slot reused), ``random``
+   * - 2
+     - A bucket holds A, B (cancelled) and C. When A is consumed the refill makes B the
+       head, so an aggressor passes over C, or fills 0 against B when its minimum is 0.
+     - Serious
+     - A refill that lands a dead record frees it and reads its successor, and the pick of
+       that side holds until the head is live or the bucket is empty.
+     - ``cancel`` (sweeps through buckets with cancelled records, thresholds 0 and above
+       0)
+   * - 3
+     - A side holds 1,023 live records and one linked dead record. A new order waits at the
+       head of the ingress queue, and the cancel behind it that would free a slot never
+       issues.
+     - Serious
+     - Live and dead counts per side, refusal only at 1,024 live, and the scrubber takes
+       priority while an order waits for a slot (see row S1).
+     - ``full``
+   * - 4
+     - At one stamp every 4 cycles the 15-bit count wraps after about 131,000 cycles, and
+       clamping or re-stamping in slot order lets a younger order overtake an older one.
+     - Serious
+     - Phase bit and 15-bit count, and an order-preserving renumbering pass, oldest first
+       across the side's queues, with a reserved share of bank cycles.
+     - ``wrap`` (an order resting across four wraps still fills first)
+   * - 5
+     - With edges 100, 1,000 and 10,000, a head of 20,000 filled by 19,950 leaves 50,
+       which a one-band move files in the 1,000 band, where it blocks every aggressor
+       whose minimum is above 50.
+     - Serious
+     - The destination band is found from all of the class's edges.
+     - ``migrate`` (a residual that drops two bands)
+   * - 6
+     - After an ``rpt_ready`` stall every report costs a write and a read of the
+       single-port report queue, so at 0.5 report a cycle the backlog never shrinks and
+       the fill loop stalls.
+     - Serious
+     - A 16-entry flop buffer in front of the report queue, sized for the longest stated
+       stall of 32 cycles.
+     - ``backpressure`` (stalls of up to 32 cycles in a sweep, fill rate and report order
+       checked)
+   * - 7
+     - A core reset in mid-traffic leaves a head and its pointers intact behind a closed
+       clock gate, and after reset an aggressor fills against an order that no longer
+       exists.
+     - Serious
+     - Every clock gate in front of a flop that needs a reset is forced open by the reset.
+     - ``reset`` (core reset in mid-traffic, then contra orders find an empty book),
+       ``make fourstate``
+   * - 8
+     - Leaf compares and two levels of muxed 16-bit stamp compares put the pick's winner
+       at 1,403 ps, which needs 1,551 ps with derates against a 1,250 ps period.
+     - Serious
+     - The tournament decides from stored pairwise age bits, recomputed when a head
+       changes and bypassed into the same pick.
+     - Placement run, slow-corner timing
+   * - 9
+     - Scan adds about 510 um2 and routing 8 to 24% of the cell area, so a core sized at
+       the first synthesis ends at 55.7 to 60.2% utilization.
+     - Serious
+     - Utilization is measured on the routed database, and the outline is fixed at RTL
+       freeze from the routed area of the first full pass.
+     - First full pass, routed utilization
+   * - 10
+     - The one-cycle head update holds about 1,128 ps of logic, which needs 1,262 ps with
+       overheads in LVT.
+     - Minor
+     - The band test runs in parallel with the subtraction, and the loop's cells may use
+       SLVT.
+     - Placement run, slow-corner timing
+   * - 11
+     - A refill written straight into the head cache from the half-cycle read path has
+       about 24 ps to spare.
+     - Minor
+     - The read data lands in a refill register that the next pick reads through a bypass.
+     - Placement run, slow-corner timing
+   * - 12
+     - A column of alternating VDD, VSS and VDD bumps has only one net's strap under it
+       when there is one strap per bump row.
+     - Minor
+     - Interleaved VDD and VSS straps on M8 and M9 under every bump footprint.
+     - Signoff IR check with bump-footprint sources
+   * - 13
+     - A fill is the smaller quantity, so a large aggressor consumes small resting orders
+       without residuals, and the storm as first stated gives one migration per
+       aggressor, not one per fill.
+     - Minor
+     - The specification defines the storm's order stream with fills at the peak rate, a
+       migration on every aggressor and both sides' banks in use.
+     - ``workload``, power and IR analysis
+   * - 14
+     - An order appended behind a one-record bucket updates only the bank, so the cached
+       next pointer is stale and the refill orphans the new order.
+     - Minor
+     - The cached next pointer is updated when the old tail is the head.
+     - ``migrate`` (append behind a one-record bucket, then a sweep)
+   * - 15
+     - The kit's SRAM model ORs each write into the old word and gives unknown data on idle
+       reads, which would corrupt the free lists in simulation.
+     - Minor
+     - The project's simulations use a model that writes the word as given.
+     - ``make fourstate``, scan shift simulation
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 29 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A sell order held in a one-entry parking register while the scrubber reclaims a
+       slot is not in the head cache, so a buy that arrives meanwhile rests instead of
+       filling it, and the two then rest opposite each other.
+     - Serious
+     - No parking register. The order waits at issue with scrubber priority, so no later
+       operation runs before it. The wait ends because a side with fewer than 1,024 live
+       records and no free slot holds a dead record.
+     - ``full``
+   * - S2
+     - ``cfg_req`` synchronized straight from the pin can reach the core before
+       ``cfg_wdata``, which may arrive up to 4.5 ns after the edge, so a threshold is
+       written with old or partly changed data.
+     - Serious
+     - ``cfg_req``, ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` are captured in
+       ``cfg_clk`` flops at the port, and only the registered request is synchronized.
+     - ``crossings`` check, ``config``, ``reset``
+   * - S3
+     - Reclaiming a deep cancelled record needs a walk from its queue's head. A nearly
+       full side that alternates deep cancels with new orders needs a slot every 8 cycles
+       and gets one only after hundreds, so ``ord_ready`` stays low.
+     - Serious
+     - None in this design. The record has no room for a previous pointer. The
+       specification states that the order rate is not met in this case.
+     - Open. ``order_cycles`` is measured on a lightly filled book only.
+   * - S4
+     - The midpoint feed has no ready. A price sent during a core reset is lost, and the
+       first fills after the reset carry the reset value or a price from before it.
+     - Serious
+     - A price valid flag is cleared by the core reset, and ``ord_ready`` stays 0 until a
+       price has been taken. The feed resends its price after every core reset.
+     - ``reset``
+   * - S5
+     - The bank paths each have one phase of ``clk``, so a 45% high time takes 62.5 ps
+       from the address path and a 55% high time the same from the read path, while the
+       constraints assume 50%.
+     - Serious
+     - The interface states a high time of 45% to 55%, and the constraints add 62.5 ps of
+       setup uncertainty to every half-cycle path.
+     - Placement run and signoff timing

@@ -1,0 +1,760 @@
+=========================
+Bhola-MCE specification
+=========================
+
+Bhola-MCE is a midpoint crossing engine with minimum quantity. One engine holds the book of
+one symbol, buy and sell, and crosses every incoming order against the resting orders of the
+other side at the midpoint price, in time priority, provided that each side's remaining
+quantity meets the other side's minimum quantity. An order that is not filled completely
+rests in the book until it is filled or cancelled. The dark-pool accelerator carries 24
+engines, one for each high-volume symbol.
+
+The engine is one flat block, ``mce``, built in ASAP7 for a core clock of 800 MHz at the
+slow corner (SS, 0.63 V, 100 C). It holds about 50,000 placed cells and ten SRAM macros.
+It accepts an order or cancel every 4 cycles and completes a fill every 2 cycles. A fill
+that moves the resting order to a lower band adds 2 cycles. The ports, words, registers
+and everything that a testbench observes are specified in the Bhola-MCE interface. This
+document describes how the engine meets them.
+
+Units and data flow
+===================
+
+Orders and cancels arrive on the 128-bit order port at the west edge. They pass through
+the input register, a 256x128 ingress queue (bypassed when empty) and the decoder, and are
+issued to the core one at a time, at most one every 4 cycles. The core executes operations
+serially in the order accepted.
+
+For a new order, the tree of the contra side picks the oldest eligible bucket head. The
+fill unit sizes the fill, updates the head and sends a FILL event to reporting. This
+repeats until the order is done or nothing on the contra side is eligible, and the order
+then rests at the tail of its own bucket. For a cancel, the bucket manager of the named
+side checks the record and removes it. Reporting stamps each FILL with the current
+midpoint price and sends the reports through a flop buffer and a 256x128 report queue to
+the output register at the west edge. Thresholds and band edges are written through the
+register port, which runs on its own clock.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 24 58
+
+   * - Unit
+     - Module
+     - Contents
+   * - Ingress
+     - ``mce_ingress``
+     - West input register, 256x128 ingress queue with bypass, decode, issue of one
+       operation every 4 cycles at most
+   * - Bucket manager
+     - ``mce_bucket_manager``, one a side
+     - Head and tail pointers, head cache in flops (record and slot of every bucket head),
+       pairwise age bits of the heads, free lists, bank port arbitration, refill, append,
+       cancel, renumbering pass, scrubber
+   * - Tree
+     - ``mce_tree``, one a side
+     - Priority tournament over ``BUCKETS`` leaves, radix 4, decided in one cycle from the
+       stored age bits
+   * - Fill unit
+     - ``mce_fill``
+     - Aggressor register, fill sizing, head update, migration, rest decision
+   * - Reporting
+     - ``mce_report``
+     - Midpoint register, report formatting, 16-entry flop buffer in front of the 256x128
+       report queue, bypass when empty, west output register
+   * - Configuration
+     - ``mce_config``
+     - Register port handshake and synchronizers, threshold and band-edge registers in the
+       ``clk`` domain
+   * - Wrappers
+     - ``mce_bank``, ``mce_queue_ram``, ``mce_clock_gate``, ``mce_sync``,
+       ``mce_reset_sync``
+     - fakeram_256x64 on the falling edge, fakeram_256x128, ICG with test enable,
+       two-flop synchronizer, reset synchronizer
+
+The sizing parameter ``BANDS`` sets the number of size bands in each class. It may be 3 to
+6 and is 4 in the planned build, so each side has ``BUCKETS = 8 * BANDS`` buckets (32).
+Throughput does not depend on ``BANDS``.
+
+Book and records
+================
+
+Each side has a pool of 1,024 records held in four 256x64 single-port banks. Every one of
+the 1,024 slots of a side can hold a resting order. A record is one 64-bit bank word.
+
+.. list-table:: Record word
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:45
+     - order ID
+     - ID of the resting order, as received
+   * - 44:29
+     - quantity
+     - Remaining quantity. 0 marks a free or cancelled slot.
+   * - 28:26
+     - class
+     - Minimum-quantity class, 0 to 7
+   * - 25
+     - stamp phase
+     - Phase bit of the sequence stamp
+   * - 24:10
+     - stamp count
+     - 15-bit count of the sequence stamp
+   * - 9:8
+     - next bank
+     - Bank of the next record in the same queue or free list
+   * - 7:0
+     - next address
+     - Address of the next record within that bank
+
+The next pointer names a slot of the same side. A bucket's last record is known from the
+tail pointer, so the next pointer of a tail record is not defined and no null code is
+needed. Each bank keeps its own last-in first-out free list, threaded through the same
+next pointer field. Every slot on a free list holds quantity 0 in its bank word.
+
+The record is full. It has no room for a previous pointer, which is why a cancelled record
+that is not a head is left linked (see `Cancels and dead records`_).
+
+A slot handle is 11 bits, with the side in bit 10, the bank in bits 9:8 and the address in
+bits 7:0. It is returned in the REST report and named by a cancel. Bits 9:0 of a handle
+have the format of a next pointer.
+
+The head cache holds, for every bucket of a side, the head record and its slot, in flops.
+The tree and the fill unit read only the cache, so a fill never waits for a bank read of
+the head. The bank copy of a head record is not kept up to date after partial fills.
+
+Buckets, classes and bands
+==========================
+
+A bucket is a pair (class, band) and holds a time-ordered queue of resting orders. The
+class of an order is its minimum-quantity class, given in the order word. Each class ``c``
+has a threshold register ``THRESHOLD[c]`` and ``BANDS - 1`` band-edge registers
+``EDGE[c][k]``.
+
+The band of a quantity ``q`` in class ``c`` is the number of edges ``k`` with
+``q >= EDGE[c][k]``. The rule takes all the edges of the class into account, so a residual
+that falls below several edges lands in the band that its quantity now belongs to. With
+ascending edges this is the usual banding, and the rule is defined for any register
+values. Because the count can only fall as ``q`` falls, a fill never moves an order to a
+higher band.
+
+A resting order is filed in a bucket when it rests or migrates. A later change of the edge
+registers does not refile it. The band of its current bucket is what a migration compares
+against.
+
+Matching
+========
+
+Eligibility
+-----------
+
+The effective minimum of an order is the smaller of its class threshold and its remaining
+quantity. This is the minimum-quantity rule for residuals. A residual below its class's
+minimum can still be filled completely, but only by an order that can take all of it.
+
+An aggressor A and a resting order R are eligible when both of the following hold:
+
+* ``R.qty >= min(THRESHOLD[A.class], A.qty)``
+* ``A.qty >= min(THRESHOLD[R.class], R.qty)``
+
+Only bucket heads are compared. A bucket whose head is not eligible is passed over as a
+whole, and the orders behind that head are not looked at.
+
+In the tree each leaf needs two 16-bit compares. The first condition is ``R.qty >= m``,
+where ``m = min(THRESHOLD[A.class], A.qty)`` is formed once for each pick. The second is
+``A.qty >= R.qty`` or ``A.qty >= THRESHOLD[c]``, and the latter is formed once for each
+class and shared by the leaves of that class.
+
+Fills and residuals
+-------------------
+
+The pick chooses, among the contra side's buckets whose head is eligible, the head with
+the oldest time priority. The fill is ``min(A.qty, R.qty)``, and both remaining quantities
+drop by it. Every fill produces one FILL report.
+
+* When R reaches 0, it leaves the book, its slot is freed and the next record of its
+  bucket becomes the head.
+* When A reaches 0, the operation ends.
+* When R keeps a quantity ``q`` greater than 0 and ``band(q, R.class)`` is lower than the
+  band of R's bucket, R migrates. It moves to the tail of bucket
+  (R.class, band(q, R.class)), keeps its slot and handle, and takes a new stamp, which
+  makes it the youngest order of its side. A migration produces no report.
+* Otherwise R stays as the head of its bucket with the reduced quantity.
+
+When A still has quantity left and no contra head is eligible, A rests at the tail of
+bucket (A.class, band(A.qty, A.class)) of its own side with a new stamp, and a REST report
+gives its handle and quantity. When 1,024 records of its side are already live, A is
+refused with REJECT (book full) for the quantity left. Fills already made stand.
+
+Because a fill is the smaller of the two quantities, only the last fill of an operation can
+leave the resting order with a residual. An operation therefore causes at most one
+migration.
+
+Time priority
+-------------
+
+Time priority is kept by a 16-bit sequence stamp in every record, with a phase bit and a
+15-bit count. Each side has its own stamp counter. A stamp is taken when an order rests
+and when a record migrates, so every queue stays in stamp order.
+
+When the count passes 32,767, the phase bit flips and the count restarts at 1,024. A
+renumbering pass in the bucket manager then rewrites every record of the old phase into the
+new phase, oldest first across all of the side's queues, with counts 0 to 1,023. While the
+pass runs, records rank in three groups:
+
+#. records renumbered by the pass (new phase, count below 1,024),
+#. records not yet renumbered (old phase),
+#. records stamped since the flip (new phase, count 1,024 or above).
+
+Within a group the lower count is older. After the pass ends every record is in the
+current phase and the count alone decides. The pass also rewrites the stamp held in the
+head cache for every head that it renumbers. Stamps are never clamped, so an order keeps
+its priority however long it rests.
+
+The pass must end before the count can wrap again. A side takes at most one stamp every 4
+cycles, because an operation is issued at most every 4 cycles and takes at most one stamp
+on each side (a rest on its own side, a migration on the other). The count covers 31,744
+stamps from 1,024 to 32,767, so the next wrap is at least 126,976 cycles (158.7 us) away.
+The pass has a reserved share of bank cycles that renumbers up to 1,024 records in that
+time.
+
+Age bits and ranking
+--------------------
+
+The tree does not compare stamps during the pick. Each side stores one age bit for every
+pair of buckets, which says which of the two heads is older under the ranking above
+(496 bits a side with 32 buckets). When a head changes, its age bits against every other
+head are recomputed by 16-bit stamp compares, and the pick uses the fresh bits in the same
+cycle through a bypass. A node of the tournament then selects between its children from
+stored bits, and the pick holds no serial magnitude compare.
+
+Cancels and dead records
+========================
+
+A cancel names the side, the slot handle and the order ID. It removes the record only when
+the slot holds a live resting order of that side whose ID equals the cancel's ID. A
+CANCELLED report then gives the quantity removed. Otherwise the cancel is answered with
+NOT_FOUND, so a stale handle whose slot has been reused never removes another order. A
+slot that has held no order since the last core reset also answers NOT_FOUND, although
+the banks themselves are not reset.
+
+A cancel of a bucket head removes it at once, and the next record of the bucket becomes
+the head. A cancel of a deeper record writes quantity 0 into its bank word and leaves it
+linked, because the record has no previous pointer. Such a record is dead. The live count
+of the side drops by one at once and its dead count rises by one.
+
+Refill of dead records
+----------------------
+
+A refill that brings a dead record to the head frees its slot and reads its successor. The
+pick of that side holds until the bucket's head is live or the bucket is empty, so the
+pick never passes over a bucket whose head is being resolved. A dead record is never
+reported and never filled. The number of cycles that each dead record adds to a sweep is
+set by the bank schedule.
+
+Scrubber
+--------
+
+The scrubber in each bucket manager unlinks dead records in bank cycles that are otherwise
+idle. It walks a queue keeping the predecessor, writes the predecessor's next pointer past
+the dead record and returns the slot to its bank's free list. When the dead record is the
+tail, the tail pointer moves to the predecessor, and when the predecessor is the head, the
+cached next pointer is updated as well.
+
+Waiting for a slot
+------------------
+
+An order is refused for a full book only when 1,024 records of its side are live. When its
+side has no free slot but fewer than 1,024 live records, the order is held at issue and the
+scrubber takes priority for the side's bank cycles until it has freed a slot. The orders
+and cancels behind it wait in the ingress queue. The wait changes no report, only the cycle
+in which the order starts.
+
+The wait always ends. Every slot is free, live or dead, so fewer than 1,024 live records
+and no free slot mean that at least one dead record is linked. While the order waits, no
+operation runs, so the book does not change and the scrubber reaches that record in a
+bounded number of bank cycles.
+
+Reclaim needs a walk from a queue's head, so a nearly full book with cancels deep in long
+queues frees slots slowly. An order stream that alternates deep cancels and new orders on
+such a side cannot be served at one operation every 4 cycles. This is a known limitation
+of the singly linked record.
+
+Fill loop
+=========
+
+The engine completes one fill every 2 cycles in two stages, Pick and Update, which
+alternate.
+
+Pick
+----
+
+The tree of the contra side evaluates the eligibility of every leaf from the head cache and
+runs a radix-4 tournament decided by the stored age bits. The winner's bucket number and
+record are registered at the end of the cycle.
+
+Update
+------
+
+The fill unit takes the winner's record, sizes the fill, subtracts, tests the residual
+against the band edges and writes the head cache, all in one cycle. The band test runs in
+parallel with the subtraction (head minus fill minus edge), so the loop holds one adder
+delay and a select. The cells of this loop may use SLVT. The one-cycle update lets
+back-to-back fills against one bucket proceed without a stall.
+
+Banks and the refill register
+-----------------------------
+
+The eight banks are clocked on the falling edge of ``clk`` through an inverter in
+``mce_bank``. When the winner's head is consumed, its next pointer reaches the bank in the
+first half of Update, and the read data lands at the end of Update in the refill register
+of the side. The next pick reads the refill register through a bypass at that bucket's
+leaf, and the head cache takes the record one cycle later. The refill stays on the
+two-cycle loop without a second cache entry per bucket, and every bank input has half a
+cycle of hold margin.
+
+When an order is appended behind a bucket that holds one record, the next pointer held in
+the head cache is updated together with the old tail's bank word, so that the refill finds
+the new order.
+
+Migration
+---------
+
+A migration adds 2 cycles to its fill. The record leaves its source bucket, whose next
+record becomes the head by a refill as for a consumed head. Of the 2 cycles, the first
+reads and rewrites the next pointer of the destination bucket's old tail, and the second
+writes the record itself with its new quantity and stamp. The destination's tail pointer then names the migrated slot. When the
+destination bucket is empty, the record becomes its head in the cache, and when the old
+tail is the destination's head, the cached next pointer is updated as for an append.
+
+An order that does not fill rests after one pick.
+
+Bank schedule
+-------------
+
+Each bank has one port, used by refill, append, migration, cancel, the scrubber and the
+renumbering pass. The refill is served in time for the next pick, and the scrubber has
+priority while an order waits for a slot. The assignment of the remaining bank cycles to
+each user is part of the bucket manager's design.
+
+Free slots
+----------
+
+Each bank keeps a last-in first-out free list through the next pointer field, and every
+free slot holds quantity 0. After a core reset every slot is free, and ``ord_ready`` stays
+0 until the free slots are initialized.
+
+Throughput and latency
+======================
+
+The four throughput figures are defined in the Bhola-MCE interface, section Throughput
+figures, together with the bench measurement of each. Their targets follow.
+
+.. list-table:: Throughput targets
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Figure
+     - Meaning
+     - Target
+   * - ``order_cycles``
+     - Cycles per accepted order or cancel, sustained, no fills
+     - 4 at most
+   * - ``fill_cycles``
+     - Cycles per fill in a sweep without migration
+     - 2 at most
+   * - ``migration_cycles``
+     - Extra cycles per fill with migration
+     - 2 at most
+   * - ``first_report_cycles``
+     - Acceptance to first report, uncontended
+     - 12 at most
+
+The order rate is not met on a nearly full side while deep cancels wait to be reclaimed
+(see `Waiting for a slot`_).
+
+Fill storm
+==========
+
+The fill storm is the order stream that gives the engine its peak draw. The ``workload``
+run of the testbench drives it, and its activity sets the power for the IR analysis. It is
+built so that fills run at one every 2 cycles, migrations come as often as the fill rule
+allows, and the banks of both sides are read and written.
+
+A fill is the smaller of the two quantities, so a large aggressor consumes small resting
+orders without residuals. Only its last fill can leave a resting residual, and an operation
+migrates at most once. The storm therefore ends every sweep on a large resting order that
+the aggressor leaves with a residual in a lower band.
+
+The storm runs in phases that alternate the resting side. Each phase has four rounds. A
+round rests 64 small orders and then one large order on the resting side, and then sends
+one aggressor from the other side. The aggressor's quantity is the residual left by the
+previous round plus the sum of the small orders plus a partial quantity, so it consumes the
+previous residual and all 64 small orders at one fill every 2 cycles and then partially
+fills the large order, which migrates. A last aggressor at the end of each phase consumes
+the phase's final residual, so the book is empty between phases. The midpoint feed sends a
+new random price on average every 40 cycles, and ``rpt_ready`` stays 1.
+
+.. list-table:: Fill storm parameters
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Phases
+     - 4 (bench option ``+phases``)
+   * - Small orders
+     - Class 0, quantity 1 to 99 at random, 64 a round
+   * - Large order
+     - Class 2, quantity 7,000, one a round
+   * - Partial quantities
+     - 1,500, 4,500, 6,500, 2,200 in turn, leaving residuals of 5,500, 2,500, 500 and
+       4,800, which drop one, two, three and one band
+   * - Aggressors
+     - Class 0, on the side opposite the resting side
+   * - Class 0
+     - Threshold 0, edges 10, 40, 70
+   * - Class 2
+     - Threshold 100, edges 1,000, 3,000, 6,000
+
+The power window runs from the first order of the storm to its last report.
+
+Clocks
+======
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Use
+   * - ``clk``
+     - 1.25 ns (800 MHz)
+     - 10 ns
+     - Core, banks, queues, order, report and midpoint ports, scan chains 0 to 6
+   * - ``cfg_clk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+     - Register port, scan chain 7
+
+The high time of ``clk`` may lie anywhere from 45% to 55% of the period. The banks work on
+the falling edge, so the address path to a bank and the read path from it each have one
+phase of ``clk``, and a 45% or 55% duty cycle shortens one of them by 62.5 ps. The
+constraints add 62.5 ps to the setup uncertainty of every path between opposite edges of
+``clk``, which closes both bank paths at either extreme.
+
+Only the request and the acknowledge are synchronized. The registered request goes from
+``cfg_clk`` to ``clk`` and the acknowledge comes back, each through a two-flop
+synchronizer. The
+request, write flag, address and write data are captured in ``cfg_clk`` flops at the
+port, and only the registered request is synchronized, so the address and data are stable
+for at least one ``cfg_clk`` cycle before the request reaches the core. The read data is
+held stable in the core while the acknowledge crosses. Every crossing path is bounded to
+one ``clk`` period.
+
+Resets
+======
+
+Each domain has its own active-low reset. ``rst_n`` resets the core and ``cfg_rst_n`` the
+register port. Each is asserted asynchronously and released synchronously by
+``mce_reset_sync``. Core flops take a synchronous reset from the synchronizer's output,
+because ASAP7 has no scan flop with an asynchronous reset. Every clock gate in front of a
+flop that needs a reset is forced open by the reset (``enable | !reset_n``), so no head,
+pointer or valid bit survives a core reset, and no such flop is left unknown at power-up.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Reset
+     - Minimum low time
+     - Effect
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - Empties the book and both queues, frees every slot, sets thresholds and edges to
+       0, clears the price valid flag, the report buffer, ``rpt_valid`` and
+       ``ord_ready``. Register requests wait without an acknowledge while the core is in
+       reset.
+   * - ``cfg_rst_n``
+     - 4 ``cfg_clk`` cycles
+     - Clears the port registers and the handshake, and ``cfg_ack``. Thresholds and
+       edges keep their values. A register access that the core has already carried out
+       stays done, and one not yet started is abandoned.
+
+The core reset reaches every flop at once through the asynchronous assertion, every clock
+gate opens in the low phase that follows, and the next rising edge clears the flops behind
+it. Two cycles therefore suffice, and the other two are margin for a reset asserted close
+to an edge. The register port reset must outlast the fall of the registered request into
+the core (at most three ``clk`` cycles, 3.75 ns) and the return of the core's acknowledge
+through its synchronizer (two ``cfg_clk`` cycles), so that no acknowledge of an abandoned
+request is still on its way when the reset ends. Four ``cfg_clk`` cycles cover both.
+
+A reset of one domain alone leaves the other domain able to finish or abandon a handshake.
+After a core reset a pending register request is carried out once the core has left reset.
+After a register port reset a new request may start once ``cfg_ack`` is 0.
+
+After ``rst_n`` is released, ``ord_ready`` rises only when the free slots are initialized
+and a midpoint price has been taken. The midpoint feed has no ready, so a price sent during
+reset is lost, and the feed must send its current price after every core reset. Without
+this rule a fill could be reported with the price from before the reset.
+
+In ``test_mode`` the reset synchronizers pass the raw reset to the flops, so the tester
+controls reset directly.
+
+Scan and clock gating
+=====================
+
+The design is full scan with eight chains. Chains 0 to 6 hold the ``clk`` flops and chain
+7 holds the ``cfg_clk`` flops. The chains are stitched by location after placement.
+``scan_out`` is tied to 0 in the RTL and connected by scan insertion.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 1.25 ns, ``cfg_clk`` 10 ns, asynchronous
+   * - ``shift``
+     - 1
+     - 1
+     - Both 10 ns from the tester
+
+Clock gates are explicit ``mce_clock_gate`` instances of the ASAP7 ICG cell, in front of
+the head cache entries, the pointers, the configuration registers and the pipeline
+registers that have an enable. Each gate's test enable is tied to ``scan_en``, so every
+gate is open during shift.
+
+Floorplan
+=========
+
+The die is a rectangle of about 3:2, wider than tall. Utilization is the area of standard
+cells (scan, clock tree and repair buffers included, fill and decap excluded), taps and
+macros over the core area, measured on the routed database. The routed design must sit at
+52%.
+
+.. list-table:: Macros
+   :header-rows: 1
+   :widths: 28 24 14 34
+
+   * - Macro
+     - Size
+     - Count
+     - Area
+   * - fakeram_256x64 (banks)
+     - 16.72 by 42 um
+     - 8
+     - 5,618 um2
+   * - fakeram_256x128 (queues)
+     - 16.72 by 84 um
+     - 2
+     - 2,809 um2
+
+The first outline is derived from an estimate of 8,000 to 10,000 um2 of standard cells and
+8,430 um2 of macros. At 52% the upper estimate needs a core of 35,440 um2, which at 3:2 is
+about 230 by 155 um. The trial floorplan is sized in the same way from the synthesized
+netlist, with an allowance for scan, the clock tree and repair. The outline is fixed at RTL
+freeze from the routed area of the first full pass, because scan adds about 510 um2 and
+routing adds 8 to 24% to the cell area, so an outline sized at synthesis would end well
+above 52%.
+
+The layout follows the data flow from west to east. The port registers sit in a strip at
+the west edge next to their pins. The two queue macros stand in two staggered columns in
+the west, the ingress queue in the upper half beside the order port and the report queue
+in the lower half beside the report port. The buy banks form a row along the north edge
+and the sell banks a row along the south edge. The banks of a row stand in mirrored pairs,
+so that their pins, which lie on one long edge of each macro, face each other across a
+shared pin channel at least 10 um wide. The head caches and trees sit in the middle band
+between the bank rows, with the buy tree near the north row and the sell tree near the
+south row, so that the wide compare buses stay out of the macro field. The fill unit sits
+on the centre line between the two trees. Halos keep standard cells off the macro edges and
+out of the channel mouths.
+
+.. list-table:: Port edges
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Ports
+     - Edge
+   * - ``ord_*``
+     - West, upper half
+   * - ``rpt_*``
+     - West, lower half
+   * - ``clk``, ``rst_n``
+     - West, centre
+   * - ``mid_*``
+     - North, west part
+   * - ``cfg_*``, ``cfg_clk``, ``cfg_rst_n``
+     - South, west part
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - East
+
+Signals route on M1 to M7. M8 and M9 carry power only.
+
+Power grid
+==========
+
+VDD and VSS bumps alternate at a 50 um pitch in both directions over the whole block. M9
+and M8 carry the bump mesh as interleaved VDD and VSS straps, placed so that every bump
+footprint covers straps of its own net. One strap per bump row would serve only one net,
+because a row of alternating bumps holds both. Straps on M7, M6 and M5 carry the current
+down to the M1 and M2 rails, with a lower strap density over the two trees, where signal
+routing is densest. The macros' supply pins are on M4 and are reached by vias from the M5
+straps above them.
+
+Static IR drop must stay within 3% per rail at 1.25 times the fill storm's power. Static
+drop is linear in current, so the limit is 2.4% per rail at the storm's own power. The
+analysis takes the cell power from the storm's activity, counts at least 2 mW for each SRAM
+macro, which is its draw when accessed every cycle, and feeds each rail only at its bump
+footprints.
+
+Derived sizes and margins
+=========================
+
+The figures below come from the slow-corner Liberty of the standard cells and from the
+macro Liberty, which has a typical view only. Both macro figures are therefore estimates.
+The signoff timing adds 10% to the macro delays and 5% to every cell and net, early and
+late. The flop figures are those of an LVT scan flop (SDFHx1) at 20 to 40 ps slews and a
+light load.
+
+.. list-table:: Library figures
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - fakeram_256x64 clock to output
+     - 218 ps, 240 ps with 10%
+   * - fakeram_256x64 setup and hold
+     - 50 ps each
+   * - Scan flop clock to output
+     - about 80 ps
+   * - Scan flop setup
+     - about 30 ps
+
+Pick and update stages
+----------------------
+
+Each stage has one period. Less the setup uncertainty and the flop overheads, about
+1,100 ps is left for logic and wire, or about 1,050 ps before the 5% derate. The pick was
+estimated at about 300 ps over the period with serial 16-bit stamp compares in the
+tournament, which is why it decides from stored age bits. The update loop was estimated at
+about 1,130 ps of logic in LVT, which is why its band test runs in parallel with the
+subtraction and its cells may use SLVT.
+
+.. list-table:: Full-cycle stage budget
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - ps
+   * - Period
+     - 1,250
+   * - Setup uncertainty
+     - 38
+   * - Launch clock to output
+     - 80
+   * - Capture setup
+     - 30
+   * - Left for logic and wire
+     - 1,102
+
+Half-cycle bank paths
+---------------------
+
+.. list-table:: Bank path budget
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Address to bank, ps
+     - Read to refill register, ps
+   * - Half period
+     - 625
+     - 625
+   * - Duty allowance
+     - 62.5
+     - 62.5
+   * - Setup uncertainty
+     - 38
+     - 38
+   * - Macro clock to output
+     -
+     - 240
+   * - Capture setup
+     - 50 (macro)
+     - 30 (flop)
+   * - Launch clock to output
+     - 80 (flop)
+     -
+   * - Left for logic and wire
+     - 394.5
+     - 254.5
+
+The inverter in the bank clock delays the bank's edge, which adds its delay to the address
+path and takes it from the read path. The read path is the tighter one and holds only the
+refill register's input mux and the wire from the bank, which is why the read data lands in
+the refill register instead of the head cache. Hold on every bank input has half a cycle,
+at least 562 ps at either duty extreme, against the macro's 50 ps.
+
+Port budgets
+------------
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 30 16 18 18 18
+
+   * - Port
+     - Period, ps
+     - Outside, ps
+     - Uncertainty, ps
+     - Inside, ps
+   * - Order and report
+     - 1,250
+     - 812
+     - 38
+     - 400
+   * - Midpoint feed
+     - 1,250
+     - 550
+     - 38
+     - 662
+   * - Register port
+     - 10,000
+     - 4,500
+     - 38
+     - 5,462
+   * - Scan, in ``shift``
+     - 10,000
+     - 4,000
+     - 38
+     - 5,962
+
+The order and report ports leave about 400 ps inside the block at each end. After the
+flop's clock to output or setup, 320 to 370 ps remains for the buffer and the wire between
+pin and register, so the first and last registers of these ports sit in the west strip
+next to their pins.
+
+Queues and report buffer
+------------------------
+
+The report path makes 0.5 report a cycle during a sweep. The report queue is one
+single-port macro, so once it holds a backlog every report costs a write and a read, and
+the backlog never shrinks during a sweep. The 16-entry flop buffer in front of it absorbs
+the longest ``rpt_ready`` stall at which the Bhola-MCE interface keeps the fill rate, 32
+cycles, which at 0.5 report a cycle is 16 reports. A report goes to the flop buffer while
+the queue macro is empty and the buffer has room, and otherwise into the queue macro. The
+output is fed from the buffer, which refills from the macro. After a 32-cycle stall the
+buffer drains at a net 0.5 report a cycle while fills continue.
+
+The ingress queue holds 256 operations, which is 1,024 cycles of arrivals at the full
+order rate.
