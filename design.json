@@ -27,7 +27,9 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=basic"]
+    "plusargs": ["+test=basic", "+test=sweep", "+test=migrate", "+test=cancel", "+test=full",
+                 "+test=wrap +wraps=1", "+test=backpressure", "+test=reset +verilator+rand+reset+2",
+                 "+test=config", "+test=throughput", "+test=workload", "+test=random"]
   },
   "spec": "doc/spec.rst",
   "model": "model/mce_model.sv",

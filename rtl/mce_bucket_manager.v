@@ -1,0 +1,1045 @@
+module mce_bucket_manager #(
+  parameter BANDS = 4,
+  parameter BUCKETS = 8 * BANDS
+) (
+  input  wire                         clk,
+  input  wire                         reset_n,
+  input  wire                         scan_en,
+
+  // tree view
+  output wire [BUCKETS-1:0]           view_valid,
+  output wire [BUCKETS*16-1:0]        view_qty,
+  output wire [BUCKETS*BUCKETS-1:0]   view_older,
+  output wire                         view_hold,
+
+  // selected head
+  input  wire [BUCKETS-1:0]           select,
+  output reg  [9:0]                   select_slot,
+  output reg  [18:0]                  select_id,
+  output reg  [15:0]                  select_qty,
+
+  // head update after a fill
+  input  wire                         update_valid,
+  input  wire                         update_remove,
+  input  wire                         update_free,
+  input  wire [15:0]                  update_qty,
+
+  // commands
+  input  wire                         command_valid,
+  input  wire                         command_cancel,
+  input  wire                         command_allocate,
+  input  wire [$clog2(BUCKETS)-1:0]   command_bucket,
+  input  wire [9:0]                   command_slot,
+  input  wire [18:0]                  command_id,
+  input  wire [15:0]                  command_qty,
+  input  wire [2:0]                   command_class,
+  output wire                         engine_idle,
+  output wire                         settled,
+  output wire                         allocate_ok,
+  output wire [9:0]                   allocate_slot,
+  output reg                          cancel_done,
+  output reg                          cancel_found,
+  output reg  [15:0]                  cancel_qty,
+
+  // background work
+  input  wire                         background_grant,
+  output wire                         background_busy,
+  output wire                         pass_due,
+
+  // counts
+  output reg  [10:0]                  live_count,
+  output reg  [10:0]                  dead_count
+);
+
+  localparam INDEX_BITS = $clog2(BUCKETS);
+  localparam SHARE = 16;
+  localparam [INDEX_BITS-1:0] LAST_BUCKET = BUCKETS[INDEX_BITS-1:0] - 1'b1;
+
+  // engine states
+  localparam [4:0] IDLE = 5'd0;
+  localparam [4:0] APPEND_START = 5'd1;
+  localparam [4:0] APPEND_WRITE = 5'd2;
+  localparam [4:0] APPEND_READ_TAIL = 5'd3;
+  localparam [4:0] APPEND_WRITE_TAIL = 5'd4;
+  localparam [4:0] CANCEL_CHECK = 5'd5;
+  localparam [4:0] CANCEL_HEAD = 5'd6;
+  localparam [4:0] CANCEL_READ = 5'd7;
+  localparam [4:0] CANCEL_EVALUATE = 5'd8;
+  localparam [4:0] SCRUB_BEGIN = 5'd9;
+  localparam [4:0] SCRUB_CHECK = 5'd10;
+  localparam [4:0] SCRUB_READ_PREDECESSOR = 5'd11;
+  localparam [4:0] SCRUB_READ_CURRENT = 5'd12;
+  localparam [4:0] SCRUB_EVALUATE = 5'd13;
+  localparam [4:0] SCRUB_CURSOR_READ = 5'd14;
+  localparam [4:0] SCRUB_CURSOR_SET = 5'd15;
+  localparam [4:0] PASS_BEGIN = 5'd16;
+  localparam [4:0] PASS_READ = 5'd17;
+  localparam [4:0] PASS_WRITE = 5'd18;
+  localparam [4:0] PASS_HEAD = 5'd19;
+  localparam [4:0] PASS_ADVANCE = 5'd20;
+  localparam [4:0] PASS_CURSOR = 5'd21;
+
+  // ordering key of a stamp: renumbered records, then old phase, then stamped since the flip
+  function [16:0] stamp_key;
+    input [15:0] stamp;
+    input        phase;
+    begin
+      if (stamp[15] != phase)
+        stamp_key = {2'd1, stamp[14:0]};
+      else if (stamp[14:10] == 5'd0)
+        stamp_key = {2'd0, stamp[14:0]};
+      else
+        stamp_key = {2'd2, stamp[14:0]};
+    end
+  endfunction
+
+  // lowest clear bit of a bank's allocation map
+  function [8:0] first_free;
+    input [255:0] used;
+    reg   [255:0] found_level;
+    reg   [8*256-1:0] index_level;
+    reg   [7:0] left_index;
+    reg   [7:0] right_index;
+    integer level;
+    integer node;
+    begin
+      found_level = ~used;
+      index_level = {8*256{1'b0}};
+      for (level = 0; level < 8; level = level + 1) begin
+        for (node = 0; node < (256 >> (level + 1)); node = node + 1) begin
+          left_index = index_level[8*(2*node) +: 8];
+          right_index = index_level[8*(2*node+1) +: 8] | (8'd1 << level);
+          index_level[8*node +: 8] = found_level[2*node] ? left_index : right_index;
+          found_level[node] = found_level[2*node] | found_level[2*node+1];
+        end
+      end
+      first_free = {found_level[0], index_level[7:0]};
+    end
+  endfunction
+
+  // smaller of two {key, index} entries, the lower index on a tie
+  function [21:0] smaller;
+    input [21:0] first;
+    input [21:0] second;
+    begin
+      if (second[21:6] < first[21:6])
+        smaller = second;
+      else
+        smaller = first;
+    end
+  endfunction
+
+  integer k;
+  genvar b;
+  genvar i;
+  genvar j;
+
+  // engine registers
+  reg  [4:0]             state;
+  reg  [INDEX_BITS-1:0]  engine_bucket;
+  reg  [9:0]             engine_slot;
+  reg  [18:0]            engine_id;
+  reg  [15:0]            engine_qty;
+  reg  [2:0]             engine_class;
+  reg  [63:0]            engine_record;
+  reg  [9:0]             append_tail;
+  reg                    append_deep;
+  reg  [15:0]            append_stamp;
+  reg  [INDEX_BITS-1:0]  cancel_bucket;
+  reg  [15:0]            cancel_head_qty;
+
+  // head cache, tails and cursors, flattened
+  wire [BUCKETS-1:0]     head_valid;
+  wire [BUCKETS*10-1:0]  head_slot;
+  wire [BUCKETS*19-1:0]  head_id;
+  wire [BUCKETS*16-1:0]  head_qty;
+  wire [BUCKETS*16-1:0]  head_stamp;
+  wire [BUCKETS*10-1:0]  head_next;
+  wire [BUCKETS*10-1:0]  tail;
+  wire [BUCKETS-1:0]     cursor_valid;
+  wire [BUCKETS*10-1:0]  cursor_slot;
+  wire [BUCKETS*15-1:0]  cursor_count;
+
+  // refill register
+  reg                    refill_valid;
+  reg  [BUCKETS-1:0]     refill_onehot;
+  reg  [INDEX_BITS-1:0]  refill_bucket;
+  reg  [9:0]             refill_slot;
+  reg                    refill_follow;
+  // verilator lint_off UNUSEDSIGNAL
+  reg  [63:0]            refill_record;
+  // verilator lint_on UNUSEDSIGNAL
+
+  // slot allocation
+  reg  [1023:0]          allocated;
+  reg  [1:0]             search_bank;
+  reg                    free_valid;
+  reg  [1:0]             free_bank;
+  reg  [7:0]             free_index;
+  reg                    allocate_block;
+
+  // stamps and renumbering pass
+  reg                    stamp_phase;
+  reg  [14:0]            stamp_count;
+  reg                    pass_pending;
+  reg                    pass_active;
+  reg  [9:0]             pass_number;
+  reg  [INDEX_BITS-1:0]  pass_bucket;
+  reg  [9:0]             pass_slot;
+  reg  [9:0]             pass_next;
+  reg  [4:0]             pass_share;
+  reg                    pass_due_q;
+  reg  [2:0]             settle;
+
+  // scrubber
+  reg  [INDEX_BITS-1:0]  scrub_bucket;
+  reg  [9:0]             scrub_predecessor;
+  reg                    scrub_predecessor_head;
+  reg  [63:10]           scrub_predecessor_record;
+  reg  [9:0]             scrub_current;
+  reg                    scrub_restart;
+
+  // selected head
+  reg  [9:0]             select_next;
+  reg  [9:0]             select_tail;
+  reg  [INDEX_BITS-1:0]  select_index;
+
+  always @(*) begin
+    select_slot = 10'd0;
+    select_id = 19'd0;
+    select_qty = 16'd0;
+    select_next = 10'd0;
+    select_tail = 10'd0;
+    select_index = {INDEX_BITS{1'b0}};
+    for (k = 0; k < BUCKETS; k = k + 1) begin
+      select_slot = select_slot | (head_slot[10*k +: 10] & {10{select[k]}});
+      select_id = select_id | (head_id[19*k +: 19] & {19{select[k]}});
+      select_qty = select_qty | (head_qty[16*k +: 16] & {16{select[k]}});
+      select_next = select_next | (head_next[10*k +: 10] & {10{select[k]}});
+      select_tail = select_tail | (tail[10*k +: 10] & {10{select[k]}});
+      select_index = select_index | (k[INDEX_BITS-1:0] & {INDEX_BITS{select[k]}});
+    end
+  end
+
+  // refill record fields
+  wire [15:0] refill_qty = refill_record[44:29];
+  wire [15:0] refill_stamp = refill_record[25:10];
+  wire [9:0]  refill_next = refill_record[9:0];
+  wire        refill_dead = (refill_qty == 16'd0);
+  wire        refill_at_tail = (refill_slot == tail[10*refill_bucket +: 10]);
+  wire        refill_old = (refill_stamp[15] != stamp_phase);
+  wire        refill_write = refill_valid & ~refill_dead;
+  wire        refill_drop = refill_valid & refill_dead;
+  wire        refill_cursor_here = cursor_valid[refill_bucket] & (cursor_slot[10*refill_bucket +: 10] == refill_slot);
+  wire        refill_cursor_at = refill_follow ? refill_old : refill_cursor_here;
+
+  // bank port, one access a side each cycle
+  wire        update_read = update_valid;
+  wire        resolve_read = refill_drop & ~refill_at_tail;
+  wire        engine_granted = ~update_read & ~resolve_read;
+  reg         engine_access;
+  reg         engine_write;
+  reg         engine_refill;
+  reg  [9:0]  engine_address;
+  reg  [63:0] engine_wdata;
+
+  wire        access_valid = update_read | resolve_read | engine_access;
+  wire        access_write = engine_granted & engine_write;
+  wire [9:0]  access_slot = update_read ? select_next : (resolve_read ? refill_next : engine_address);
+  wire        engine_done = engine_access & engine_granted;
+  wire        engine_load = engine_done & ~engine_write;
+  wire [63:0] read_data;
+  wire [255:0] bank_read_data;
+
+  generate
+    for (b = 0; b < 4; b = b + 1) begin : bank
+      mce_bank u_bank (
+        .clk   (clk),
+        .ce    (access_valid & (access_slot[9:8] == b)),
+        .we    (access_write),
+        .addr  (access_slot[7:0]),
+        .wdata (engine_wdata),
+        .rdata (bank_read_data[64*b +: 64])
+      );
+    end
+  endgenerate
+
+  assign read_data = bank_read_data[64*access_slot[9:8] +: 64];
+
+  // head removal by a fill or a cancel
+  wire                  cancel_remove = (state == CANCEL_HEAD) & engine_done;
+  wire                  removal = (update_valid & update_remove) | cancel_remove;
+  wire [INDEX_BITS-1:0] removal_bucket = update_valid ? select_index : cancel_bucket;
+  wire [9:0]            removal_slot = head_slot[10*removal_bucket +: 10];
+  wire                  removal_single = (removal_slot == tail[10*removal_bucket +: 10]);
+  wire                  removal_free = update_valid ? update_free : 1'b1;
+  wire                  removal_cursor = cursor_valid[removal_bucket] & (cursor_slot[10*removal_bucket +: 10] == removal_slot);
+  reg  [BUCKETS-1:0]    removal_onehot;
+
+  always @(*) begin
+    for (k = 0; k < BUCKETS; k = k + 1)
+      removal_onehot[k] = update_valid ? select[k] : (cancel_bucket == k[INDEX_BITS-1:0]);
+  end
+
+  // refill register
+  wire refill_load = update_read | resolve_read | (engine_done & engine_refill);
+  wire refill_clk;
+
+  mce_clock_gate u_refill_gate (
+    .clk         (clk),
+    .enable      (refill_load),
+    .test_enable (scan_en),
+    .gated_clk   (refill_clk)
+  );
+
+  always @(posedge refill_clk) begin
+    refill_record <= read_data;
+    refill_slot <= access_slot;
+    if (removal) begin
+      refill_bucket <= removal_bucket;
+      refill_onehot <= removal_onehot;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      refill_valid <= 1'b0;
+      refill_follow <= 1'b0;
+    end else if (removal) begin
+      refill_valid <= ~removal_single;
+      refill_follow <= removal_cursor & ~removal_single;
+    end else if (refill_valid) begin
+      refill_valid <= resolve_read;
+      refill_follow <= resolve_read & refill_cursor_at;
+    end
+  end
+
+  assign settled = ~refill_valid;
+
+  // engine port requests
+  wire [15:0] new_stamp = {stamp_phase, stamp_count};
+  wire        cancel_match = (engine_record[63:45] == engine_id) & (engine_record[44:29] != 16'd0);
+  wire        scrub_dead = (engine_record[44:29] == 16'd0);
+  wire [9:0]  scrub_tail = tail[10*scrub_bucket +: 10];
+  wire        pass_at_tail = (pass_slot == tail[10*pass_bucket +: 10]);
+
+  always @(*) begin
+    engine_access = 1'b0;
+    engine_write = 1'b0;
+    engine_refill = 1'b0;
+    engine_address = 10'd0;
+    engine_wdata = 64'd0;
+    case (state)
+      APPEND_START: begin
+        engine_access = 1'b1;
+        engine_write = 1'b1;
+        engine_address = engine_slot;
+        engine_wdata = {engine_id, engine_qty, engine_class, new_stamp, 10'd0};
+      end
+      APPEND_WRITE: begin
+        engine_access = 1'b1;
+        engine_write = 1'b1;
+        engine_address = engine_slot;
+        engine_wdata = {engine_id, engine_qty, engine_class, append_stamp, 10'd0};
+      end
+      APPEND_READ_TAIL: begin
+        engine_access = 1'b1;
+        engine_address = append_tail;
+      end
+      APPEND_WRITE_TAIL: begin
+        engine_access = 1'b1;
+        engine_write = 1'b1;
+        engine_address = append_tail;
+        engine_wdata = {engine_record[63:10], engine_slot};
+      end
+      CANCEL_HEAD: begin
+        engine_access = 1'b1;
+        engine_refill = 1'b1;
+        engine_address = head_next[10*cancel_bucket +: 10];
+      end
+      CANCEL_READ: begin
+        engine_access = 1'b1;
+        engine_address = engine_slot;
+      end
+      CANCEL_EVALUATE: begin
+        engine_access = cancel_match;
+        engine_write = 1'b1;
+        engine_address = engine_slot;
+        engine_wdata = {engine_record[63:45], 16'd0, engine_record[28:0]};
+      end
+      SCRUB_READ_PREDECESSOR: begin
+        engine_access = 1'b1;
+        engine_address = scrub_predecessor;
+      end
+      SCRUB_READ_CURRENT: begin
+        engine_access = 1'b1;
+        engine_address = scrub_predecessor_head ? scrub_current : engine_record[9:0];
+      end
+      SCRUB_EVALUATE: begin
+        engine_access = scrub_dead & ~scrub_predecessor_head;
+        engine_write = 1'b1;
+        engine_address = scrub_predecessor;
+        engine_wdata = {scrub_predecessor_record[63:10], engine_record[9:0]};
+      end
+      SCRUB_CURSOR_READ: begin
+        engine_access = 1'b1;
+        engine_address = scrub_current;
+      end
+      PASS_READ: begin
+        engine_access = 1'b1;
+        engine_address = pass_slot;
+      end
+      PASS_WRITE: begin
+        engine_access = 1'b1;
+        engine_write = 1'b1;
+        engine_address = pass_slot;
+        engine_wdata = {engine_record[63:26], stamp_phase, 5'd0, pass_number, engine_record[9:0]};
+      end
+      PASS_ADVANCE: begin
+        engine_access = ~pass_at_tail;
+        engine_address = pass_next;
+      end
+      default: begin
+        engine_access = 1'b0;
+      end
+    endcase
+  end
+
+  always @(posedge clk) begin
+    if (engine_load)
+      engine_record <= read_data;
+  end
+
+  // cancel lookup among the heads
+  reg [BUCKETS-1:0]    cancel_hit;
+  reg [INDEX_BITS-1:0] cancel_hit_index;
+
+  always @(*) begin
+    cancel_hit_index = {INDEX_BITS{1'b0}};
+    for (k = 0; k < BUCKETS; k = k + 1) begin
+      cancel_hit[k] = head_valid[k] & (head_slot[10*k +: 10] == engine_slot);
+      cancel_hit_index = cancel_hit_index | (k[INDEX_BITS-1:0] & {INDEX_BITS{cancel_hit[k]}});
+    end
+  end
+
+  wire cancel_head_hit = |cancel_hit;
+  wire cancel_head_match = (head_id[19*cancel_hit_index +: 19] == engine_id);
+
+  // background arbitration
+  // verilator lint_off UNUSEDSIGNAL
+  reg  [21:0] minimum;
+  // verilator lint_on UNUSEDSIGNAL
+  wire        minimum_valid = ~minimum[21];
+  wire [INDEX_BITS-1:0] minimum_index = minimum[INDEX_BITS-1:0];
+  wire        pass_work = pass_pending | (pass_active & (settle == 3'd0));
+  wire        scrub_work = (dead_count != 11'd0);
+  wire        background_start = (state == IDLE) & ~command_valid & background_grant & settled & (pass_work | scrub_work);
+
+  assign background_busy = (state >= SCRUB_BEGIN);
+  assign engine_idle = (state == IDLE);
+  assign pass_due = pass_due_q;
+
+  // engine sequencing
+  wire [9:0] append_tail_now = tail[10*engine_bucket +: 10];
+  wire       append_valid_now = head_valid[engine_bucket];
+  wire       append_single_now = (head_slot[10*engine_bucket +: 10] == append_tail_now);
+  wire       append_start = (state == APPEND_START);
+  wire       append_new_head = append_start & ~append_valid_now;
+  wire       append_single = append_start & append_valid_now & append_single_now;
+  wire       cancel_deep_found = (state == CANCEL_EVALUATE) & cancel_match & engine_done;
+  wire       scrub_unlink = (state == SCRUB_EVALUATE) & scrub_dead;
+  wire       scrub_cursor_hit = cursor_valid[scrub_bucket] & (cursor_slot[10*scrub_bucket +: 10] == scrub_current);
+  wire       pass_head = (cursor_slot[10*minimum_index +: 10] == head_slot[10*minimum_index +: 10]);
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      state <= IDLE;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (command_valid)
+            state <= command_cancel ? CANCEL_CHECK : APPEND_START;
+          else if (background_start)
+            state <= pass_work ? PASS_BEGIN : SCRUB_BEGIN;
+        end
+        APPEND_START: begin
+          if (~engine_granted)
+            state <= APPEND_WRITE;
+          else if (append_valid_now & ~append_single_now)
+            state <= APPEND_READ_TAIL;
+          else
+            state <= IDLE;
+        end
+        APPEND_WRITE: begin
+          if (engine_granted)
+            state <= append_deep ? APPEND_READ_TAIL : IDLE;
+        end
+        APPEND_READ_TAIL: begin
+          if (engine_granted)
+            state <= APPEND_WRITE_TAIL;
+        end
+        APPEND_WRITE_TAIL: begin
+          if (engine_granted)
+            state <= IDLE;
+        end
+        CANCEL_CHECK: begin
+          if (cancel_head_hit & cancel_head_match)
+            state <= CANCEL_HEAD;
+          else if (~cancel_head_hit & allocated[engine_slot])
+            state <= CANCEL_READ;
+          else
+            state <= IDLE;
+        end
+        CANCEL_HEAD: begin
+          if (engine_granted)
+            state <= IDLE;
+        end
+        CANCEL_READ: begin
+          if (engine_granted)
+            state <= CANCEL_EVALUATE;
+        end
+        CANCEL_EVALUATE: begin
+          if (engine_granted | ~cancel_match)
+            state <= IDLE;
+        end
+        SCRUB_BEGIN: begin
+          state <= SCRUB_CHECK;
+        end
+        SCRUB_CHECK: begin
+          if (~head_valid[scrub_bucket] | (scrub_predecessor == scrub_tail))
+            state <= IDLE;
+          else if (scrub_predecessor_head)
+            state <= SCRUB_READ_CURRENT;
+          else
+            state <= SCRUB_READ_PREDECESSOR;
+        end
+        SCRUB_READ_PREDECESSOR: begin
+          state <= SCRUB_READ_CURRENT;
+        end
+        SCRUB_READ_CURRENT: begin
+          state <= SCRUB_EVALUATE;
+        end
+        SCRUB_EVALUATE: begin
+          if (scrub_dead & scrub_cursor_hit & (scrub_current != scrub_tail))
+            state <= SCRUB_CURSOR_READ;
+          else
+            state <= IDLE;
+        end
+        SCRUB_CURSOR_READ: begin
+          state <= SCRUB_CURSOR_SET;
+        end
+        SCRUB_CURSOR_SET: begin
+          state <= IDLE;
+        end
+        PASS_BEGIN: begin
+          if (pass_pending | ~minimum_valid)
+            state <= IDLE;
+          else if (pass_head)
+            state <= PASS_HEAD;
+          else
+            state <= PASS_READ;
+        end
+        PASS_READ: begin
+          state <= PASS_WRITE;
+        end
+        PASS_WRITE: begin
+          state <= PASS_ADVANCE;
+        end
+        PASS_HEAD: begin
+          state <= PASS_ADVANCE;
+        end
+        PASS_ADVANCE: begin
+          state <= pass_at_tail ? IDLE : PASS_CURSOR;
+        end
+        PASS_CURSOR: begin
+          state <= IDLE;
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // command capture
+  wire command_clk;
+
+  mce_clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (command_valid),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  always @(posedge command_clk) begin
+    engine_bucket <= command_bucket;
+    engine_slot <= command_slot;
+    engine_id <= command_id;
+    engine_qty <= command_qty;
+    engine_class <= command_class;
+  end
+
+  // sequence registers
+  always @(posedge clk) begin
+    if (append_start) begin
+      append_tail <= append_tail_now;
+      append_deep <= append_valid_now & ~append_single_now;
+      append_stamp <= new_stamp;
+    end
+    if (state == CANCEL_CHECK) begin
+      cancel_bucket <= cancel_hit_index;
+      cancel_head_qty <= head_qty[16*cancel_hit_index +: 16];
+    end
+  end
+
+  // cancel result
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      cancel_done <= 1'b0;
+      cancel_found <= 1'b0;
+      cancel_qty <= 16'd0;
+    end else begin
+      cancel_done <= 1'b0;
+      if ((state == CANCEL_CHECK) & ~(cancel_head_hit & cancel_head_match) & ~(~cancel_head_hit & allocated[engine_slot])) begin
+        cancel_done <= 1'b1;
+        cancel_found <= 1'b0;
+        cancel_qty <= 16'd0;
+      end
+      if (cancel_remove) begin
+        cancel_done <= 1'b1;
+        cancel_found <= 1'b1;
+        cancel_qty <= cancel_head_qty;
+      end
+      if ((state == CANCEL_EVALUATE) & (engine_granted | ~cancel_match)) begin
+        cancel_done <= 1'b1;
+        cancel_found <= cancel_match;
+        cancel_qty <= cancel_match ? engine_record[44:29] : 16'd0;
+      end
+    end
+  end
+
+  // scrubber position
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      scrub_bucket <= {INDEX_BITS{1'b0}};
+      scrub_restart <= 1'b1;
+      scrub_predecessor_head <= 1'b1;
+    end else begin
+      if (state == SCRUB_BEGIN) begin
+        if (scrub_restart) begin
+          scrub_predecessor <= head_slot[10*scrub_bucket +: 10];
+          scrub_predecessor_head <= 1'b1;
+          scrub_restart <= 1'b0;
+        end
+      end
+      if (state == SCRUB_CHECK) begin
+        if (~head_valid[scrub_bucket] | (scrub_predecessor == scrub_tail)) begin
+          scrub_bucket <= (scrub_bucket == LAST_BUCKET) ? {INDEX_BITS{1'b0}} : scrub_bucket + 1'b1;
+          scrub_restart <= 1'b1;
+        end else if (scrub_predecessor_head) begin
+          scrub_current <= head_next[10*scrub_bucket +: 10];
+        end
+      end
+      if (state == SCRUB_READ_CURRENT) begin
+        scrub_predecessor_record <= engine_record[63:10];
+        scrub_current <= engine_address;
+      end
+      if (state == SCRUB_EVALUATE) begin
+        if (scrub_dead) begin
+          scrub_current <= engine_record[9:0];
+        end else begin
+          scrub_predecessor <= scrub_current;
+          scrub_predecessor_head <= 1'b0;
+        end
+      end
+      // a removed head invalidates the walk of its bucket
+      if (removal & (removal_bucket == scrub_bucket))
+        scrub_restart <= 1'b1;
+    end
+  end
+
+  // stamps
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      stamp_phase <= 1'b0;
+      stamp_count <= 15'd1024;
+    end else if (append_start) begin
+      if (stamp_count == 15'h7fff) begin
+        stamp_phase <= ~stamp_phase;
+        stamp_count <= 15'd1024;
+      end else begin
+        stamp_count <= stamp_count + 1'b1;
+      end
+    end
+  end
+
+  // renumbering pass control
+  wire pass_step_end = ((state == PASS_ADVANCE) & pass_at_tail) | (state == PASS_CURSOR) | ((state == PASS_BEGIN) & (pass_pending | ~minimum_valid));
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      pass_pending <= 1'b0;
+      pass_active <= 1'b0;
+      pass_number <= 10'd0;
+      pass_share <= 5'd0;
+      pass_due_q <= 1'b0;
+    end else begin
+      if (append_start & (stamp_count == 15'h7fff))
+        pass_pending <= 1'b1;
+      if (state == PASS_BEGIN) begin
+        if (pass_pending) begin
+          pass_pending <= 1'b0;
+          pass_active <= 1'b1;
+          pass_number <= 10'd0;
+        end else if (~minimum_valid) begin
+          pass_active <= 1'b0;
+        end
+      end
+      if (state == PASS_ADVANCE)
+        pass_number <= pass_number + 1'b1;
+      if (pass_step_end) begin
+        pass_share <= 5'd0;
+        pass_due_q <= 1'b0;
+      end else if (append_start & (pass_pending | pass_active)) begin
+        if (pass_share == SHARE - 1)
+          pass_due_q <= 1'b1;
+        else
+          pass_share <= pass_share + 1'b1;
+      end else if (~pass_pending & ~pass_active) begin
+        pass_due_q <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (state == PASS_BEGIN) begin
+      pass_bucket <= minimum_index;
+      pass_slot <= cursor_slot[10*minimum_index +: 10];
+    end
+    if (state == PASS_WRITE)
+      pass_next <= engine_record[9:0];
+    if (state == PASS_HEAD)
+      pass_next <= head_next[10*pass_bucket +: 10];
+  end
+
+  // cursor minimum, three pipelined radix-4 stages; a step waits until the pipeline has seen every change
+  wire cursor_change = refill_valid | removal | background_busy;
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      settle <= 3'd0;
+    else if (cursor_change)
+      settle <= 3'd4;
+    else if (settle != 3'd0)
+      settle <= settle - 1'b1;
+  end
+
+  wire [64*22-1:0] minimum_leaves;
+  reg  [16*22-1:0] minimum_first;
+  reg  [4*22-1:0]  minimum_second;
+
+  generate
+    for (b = 0; b < 64; b = b + 1) begin : minimum_leaf
+      if (b < BUCKETS) begin : used
+        wire [5:0] leaf_index = b;
+        assign minimum_leaves[22*b +: 22] = {~cursor_valid[b], cursor_count[15*b +: 15], leaf_index};
+      end else begin : spare
+        assign minimum_leaves[22*b +: 22] = {22{1'b1}};
+      end
+    end
+  endgenerate
+
+  generate
+    for (b = 0; b < 16; b = b + 1) begin : minimum_stage_one
+      always @(posedge clk)
+        minimum_first[22*b +: 22] <= smaller(smaller(minimum_leaves[22*(4*b) +: 22], minimum_leaves[22*(4*b+1) +: 22]), smaller(minimum_leaves[22*(4*b+2) +: 22], minimum_leaves[22*(4*b+3) +: 22]));
+    end
+    for (b = 0; b < 4; b = b + 1) begin : minimum_stage_two
+      always @(posedge clk)
+        minimum_second[22*b +: 22] <= smaller(smaller(minimum_first[22*(4*b) +: 22], minimum_first[22*(4*b+1) +: 22]), smaller(minimum_first[22*(4*b+2) +: 22], minimum_first[22*(4*b+3) +: 22]));
+    end
+  endgenerate
+
+  always @(posedge clk)
+    minimum <= smaller(smaller(minimum_second[21:0], minimum_second[43:22]), smaller(minimum_second[65:44], minimum_second[87:66]));
+
+  // fresh age of the refill record against every head
+  wire [16:0]        refill_key = stamp_key(refill_stamp, stamp_phase);
+  wire [BUCKETS-1:0] fresh_older;
+
+  generate
+    for (b = 0; b < BUCKETS; b = b + 1) begin : fresh
+      wire [16:0] head_key = stamp_key(head_stamp[16*b +: 16], stamp_phase);
+      assign fresh_older[b] = (refill_key < head_key);
+    end
+  endgenerate
+
+  // pairwise age bits, one flop per pair
+  wire bypass = refill_write;
+
+  generate
+    for (i = 0; i < BUCKETS; i = i + 1) begin : age_row
+      for (j = 0; j < BUCKETS; j = j + 1) begin : age_column
+        if (i < j) begin : stored
+          reg older;
+          wire [INDEX_BITS-1:0] index_i = i;
+          wire [INDEX_BITS-1:0] index_j = j;
+          wire youngest_i = append_new_head & (engine_bucket == index_i);
+          wire youngest_j = append_new_head & (engine_bucket == index_j);
+
+          always @(posedge clk) begin
+            if (youngest_i)
+              older <= 1'b0;
+            else if (youngest_j)
+              older <= 1'b1;
+            else if (refill_write & refill_onehot[i])
+              older <= fresh_older[j];
+            else if (refill_write & refill_onehot[j])
+              older <= ~fresh_older[i];
+          end
+
+          wire view = (bypass & refill_onehot[i]) ? fresh_older[j] : ((bypass & refill_onehot[j]) ? ~fresh_older[i] : older);
+
+          assign view_older[BUCKETS*i + j] = view;
+          assign view_older[BUCKETS*j + i] = ~view;
+        end else if (i == j) begin : self
+          assign view_older[BUCKETS*i + j] = 1'b0;
+        end
+      end
+    end
+  endgenerate
+
+  // head cache entries
+  wire scrub_head_next = scrub_unlink & scrub_predecessor_head;
+  wire scrub_tail_move = scrub_unlink & (scrub_current == scrub_tail);
+  wire pass_head_write = (state == PASS_HEAD);
+  wire pass_init = (state == PASS_BEGIN) & pass_pending;
+  wire pass_cursor_end = (state == PASS_ADVANCE) & pass_at_tail;
+  wire pass_cursor_set = (state == PASS_CURSOR);
+  wire pass_cursor_old = (engine_record[25] != stamp_phase);
+  wire scrub_cursor_end = scrub_unlink & scrub_cursor_hit & (scrub_current == scrub_tail);
+  wire scrub_cursor_set = (state == SCRUB_CURSOR_SET);
+
+  generate
+    for (b = 0; b < BUCKETS; b = b + 1) begin : entry
+      wire [INDEX_BITS-1:0] index = b;
+      wire here_refill = refill_onehot[b];
+      wire here_engine = (engine_bucket == index);
+      wire here_scrub = (scrub_bucket == index);
+      wire here_pass = (pass_bucket == index);
+      wire write_refill = refill_write & here_refill;
+      wire write_new = append_new_head & here_engine;
+      wire write_single = append_single & here_engine;
+      wire write_update = update_valid & ~update_remove & select[b];
+      wire write_scrub = scrub_head_next & here_scrub;
+      wire write_pass = pass_head_write & here_pass;
+      wire write_head = write_refill | write_new | write_single | write_update | write_scrub | write_pass;
+      wire head_clk;
+
+      reg       valid_q;
+      reg [9:0] slot_q;
+      reg [18:0] id_q;
+      reg [15:0] qty_q;
+      reg [15:0] stamp_q;
+      reg [9:0] next_q;
+
+      mce_clock_gate u_head_gate (
+        .clk         (clk),
+        .enable      (write_head),
+        .test_enable (scan_en),
+        .gated_clk   (head_clk)
+      );
+
+      always @(posedge head_clk) begin
+        if (write_refill) begin
+          slot_q <= refill_slot;
+          id_q <= refill_record[63:45];
+          qty_q <= refill_qty;
+          stamp_q <= refill_stamp;
+          next_q <= refill_next;
+        end else if (write_new) begin
+          slot_q <= engine_slot;
+          id_q <= engine_id;
+          qty_q <= engine_qty;
+          stamp_q <= new_stamp;
+          next_q <= 10'd0;
+        end else begin
+          if (write_update)
+            qty_q <= update_qty;
+          if (write_single)
+            next_q <= engine_slot;
+          if (write_scrub)
+            next_q <= engine_record[9:0];
+          if (write_pass)
+            stamp_q <= {stamp_phase, 5'd0, pass_number};
+        end
+      end
+
+      always @(posedge clk) begin
+        if (!reset_n)
+          valid_q <= 1'b0;
+        else if (write_new)
+          valid_q <= 1'b1;
+        else if (removal & removal_onehot[b] & removal_single)
+          valid_q <= 1'b0;
+        else if (refill_drop & here_refill & refill_at_tail)
+          valid_q <= 1'b0;
+      end
+
+      // tail pointer
+      wire write_tail = (append_start & here_engine) | (scrub_tail_move & here_scrub);
+      wire tail_clk;
+      reg [9:0] tail_q;
+
+      mce_clock_gate u_tail_gate (
+        .clk         (clk),
+        .enable      (write_tail),
+        .test_enable (scan_en),
+        .gated_clk   (tail_clk)
+      );
+
+      always @(posedge tail_clk) begin
+        if (append_start)
+          tail_q <= engine_slot;
+        else
+          tail_q <= scrub_predecessor;
+      end
+
+      // renumbering cursor: the first record of this queue still in the old phase
+      wire follow_set = refill_valid & here_refill & refill_follow;
+      wire scrub_set = scrub_cursor_set & here_scrub;
+      wire pass_set = pass_cursor_set & here_pass;
+      wire write_cursor = pass_init | follow_set | scrub_set | pass_set;
+      wire cursor_clk;
+      reg       cursor_valid_q;
+      reg [9:0] cursor_slot_q;
+      reg [14:0] cursor_count_q;
+
+      mce_clock_gate u_cursor_gate (
+        .clk         (clk),
+        .enable      (write_cursor),
+        .test_enable (scan_en),
+        .gated_clk   (cursor_clk)
+      );
+
+      always @(posedge cursor_clk) begin
+        if (pass_init) begin
+          cursor_slot_q <= slot_q;
+          cursor_count_q <= stamp_q[14:0];
+        end else if (follow_set) begin
+          cursor_slot_q <= refill_slot;
+          cursor_count_q <= refill_stamp[14:0];
+        end else if (scrub_set) begin
+          cursor_slot_q <= scrub_current;
+          cursor_count_q <= engine_record[24:10];
+        end else begin
+          cursor_slot_q <= pass_next;
+          cursor_count_q <= engine_record[24:10];
+        end
+      end
+
+      always @(posedge clk) begin
+        if (!reset_n)
+          cursor_valid_q <= 1'b0;
+        else if (pass_init)
+          cursor_valid_q <= valid_q & (stamp_q[15] != stamp_phase);
+        else if (follow_set)
+          cursor_valid_q <= refill_old & ~(refill_dead & refill_at_tail);
+        else if (refill_drop & here_refill & refill_at_tail & refill_cursor_here)
+          cursor_valid_q <= 1'b0;
+        else if (removal & removal_onehot[b] & removal_single & removal_cursor)
+          cursor_valid_q <= 1'b0;
+        else if ((scrub_set | pass_set) & ~pass_cursor_old)
+          cursor_valid_q <= 1'b0;
+        else if ((scrub_cursor_end & here_scrub) | (pass_cursor_end & here_pass))
+          cursor_valid_q <= 1'b0;
+      end
+
+      assign head_valid[b] = valid_q;
+      assign head_slot[10*b +: 10] = slot_q;
+      assign head_id[19*b +: 19] = id_q;
+      assign head_qty[16*b +: 16] = qty_q;
+      assign head_stamp[16*b +: 16] = stamp_q;
+      assign head_next[10*b +: 10] = next_q;
+      assign tail[10*b +: 10] = tail_q;
+      assign cursor_valid[b] = cursor_valid_q;
+      assign cursor_slot[10*b +: 10] = cursor_slot_q;
+      assign cursor_count[15*b +: 15] = cursor_count_q;
+
+      // tree view with the refill bypass at this leaf
+      assign view_valid[b] = valid_q;
+      assign view_qty[16*b +: 16] = (bypass & here_refill) ? refill_qty : qty_q;
+    end
+  endgenerate
+
+  assign view_hold = refill_drop;
+
+  // allocation map
+  wire       allocate_set = command_valid & command_allocate;
+  wire       clear_removal = removal & removal_free;
+  wire       clear_any = clear_removal | refill_drop | scrub_unlink;
+  wire [9:0] clear_slot = clear_removal ? removal_slot : (refill_drop ? refill_slot : scrub_current);
+
+  // set and clear decoded in two halves of five address bits
+  wire [31:0] set_high = {31'd0, allocate_set} << command_slot[9:5];
+  wire [31:0] set_low = 32'd1 << command_slot[4:0];
+  wire [31:0] clear_high = {31'd0, clear_any} << clear_slot[9:5];
+  wire [31:0] clear_low = 32'd1 << clear_slot[4:0];
+
+  generate
+    for (b = 0; b < 1024; b = b + 1) begin : allocation
+      wire set_bit = set_high[b / 32] & set_low[b % 32];
+      wire clear_bit = clear_high[b / 32] & clear_low[b % 32];
+
+      always @(posedge clk) begin
+        if (!reset_n)
+          allocated[b] <= 1'b0;
+        else if (set_bit)
+          allocated[b] <= 1'b1;
+        else if (clear_bit)
+          allocated[b] <= 1'b0;
+      end
+    end
+  endgenerate
+
+  // next free slot, searched one bank at a time and one cycle behind the map
+  wire [255:0] search_used = allocated[256*search_bank +: 256];
+  wire [8:0]   search = first_free(search_used);
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      search_bank <= 2'd0;
+      free_valid <= 1'b0;
+      free_bank <= 2'd0;
+      free_index <= 8'd0;
+      allocate_block <= 1'b0;
+    end else begin
+      free_valid <= search[8];
+      free_bank <= search_bank;
+      free_index <= search[7:0];
+      if (~search[8])
+        search_bank <= search_bank + 1'b1;
+      allocate_block <= allocate_set;
+    end
+  end
+
+  assign allocate_ok = free_valid & ~allocate_block;
+  assign allocate_slot = {free_bank, free_index};
+
+  // live and dead counts
+  wire live_up = allocate_set;
+  wire live_down = (removal & removal_free) | cancel_deep_found;
+  wire dead_up = cancel_deep_found;
+  wire dead_down = refill_drop | scrub_unlink;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      live_count <= 11'd0;
+      dead_count <= 11'd0;
+    end else begin
+      live_count <= live_count + {10'd0, live_up} - {10'd0, live_down};
+      dead_count <= dead_count + {10'd0, dead_up} - {10'd0, dead_down};
+    end
+  end
+
+endmodule

@@ -1,0 +1,1678 @@
+`timescale 1ns/1ps
+
+module mce_tb;
+  import mce_model_pkg::*;
+
+  localparam int BUY = 0;
+  localparam int SELL = 1;
+
+  localparam bit [7:0] ADDR_LIVE_BUY = 8'h80;
+  localparam bit [7:0] ADDR_LIVE_SELL = 8'h81;
+  localparam bit [7:0] ADDR_DEAD_BUY = 8'h82;
+  localparam bit [7:0] ADDR_DEAD_SELL = 8'h83;
+  localparam bit [7:0] ADDR_PARAM = 8'h84;
+  localparam bit [7:0] ADDR_STATUS = 8'h85;
+
+  real period_ns;
+  string test_name;
+  longint unsigned seed;
+  longint unsigned rng_state;
+
+  logic clk;
+  logic rst_n;
+  logic cfg_clk;
+  logic cfg_rst_n;
+  logic ord_valid;
+  wire ord_ready;
+  logic [127:0] ord_data;
+  wire rpt_valid;
+  logic rpt_ready;
+  wire [127:0] rpt_data;
+  logic mid_valid;
+  logic [31:0] mid_price;
+  logic cfg_req;
+  logic cfg_write;
+  logic [7:0] cfg_addr;
+  logic [15:0] cfg_wdata;
+  wire cfg_ack;
+  wire [15:0] cfg_rdata;
+  logic scan_en;
+  logic test_mode;
+  logic [7:0] scan_in;
+  wire [7:0] scan_out;
+
+  mce dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ord_valid(ord_valid),
+    .ord_ready(ord_ready),
+    .ord_data(ord_data),
+    .rpt_valid(rpt_valid),
+    .rpt_ready(rpt_ready),
+    .rpt_data(rpt_data),
+    .mid_valid(mid_valid),
+    .mid_price(mid_price),
+    .cfg_clk(cfg_clk),
+    .cfg_rst_n(cfg_rst_n),
+    .cfg_req(cfg_req),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_ack(cfg_ack),
+    .cfg_rdata(cfg_rdata),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // bench state
+  mce_model model;
+  mce_config cfg_now;
+  mce_operation current_operation;
+  bit [127:0] send_queue [$];
+  mce_operation accepted [$];
+  mce_expect expected [$];
+
+  longint cycle;
+  longint watchdog_cycles;
+  longint idle_cycles;
+  bit checking;
+  bit failed;
+  int reset_edges;
+  bit price_taken;
+  int cfg_reset_edges;
+
+  bit hold_orders;
+  int queue_generation;
+  int presented_generation;
+  int gap_percent;
+  int drop_valid_percent;
+  bit [18:0] next_id;
+
+  int ready_mode;
+  int ready_percent;
+  int stall_max;
+  int ready_run;
+  int stall_length;
+  bit ready_value;
+
+  bit report_stalled;
+  bit [127:0] report_held;
+
+  bit [31:0] price_value [$];
+  longint price_from [$];
+  bit price_random;
+  int price_interval;
+
+  longint accepted_count;
+  longint reports_seen;
+  longint operations_done;
+  longint last_report_cycle;
+  longint last_accept_cycle;
+  bit log_accepts;
+  longint accept_log [$];
+  bit log_fills;
+  longint fill_log [$];
+  bit log_first;
+  longint first_report_log [$];
+  longint first_fill_cycle;
+
+  bit [18:0] recent_id [$];
+  bit recent_side [$];
+
+  // clocks
+  initial begin
+    clk = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.25;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // register port clock, asynchronous with an odd phase
+  initial begin
+    cfg_clk = 0;
+    #3.37;
+    forever #5.0 cfg_clk = ~cfg_clk;
+  end
+
+  // random numbers
+  function automatic int unsigned random_word();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 7;
+    rng_state ^= rng_state << 17;
+    return rng_state[47:16];
+  endfunction
+
+  function automatic int range(int low, int high);
+    if (high <= low) return low;
+    return low + int'(random_word() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return range(0, 99) < percent;
+  endfunction
+
+  // failure
+  function automatic void fail(string message);
+    if (failed) return;
+    failed = 1;
+    $display("ERROR: test=%s seed=%0d cycle=%0d time=%0t: %s", test_name, seed, cycle, $time, message);
+    if (current_operation != null) begin
+      $display("ERROR: operation in check 0x%032h accepted at cycle %0d", current_operation.word,
+               current_operation.cycle);
+      for (int c = 0; c < 8; c++)
+        $display("ERROR: class %0d threshold %0d edges %0d %0d %0d", c, current_operation.cfg.threshold[c],
+                 current_operation.cfg.band_edge[c][0], current_operation.cfg.band_edge[c][1],
+                 current_operation.cfg.band_edge[c][2]);
+    end
+    $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  // order words
+  function automatic bit [18:0] new_id();
+    next_id = next_id + 1;
+    if (next_id == 0) next_id = 1;
+    return next_id;
+  endfunction
+
+  function automatic bit [127:0] order_word(bit side, bit [18:0] id, int quantity, int min_class);
+    bit [127:0] word = '0;
+    word[127:124] = 4'(OPCODE_ORDER);
+    word[123] = side;
+    word[114:96] = id;
+    word[95:80] = 16'(quantity);
+    word[78:76] = 3'(min_class);
+    return word;
+  endfunction
+
+  function automatic bit [127:0] cancel_word(bit side, bit [18:0] id, bit [10:0] handle);
+    bit [127:0] word = '0;
+    word[127:124] = 4'(OPCODE_CANCEL);
+    word[123] = side;
+    word[114:96] = id;
+    word[74:64] = handle;
+    return word;
+  endfunction
+
+  function automatic bit [127:0] unknown_word(int opcode, bit side, bit [18:0] id);
+    bit [127:0] word = '0;
+    word[127:124] = 4'(opcode);
+    word[123] = side;
+    word[114:96] = id;
+    return word;
+  endfunction
+
+  function automatic bit [18:0] send_order(bit side, int quantity, int min_class);
+    bit [18:0] id = new_id();
+    send_queue.push_back(order_word(side, id, quantity, min_class));
+    recent_id.push_back(id);
+    recent_side.push_back(side);
+    if (recent_id.size() > 512) begin
+      void'(recent_id.pop_front());
+      void'(recent_side.pop_front());
+    end
+    return id;
+  endfunction
+
+  function automatic void send_cancel(bit side, bit [18:0] id, bit [10:0] handle);
+    send_queue.push_back(cancel_word(side, id, handle));
+  endfunction
+
+  function automatic int handle_of(bit side, bit [18:0] id);
+    mce_order order = model.find_live(side, id);
+    if (order == null || order.handle < 0) return -1;
+    return {side, 10'(order.handle)};
+  endfunction
+
+  function automatic bit outstanding();
+    return send_queue.size() != 0 || accepted.size() != 0 || expected.size() != 0;
+  endfunction
+
+  // reset and edge bookkeeping
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (!rst_n) begin
+      reset_edges <= reset_edges + 1;
+      price_taken <= 0;
+    end else begin
+      reset_edges <= 0;
+      if (mid_valid) price_taken <= 1;
+    end
+    if (ord_ready && ((!rst_n && reset_edges >= 1) || (rst_n && !price_taken)))
+      fail($sformatf("ord_ready is 1 %s", rst_n ? "before a price was taken after reset" : "during core reset"));
+    if (!rst_n && reset_edges >= 1 && rpt_valid)
+      fail("rpt_valid is 1 during core reset");
+    if (cycle > watchdog_cycles)
+      fail($sformatf("watchdog: run exceeded %0d cycles", watchdog_cycles));
+  end
+
+  // order port
+  always @(posedge clk) begin
+    // a word presented before the bench dropped its queue at a reset is not taken from the new queue
+    if (ord_valid && ord_ready && presented_generation == queue_generation) begin
+      if (send_queue.size() == 0) begin
+        fail("order transfer with nothing to send");
+      end else begin
+        automatic bit [127:0] word = send_queue.pop_front();
+        if (rst_n && checking) begin
+          automatic mce_operation operation = new(word, cycle, cfg_now);
+          accepted.push_back(operation);
+          accepted_count++;
+          last_accept_cycle = cycle;
+          if (log_accepts) accept_log.push_back(cycle);
+        end
+      end
+    end
+    if (send_queue.size() != 0 && !hold_orders && !(ord_valid && !ord_ready && chance(drop_valid_percent))
+        && !(!ord_valid && chance(gap_percent))) begin
+      ord_valid <= 1;
+      ord_data <= send_queue[0];
+      presented_generation <= queue_generation;
+    end else begin
+      ord_valid <= 0;
+      ord_data <= {random_word(), random_word(), random_word(), random_word()};
+    end
+  end
+
+  // report port
+  function automatic string check_price(bit [31:0] price, longint accept_cycle);
+    string seen_list = "";
+    for (int i = price_value.size() - 1; i >= 0; i--) begin
+      if (price_value[i] == price) return "";
+      seen_list = $sformatf("%s 0x%08h", seen_list, price_value[i]);
+      if (price_from[i] <= accept_cycle - 4) break;
+    end
+    return $sformatf("fill price 0x%08h is none of the prices in force:%s", price, seen_list);
+  endfunction
+
+  function automatic void check_report(bit [127:0] seen);
+    mce_expect want;
+    string problem;
+    if (expected.size() == 0) begin
+      if (accepted.size() == 0) begin
+        fail($sformatf("report with no operation outstanding: %s", report_text(seen)));
+        return;
+      end
+      current_operation = accepted.pop_front();
+      model.execute(current_operation.word, current_operation.cfg, expected);
+      if (log_first) first_report_log.push_back(cycle - current_operation.cycle);
+    end
+    want = expected.pop_front();
+    problem = model.compare(want, seen);
+    if (problem == "" && want.check == CHECK_FILL) problem = check_price(seen[31:0], current_operation.cycle);
+    if (problem != "") begin
+      fail($sformatf("report %0d: %s", reports_seen, problem));
+      return;
+    end
+    reports_seen++;
+    last_report_cycle = cycle;
+    if (want.check == CHECK_FILL) begin
+      if (first_fill_cycle < 0) first_fill_cycle = cycle;
+      if (log_fills) fill_log.push_back(cycle);
+    end
+    if (expected.size() == 0) operations_done++;
+  endfunction
+
+  function automatic bit next_ready();
+    case (ready_mode)
+      0: return 1;
+      1: return chance(ready_percent);
+      2: begin
+        if (ready_run <= 0) begin
+          ready_value = !ready_value;
+          if (ready_value) ready_run = range(stall_length, stall_length + 48);
+          else begin
+            stall_length = range(1, stall_max);
+            ready_run = stall_length;
+          end
+        end
+        ready_run--;
+        return ready_value;
+      end
+      default: return 0;
+    endcase
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      report_stalled <= 0;
+    end else if (checking) begin
+      if (report_stalled && (!rpt_valid || rpt_data != report_held))
+        fail("rpt_valid or rpt_data changed while rpt_ready was 0");
+      if (rpt_valid && rpt_ready) check_report(rpt_data);
+      report_stalled <= rpt_valid && !rpt_ready;
+      report_held <= rpt_data;
+    end
+    rpt_ready <= next_ready();
+  end
+
+  // progress watchdog
+  always @(posedge clk) begin
+    if (rst_n && checking && outstanding() && !(rpt_valid && rpt_ready) && !(ord_valid && ord_ready) && rpt_ready
+        && !hold_orders)
+      idle_cycles <= idle_cycles + 1;
+    else
+      idle_cycles <= 0;
+    if (idle_cycles > 20000) fail("no transfer on the order or report port for 20000 cycles with work outstanding");
+  end
+
+  // midpoint feed, held valid every cycle
+  always @(posedge clk) begin
+    if (rst_n && mid_valid) begin
+      if (price_value.size() == 0 || price_value[$] != mid_price) begin
+        price_value.push_back(mid_price);
+        price_from.push_back(cycle);
+        if (price_value.size() > 256) begin
+          void'(price_value.pop_front());
+          void'(price_from.pop_front());
+        end
+      end
+    end
+    if (price_random && rst_n && range(1, price_interval) == 1) mid_price <= random_word();
+  end
+
+  function automatic void set_price(bit [31:0] price);
+    mid_price = price;
+  endfunction
+
+  // register port checks
+  always @(posedge cfg_clk) begin
+    if (!cfg_rst_n) cfg_reset_edges <= cfg_reset_edges + 1;
+    else cfg_reset_edges <= 0;
+    if (!cfg_rst_n && cfg_reset_edges >= 1 && cfg_ack) fail("cfg_ack is 1 during register-port reset");
+  end
+
+  // a register-port request must wait while the core is in reset
+  realtime core_reset_fall;
+  realtime core_reset_rise;
+  realtime last_ack_time;
+  bit ack_seen;
+
+  always @(negedge rst_n) core_reset_fall = $realtime;
+
+  always @(posedge cfg_clk) begin
+    if (cfg_ack && !ack_seen && !rst_n && $realtime - core_reset_fall > 60.0)
+      fail("cfg_ack rose while the core was in reset");
+    ack_seen <= cfg_ack;
+  end
+
+  // waiting
+  task automatic clocks(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_quiet(int limit = 200000);
+    int waited = 0;
+    while (outstanding() || ord_valid) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) fail($sformatf("operations still outstanding after %0d cycles (%0d to send, %0d accepted, %0d reports expected)",
+                                         limit, send_queue.size(), accepted.size(), expected.size()));
+    end
+    @(posedge clk);
+  endtask
+
+  task automatic wait_ready(int limit = 20000);
+    int waited = 0;
+    while (!ord_ready) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) fail($sformatf("ord_ready still 0 %0d cycles after reset", limit));
+    end
+  endtask
+
+  // register port, four-phase
+  function automatic void apply_register(mce_config target, bit [7:0] address, bit [15:0] data);
+    if (address < 8) begin
+      target.threshold[address] = data;
+    end else if (address >= 8'h10 && address < 8'h50) begin
+      int c = (address - 8'h10) / 8;
+      int k = (address - 8'h10) % 8;
+      if (k < model.bands - 1) target.band_edge[c][k] = data;
+    end
+  endfunction
+
+  function automatic bit [15:0] register_value(mce_config source, bit [7:0] address);
+    if (address < 8) return source.threshold[address];
+    if (address >= 8'h10 && address < 8'h50) begin
+      int c = (address - 8'h10) / 8;
+      int k = (address - 8'h10) % 8;
+      return (k < model.bands - 1) ? source.band_edge[c][k] : 16'h0;
+    end
+    return 0;
+  endfunction
+
+  task automatic cfg_access(bit write, bit [7:0] address, bit [15:0] data, output bit [15:0] read_data,
+                            input int limit = 3000);
+    int waited = 0;
+    cfg_write <= write;
+    cfg_addr <= address;
+    cfg_wdata <= data;
+    @(posedge cfg_clk);
+    cfg_req <= 1;
+    do begin
+      @(posedge cfg_clk);
+      waited++;
+      if (waited > limit) fail($sformatf("no cfg_ack for address 0x%02h", address));
+    end while (!cfg_ack);
+    read_data = cfg_rdata;
+    last_ack_time = $realtime;
+    if (write) begin
+      mce_config updated = cfg_now.copy();
+      apply_register(updated, address, data);
+      cfg_now = updated;
+    end
+    cfg_req <= 0;
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      waited++;
+      if (waited > limit) fail($sformatf("cfg_ack stuck at 1 for address 0x%02h", address));
+    end while (cfg_ack);
+    cfg_write <= random_word();
+    cfg_addr <= random_word();
+    cfg_wdata <= random_word();
+  endtask
+
+  task automatic cfg_set(bit [7:0] address, bit [15:0] data);
+    bit [15:0] ignored;
+    cfg_access(1, address, data, ignored);
+  endtask
+
+  task automatic cfg_get(bit [7:0] address, output bit [15:0] data);
+    cfg_access(0, address, data, data);
+  endtask
+
+  task automatic set_threshold(int min_class, bit [15:0] value);
+    cfg_set(8'(min_class), value);
+  endtask
+
+  task automatic set_edges(int min_class, bit [15:0] edge0, bit [15:0] edge1, bit [15:0] edge2);
+    bit [15:0] value [3] = '{edge0, edge1, edge2};
+    for (int k = 0; k < model.bands - 1 && k < 3; k++)
+      cfg_set(8'(8'h10 + 8 * min_class + k), value[k]);
+  endtask
+
+  // reads every status register and checks it against the model; the book must be quiet
+  task automatic check_counts();
+    bit [15:0] value;
+    for (int side = 0; side < 2; side++) begin
+      cfg_get(8'(ADDR_LIVE_BUY + side), value);
+      if (value != model.live_count[side])
+        fail($sformatf("LIVE_%s reads %0d, model holds %0d", side ? "SELL" : "BUY", value, model.live_count[side]));
+      cfg_get(8'(ADDR_DEAD_BUY + side), value);
+      if (value > model.dead_count[side] || value + model.live_count[side] > SLOTS)
+        fail($sformatf("DEAD_%s reads %0d, at most %0d cancelled records can still be linked",
+                       side ? "SELL" : "BUY", value, model.dead_count[side]));
+    end
+    cfg_get(ADDR_STATUS, value);
+    if (value != 1) fail($sformatf("STATUS reads 0x%04h with a price taken and no operation outstanding", value));
+  endtask
+
+  // waits for the scrubber to reclaim every cancelled record
+  task automatic wait_scrubbed(int limit = 20000);
+    bit [15:0] dead_buy;
+    bit [15:0] dead_sell;
+    int waited = 0;
+    do begin
+      cfg_get(ADDR_DEAD_BUY, dead_buy);
+      cfg_get(ADDR_DEAD_SELL, dead_sell);
+      if (dead_buy > model.dead_count[0] || dead_sell > model.dead_count[1])
+        fail($sformatf("dead counts %0d %0d exceed the cancelled records %0d %0d", dead_buy, dead_sell,
+                       model.dead_count[0], model.dead_count[1]));
+      waited += 200;
+      if (waited > limit) fail($sformatf("dead records still linked after %0d ns of idle time", limit));
+    end while (dead_buy != 0 || dead_sell != 0);
+  endtask
+
+  // resets
+  task automatic clear_bench_state();
+    queue_generation++;
+    send_queue.delete();
+    accepted.delete();
+    expected.delete();
+    current_operation = null;
+    model.reset();
+    cfg_now = new();
+    price_value.delete();
+    price_from.delete();
+  endtask
+
+  task automatic bring_up(bit [31:0] price);
+    checking = 1;
+    mid_price = price;
+    mid_valid = 1;
+    wait_ready();
+  endtask
+
+  task automatic read_param();
+    bit [15:0] value;
+    cfg_get(ADDR_PARAM, value);
+    if (value < 3 || value > 6) fail($sformatf("PARAM reads %0d bands, outside 3 to 6", value));
+    model.bands = value;
+  endtask
+
+  task automatic cancel_all(bit side);
+    wait_quiet();
+    foreach (model.live_by_id[side][id])
+      send_cancel(side, 19'(id), {side, 10'(model.live_by_id[side][id].handle)});
+    wait_quiet();
+  endtask
+
+  task automatic print_figure(string name, real value);
+    $display("FIGURE %s %0.3f", name, value);
+  endtask
+
+  // traffic
+  function automatic int random_quantity();
+    int r = range(0, 99);
+    if (r < 40) return range(1, 20);
+    if (r < 70) return range(20, 200);
+    if (r < 90) return range(200, 3000);
+    return range(3000, 65535);
+  endfunction
+
+  function automatic void random_operation();
+    int r = range(0, 99);
+    if (r < 62) begin
+      bit side = range(0, 1);
+      int quantity = random_quantity();
+      if (model.live_count[side] > 700 && chance(50)) begin
+        side = !side;
+        quantity = range(5000, 65535);
+      end
+      void'(send_order(side, quantity, range(0, 7)));
+    end else if (r < 84 && recent_id.size() > 0) begin
+      int pick = range(0, recent_id.size() - 1);
+      int handle = handle_of(recent_side[pick], recent_id[pick]);
+      if (handle < 0) handle = {recent_side[pick], 10'(range(0, 1023))};
+      send_cancel(recent_side[pick], recent_id[pick], 11'(handle));
+    end else if (r < 88) begin
+      int pick = (recent_id.size() > 0) ? range(0, recent_id.size() - 1) : -1;
+      bit side = (pick >= 0) ? recent_side[pick] : 0;
+      bit [18:0] id = (pick >= 0) ? recent_id[pick] : 7;
+      int handle = (pick >= 0) ? handle_of(side, id) : -1;
+      case (range(0, 2))
+        0: send_cancel(side, id ^ 19'h40, (handle < 0) ? 11'h0 : 11'(handle));
+        1: send_cancel(!side, id, (handle < 0) ? 11'h0 : 11'(handle));
+        default: send_cancel(side, id, {side, 10'(range(0, 1023))});
+      endcase
+    end else if (r < 94) begin
+      void'(send_order(range(0, 1), 0, range(0, 7)));
+    end else begin
+      int opcode = range(0, 15);
+      if (opcode == OPCODE_ORDER || opcode == OPCODE_CANCEL) opcode = 0;
+      send_queue.push_back(unknown_word(opcode, range(0, 1), new_id()));
+    end
+  endfunction
+
+  task automatic random_config();
+    for (int c = 0; c < 8; c++) begin
+      int base = range(0, 2);
+      set_threshold(c, chance(30) ? 0 : range(1, base == 0 ? 30 : (base == 1 ? 300 : 4000)));
+      if (chance(85)) set_edges(c, range(5, 100), range(100, 1000), range(1000, 20000));
+      else set_edges(c, range(0, 65535), range(0, 65535), range(0, 65535));
+    end
+  endtask
+
+  task automatic run_random(int count, int quiet_every);
+    for (int i = 0; i < count; i++) begin
+      random_operation();
+      while (send_queue.size() > 8) @(posedge clk);
+      if (quiet_every > 0 && (i % quiet_every) == quiet_every - 1) begin
+        wait_quiet();
+        if (chance(50)) check_counts();
+        if (chance(40)) begin
+          int c = range(0, 7);
+          if (chance(50)) set_threshold(c, chance(30) ? 0 : range(1, 500));
+          else set_edges(c, range(5, 100), range(100, 1000), range(1000, 20000));
+        end
+        if (chance(50)) set_price(random_word());
+      end
+    end
+    wait_quiet();
+  endtask
+
+  // tests
+  task automatic test_basic();
+    bit [18:0] buy_id;
+    bit [18:0] deep [5];
+    bit [18:0] id;
+    int handle;
+
+    set_edges(0, 100, 1000, 10000);
+    set_edges(1, 10, 100, 1000);
+
+    // rest, partial fill with migration, full fill and rest
+    buy_id = send_order(BUY, 100, 0);
+    void'(send_order(SELL, 40, 0));
+    id = send_order(SELL, 100, 0);
+    wait_quiet();
+    check_counts();
+
+    // head cancel
+    handle = handle_of(SELL, id);
+    if (handle < 0) fail("resting sell has no handle");
+    send_cancel(SELL, id, 11'(handle));
+    send_cancel(SELL, id, 11'(handle));
+    wait_quiet();
+
+    // deep cancels in one bucket, then a sweep across them
+    foreach (deep[i]) deep[i] = send_order(BUY, 20 + i, 1);
+    wait_quiet();
+    send_cancel(BUY, deep[2], 11'(handle_of(BUY, deep[2])));
+    send_cancel(BUY, deep[3], 11'(handle_of(BUY, deep[3])));
+    wait_quiet();
+    check_counts();
+    void'(send_order(SELL, 200, 0));
+    wait_quiet();
+
+    // rejects and unknown opcodes
+    void'(send_order(BUY, 0, 3));
+    void'(send_order(SELL, 0, 7));
+    send_queue.push_back(unknown_word(0, BUY, new_id()));
+    send_queue.push_back(unknown_word(3, SELL, new_id()));
+    send_queue.push_back(unknown_word(15, BUY, new_id()));
+
+    // wrong id, wrong side, free slot
+    buy_id = send_order(BUY, 77, 2);
+    wait_quiet();
+    handle = handle_of(BUY, buy_id);
+    send_cancel(BUY, buy_id + 1, 11'(handle));
+    send_cancel(SELL, buy_id, 11'(handle));
+    send_cancel(BUY, buy_id, 11'(handle) ^ 11'h400);
+    send_cancel(BUY, buy_id, 11'(handle) ^ 11'h001);
+    send_cancel(BUY, buy_id, 11'(handle));
+    wait_quiet();
+    check_counts();
+
+    // mixed traffic with thresholds
+    set_threshold(2, 50);
+    set_threshold(5, 500);
+    set_price(32'h0001_86a0);
+    run_random(300, 60);
+    check_counts();
+  endtask
+
+  task automatic test_sweep();
+    int total = 0;
+    real fill_cycles;
+    int first_rest;
+    int first_fill;
+    bit [18:0] id;
+
+    // first report latency on empty queues
+    clocks(50);
+    log_first = 1;
+    first_report_log.delete();
+    id = send_order(BUY, 10, 0);
+    wait_quiet();
+    first_rest = first_report_log[0];
+    clocks(50);
+    first_report_log.delete();
+    void'(send_order(SELL, 10, 0));
+    wait_quiet();
+    first_fill = first_report_log[0];
+    log_first = 0;
+    $display("first report: rest %0d cycles, fill %0d cycles", first_rest, first_fill);
+    print_figure("first_report_cycles", (first_rest > first_fill) ? first_rest : first_fill);
+
+    // one bucket, pop and refill
+    for (int i = 0; i < 96; i++) begin
+      int quantity = range(5, 40);
+      total += quantity;
+      void'(send_order(SELL, quantity, 0));
+    end
+    wait_quiet();
+    check_counts();
+    fill_log.delete();
+    log_fills = 1;
+    void'(send_order(BUY, total, 0));
+    wait_quiet();
+    log_fills = 0;
+    if (fill_log.size() != 96) fail($sformatf("sweep gave %0d fills", fill_log.size()));
+    fill_cycles = real'(fill_log[$] - fill_log[0]) / (fill_log.size() - 1);
+    print_figure("fill_cycles", fill_cycles);
+
+    // many buckets, oldest first across them
+    set_edges(0, 10, 20, 30);
+    set_edges(3, 15, 25, 35);
+    total = 0;
+    for (int i = 0; i < 96; i++) begin
+      int quantity = range(1, 40);
+      total += quantity;
+      void'(send_order(BUY, quantity, (i % 3 == 0) ? 3 : 0));
+    end
+    wait_quiet();
+    fill_log.delete();
+    log_fills = 1;
+    void'(send_order(SELL, total + 5, 6));
+    wait_quiet();
+    log_fills = 0;
+    print_figure("bucket_sweep_fill_cycles", real'(fill_log[$] - fill_log[0]) / (fill_log.size() - 1));
+    check_counts();
+  endtask
+
+  task automatic measure_stream(int count, int quantity, int resting, output real per_operation);
+    for (int i = 0; i < count; i++) void'(send_order(SELL, resting, 0));
+    wait_quiet();
+    fill_log.delete();
+    log_fills = 1;
+    for (int i = 0; i < count; i++) void'(send_order(BUY, quantity, 0));
+    wait_quiet();
+    log_fills = 0;
+    if (fill_log.size() != count) fail($sformatf("stream of %0d aggressors gave %0d fills", count, fill_log.size()));
+    per_operation = real'(fill_log[count - 11] - fill_log[10]) / (count - 21);
+    cancel_all(SELL);
+  endtask
+
+  // a residual at or just below an edge, seen through an aggressor whose minimum is one above it
+  task automatic probe_edge(int edge_value, int fill);
+    void'(send_order(SELL, edge_value + 5, 2));
+    wait_quiet();
+    void'(send_order(BUY, fill, 0));
+    void'(send_order(SELL, edge_value + 50, 2));
+    wait_quiet();
+    set_threshold(3, 16'(edge_value + 1));
+    void'(send_order(BUY, 60000, 3));
+    wait_quiet();
+    cancel_all(SELL);
+    cancel_all(BUY);
+  endtask
+
+  task automatic test_migrate();
+    real plain;
+    real moving;
+
+    set_edges(0, 100, 1000, 10000);
+    set_edges(1, 100, 1000, 10000);
+    set_edges(2, 100, 1000, 10000);
+
+    // a residual that drops two bands goes to the tail of the lowest one
+    void'(send_order(SELL, 20000, 0));
+    void'(send_order(SELL, 60, 0));
+    void'(send_order(SELL, 500, 0));
+    wait_quiet();
+    void'(send_order(BUY, 19950, 0));
+    void'(send_order(SELL, 700, 0));
+    wait_quiet();
+    set_threshold(1, 55);
+    void'(send_order(BUY, 2000, 1));
+    wait_quiet();
+    void'(send_order(SELL, 65535, 0));
+    wait_quiet();
+    cancel_all(SELL);
+
+    // one band down, into an empty and a non-empty bucket
+    set_threshold(1, 0);
+    void'(send_order(SELL, 1500, 1));
+    void'(send_order(SELL, 1400, 1));
+    void'(send_order(SELL, 150, 1));
+    wait_quiet();
+    void'(send_order(BUY, 600, 2));
+    void'(send_order(BUY, 1000, 2));
+    void'(send_order(BUY, 40, 2));
+    wait_quiet();
+    void'(send_order(BUY, 5000, 2));
+    wait_quiet();
+    cancel_all(BUY);
+
+    // append behind a one-record bucket, then sweep it
+    void'(send_order(BUY, 50, 1));
+    void'(send_order(BUY, 1200, 1));
+    wait_quiet();
+    void'(send_order(SELL, 1150, 4));
+    wait_quiet();
+    void'(send_order(SELL, 60, 4));
+    wait_quiet();
+    void'(send_order(SELL, 200, 4));
+    wait_quiet();
+    cancel_all(SELL);
+
+    // residuals at and just below each edge
+    probe_edge(100, 5);
+    probe_edge(100, 6);
+    probe_edge(1000, 5);
+    probe_edge(1000, 6);
+    probe_edge(10000, 5);
+    probe_edge(10000, 6);
+    probe_edge(10000, 9906);
+    probe_edge(1000, 906);
+
+    // random partial fills across the bands of three classes
+    set_threshold(3, 0);
+    for (int round = 0; round < 60; round++) begin
+      void'(send_order(SELL, range(1, 30000), range(0, 2)));
+      if (round % 3 == 2) void'(send_order(BUY, range(1, 20000), 0));
+    end
+    wait_quiet();
+    cancel_all(SELL);
+    cancel_all(BUY);
+    check_counts();
+
+    // migration cost
+    measure_stream(80, 100, 9000, plain);
+    measure_stream(80, 100, 1050, moving);
+    $display("cycles per operation: %0.3f without migration, %0.3f with migration", plain, moving);
+    print_figure("migration_cycles", moving - plain);
+    print_figure("single_fill_operation_cycles", plain);
+    check_counts();
+  endtask
+
+  task automatic test_cancel();
+    bit [18:0] first;
+    bit [18:0] second;
+    bit [18:0] ids [12];
+    int handle;
+    int reused = 0;
+
+    // stale handle after a fill, slot reused by a later rest
+    for (int round = 0; round < 8; round++) begin
+      first = send_order(SELL, 30, 0);
+      wait_quiet();
+      handle = handle_of(SELL, first);
+      void'(send_order(BUY, 30, 0));
+      second = send_order(SELL, 45, 0);
+      send_cancel(SELL, first, 11'(handle));
+      wait_quiet();
+      if (handle_of(SELL, second) == handle) reused++;
+      send_cancel(SELL, first, 11'(handle));
+      send_cancel(SELL, second, 11'(handle_of(SELL, second)));
+      wait_quiet();
+    end
+    $display("slot reused by the next rest in %0d of 8 rounds", reused);
+
+    // cancels queued ahead of and behind the fill that would take the order
+    first = send_order(SELL, 30, 0);
+    second = send_order(SELL, 31, 0);
+    wait_quiet();
+    send_cancel(SELL, first, 11'(handle_of(SELL, first)));
+    void'(send_order(BUY, 31, 0));
+    send_cancel(SELL, second, 11'(handle_of(SELL, second)));
+    wait_quiet();
+
+    // sweeps through buckets holding cancelled records, class threshold 0 and above 0
+    for (int pass = 0; pass < 6; pass++) begin
+      set_threshold(5, (pass % 2) ? 8 : 0);
+      for (int i = 0; i < 12; i++) ids[i] = send_order(SELL, 10 + i, 2);
+      void'(send_order(SELL, 40, 3));
+      wait_quiet();
+      for (int i = 0; i < 12; i++) begin
+        bit cancel_it;
+        case (pass / 2)
+          0: cancel_it = (i % 3 != 0);
+          1: cancel_it = (i > 1 && i < 11);
+          default: cancel_it = (i < 11);
+        endcase
+        if (cancel_it) send_cancel(SELL, ids[i], 11'(handle_of(SELL, ids[i])));
+      end
+      void'(send_order(BUY, (pass < 2) ? 30 : 25, 5));
+      void'(send_order(BUY, 200, 5));
+      wait_quiet();
+      check_counts();
+      cancel_all(SELL);
+      cancel_all(BUY);
+    end
+
+    // a cancel of a partly filled order and of a migrated one
+    set_edges(2, 100, 1000, 10000);
+    first = send_order(SELL, 5000, 2);
+    second = send_order(SELL, 1200, 2);
+    wait_quiet();
+    void'(send_order(BUY, 4100, 0));
+    void'(send_order(BUY, 300, 0));
+    wait_quiet();
+    send_cancel(SELL, first, 11'(handle_of(SELL, first)));
+    send_cancel(SELL, second, 11'(handle_of(SELL, second)));
+    wait_quiet();
+
+    // wrong id, wrong side, free slot, junk handles
+    first = send_order(BUY, 900, 4);
+    wait_quiet();
+    handle = handle_of(BUY, first);
+    send_cancel(BUY, first ^ 19'h1, 11'(handle));
+    send_cancel(BUY, first ^ 19'h40000, 11'(handle));
+    send_cancel(SELL, first, 11'(handle));
+    send_cancel(SELL, first, 11'(handle) | 11'h400);
+    send_cancel(BUY, first, 11'(handle) | 11'h400);
+    for (int i = 0; i < 8; i++) send_cancel(BUY, first, 11'(range(0, 1023)));
+    send_cancel(BUY, first, 11'(handle));
+    send_cancel(BUY, first, 11'(handle));
+    wait_quiet();
+
+    // random cancels against a deep book, with sweeps between them
+    set_threshold(0, 60);
+    for (int i = 0; i < 240; i++) void'(send_order(i % 2, range(1, 50), range(1, 7)));
+    wait_quiet();
+    for (int i = 0; i < 300; i++) begin
+      int pick = range(0, recent_id.size() - 1);
+      int found = handle_of(recent_side[pick], recent_id[pick]);
+      if (found >= 0) send_cancel(recent_side[pick], recent_id[pick], 11'(found));
+      else send_cancel(recent_side[pick], recent_id[pick], {recent_side[pick], 10'(range(0, 1023))});
+      if (i % 25 == 0) void'(send_order(i % 50 == 0, range(60, 400), 0));
+      while (send_queue.size() > 4) @(posedge clk);
+    end
+    wait_quiet();
+    check_counts();
+    wait_scrubbed();
+    set_threshold(0, 0);
+    void'(send_order(BUY, 65535, 0));
+    void'(send_order(SELL, 65535, 0));
+    wait_quiet();
+    check_counts();
+  endtask
+
+  task automatic test_full();
+    bit [18:0] ids [1024];
+    bit [18:0] sell_id;
+    int heads [$];
+    int total;
+
+    // one sell that no small buy can reach
+    set_threshold(3, 60000);
+    sell_id = send_order(SELL, 10, 3);
+    for (int i = 0; i < 1024; i++) begin
+      ids[i] = send_order(BUY, range(1, 9), i % 8);
+      while (send_queue.size() > 16) @(posedge clk);
+    end
+    wait_quiet();
+    check_counts();
+
+    // refused only at 1,024 live, after its fills
+    void'(send_order(BUY, 5, 2));
+    void'(send_order(BUY, 30, 0));
+    wait_quiet();
+    check_counts();
+
+    // dead records behind heads that never fill
+    for (int round = 0; round < 3; round++) begin
+      int cancelled = 0;
+      for (int i = 64; i < 1024 && cancelled < 10; i += 37 + round) begin
+        int handle = handle_of(BUY, ids[i]);
+        if (handle >= 0) begin
+          send_cancel(BUY, ids[i], 11'(handle));
+          cancelled++;
+        end
+      end
+      for (int i = 0; i < 10; i++) void'(send_order(BUY, range(1, 9), range(0, 7)));
+      heads.delete();
+      for (int b = 0; b < 8 * model.bands; b++)
+        if (model.head[BUY][b] != null && heads.size() < 5) heads.push_back(b);
+      foreach (heads[i])
+        send_cancel(BUY, model.head[BUY][heads[i]].id, {1'b0, 10'(model.head[BUY][heads[i]].handle)});
+      for (int i = 0; i < 6; i++) void'(send_order(BUY, range(1, 9), range(0, 7)));
+      wait_quiet();
+      check_counts();
+    end
+
+    // the full side, swept through its cancelled records
+    for (int i = 100; i < 1024; i += 3) begin
+      int handle = handle_of(BUY, ids[i]);
+      if (handle >= 0) send_cancel(BUY, ids[i], 11'(handle));
+    end
+    wait_quiet();
+    check_counts();
+    void'(send_order(SELL, 65535, 0));
+    wait_quiet();
+    check_counts();
+    wait_scrubbed();
+
+    // the sell side filled to the limit as well
+    set_threshold(4, 60000);
+    total = 1024 - model.live_count[SELL];
+    for (int i = 0; i < total; i++) begin
+      void'(send_order(SELL, range(1, 9), 4));
+      while (send_queue.size() > 16) @(posedge clk);
+    end
+    wait_quiet();
+    void'(send_order(SELL, 7, 4));
+    wait_quiet();
+    check_counts();
+  endtask
+
+  task automatic test_wrap();
+    int wraps;
+    longint target;
+    longint burned = 0;
+    longint next_mark;
+    int marks = 0;
+    int rounds = 0;
+    longint start_cycle;
+
+    if (!$value$plusargs("wraps=%d", wraps)) wraps = 4;
+    set_threshold(2, 100);
+    set_threshold(5, 10000);
+    set_threshold(6, 10000);
+    set_threshold(7, 10000);
+    set_edges(1, 10, 100, 1000);
+    set_edges(6, 100, 1000, 10000);
+
+    // the order that must keep its priority, and one younger order
+    void'(send_order(BUY, 20000, 7));
+    void'(send_order(BUY, 20000, 6));
+    wait_quiet();
+
+    // Each round rests one buy and migrates it three times, four stamps in four operations. The
+    // class 2 aggressors cannot reach the small residuals, which are swept together every 300 rounds.
+    target = 32768 + longint'(wraps - 1) * 31744 + 1000;
+    next_mark = 32768 - 400;
+    start_cycle = cycle;
+    while (burned < target) begin
+      void'(send_order(BUY, 1500, 1));
+      void'(send_order(SELL, 600, 2));
+      void'(send_order(SELL, 850, 2));
+      void'(send_order(SELL, 45, 2));
+      burned += 4;
+      rounds++;
+      if (rounds % 300 == 0) void'(send_order(SELL, 1500, 0));
+      if (burned >= next_mark) begin
+        void'(send_order(BUY, 20000, (marks % 2) ? 6 : 5));
+        burned++;
+        next_mark += (marks % 2) ? 31744 - 600 : 600;
+        marks++;
+      end
+      while (send_queue.size() > 40) @(posedge clk);
+    end
+    void'(send_order(SELL, 5 * (rounds % 300), 0));
+    wait_quiet();
+    $display("stamps taken on the buy side: %0d for %0d wraps of the count, %0d cycles", model.stamp[BUY], wraps,
+             cycle - start_cycle);
+    print_figure("wrap_stamps", model.stamp[BUY]);
+    check_counts();
+
+    // the oldest order fills first, then the younger ones in their order
+    void'(send_order(SELL, 65535, 0));
+    void'(send_order(SELL, 65535, 0));
+    wait_quiet();
+    check_counts();
+  endtask
+
+  task automatic test_backpressure();
+    longint start;
+    longint plain;
+    longint stalled;
+    int total;
+
+    // unstalled reference sweep
+    total = 0;
+    for (int i = 0; i < 150; i++) begin
+      int quantity = range(1, 30);
+      total += quantity;
+      void'(send_order(SELL, quantity, i % 2));
+    end
+    wait_quiet();
+    void'(send_order(BUY, total, 0));
+    start = cycle;
+    wait_quiet();
+    plain = last_report_cycle - start;
+
+    // short stalls of up to 32 cycles during an equal sweep
+    total = 0;
+    for (int i = 0; i < 150; i++) begin
+      int quantity = range(1, 30);
+      total += quantity;
+      void'(send_order(SELL, quantity, i % 2));
+    end
+    wait_quiet();
+    ready_mode = 2;
+    stall_max = 32;
+    ready_value = 1;
+    ready_run = 30;
+    void'(send_order(BUY, total, 0));
+    start = cycle;
+    wait_quiet();
+    stalled = last_report_cycle - start;
+    ready_mode = 0;
+    $display("sweep of 150: %0d cycles with rpt_ready 1, %0d cycles with stalls", plain, stalled);
+    print_figure("stalled_fill_cycles", real'(stalled - 32) / 150.0);
+    if (stalled > plain + 32 + 16)
+      fail($sformatf("stalls of up to 32 cycles slowed the sweep from %0d to %0d cycles", plain, stalled));
+
+    // a long stall that fills the report queue, with orders queued behind the sweep
+    total = 0;
+    for (int i = 0; i < 420; i++) begin
+      int quantity = range(1, 30);
+      total += quantity;
+      void'(send_order(SELL, quantity, range(0, 3)));
+      while (send_queue.size() > 16) @(posedge clk);
+    end
+    wait_quiet();
+    @(posedge clk);
+    ready_mode = 3;
+    void'(send_order(BUY, total, 0));
+    for (int i = 0; i < 60; i++) void'(send_order(i % 2, range(1, 100), range(0, 7)));
+    clocks(3000);
+    if (!rpt_valid) fail("no report waiting after a long stall");
+    ready_mode = 0;
+    wait_quiet();
+    check_counts();
+
+    // random ready with random traffic
+    ready_mode = 1;
+    ready_percent = 40;
+    run_random(300, 0);
+    ready_mode = 2;
+    stall_max = 32;
+    run_random(300, 100);
+    ready_mode = 0;
+    check_counts();
+  endtask
+
+  task automatic test_config();
+    bit [15:0] value;
+    bit [15:0] pattern [256];
+    int addresses [$];
+    int total = 0;
+
+    // every register and a spread of unused addresses, written then read
+    for (int a = 0; a < 256; a++)
+      if (a < 8'h50 || (a >= 8'h80 && a <= 8'h86) || a == 8'hff || a % 23 == 0) addresses.push_back(a);
+    foreach (addresses[i]) begin
+      pattern[i] = random_word();
+      cfg_set(8'(addresses[i]), pattern[i]);
+    end
+    foreach (addresses[i]) begin
+      int a = addresses[i];
+      bit [15:0] want;
+      cfg_get(8'(a), value);
+      case (a)
+        ADDR_LIVE_BUY, ADDR_LIVE_SELL, ADDR_DEAD_BUY, ADDR_DEAD_SELL: want = 0;
+        ADDR_PARAM: want = 16'(model.bands);
+        ADDR_STATUS: want = 1;
+        default: want = register_value(cfg_now, 8'(a));
+      endcase
+      if (value != want) fail($sformatf("register 0x%02h reads 0x%04h, expected 0x%04h", a, value, want));
+    end
+
+    // the written values drive matching
+    run_random(150, 50);
+    for (int c = 0; c < 8; c++) begin
+      set_threshold(c, 0);
+      set_edges(c, 0, 0, 0);
+    end
+    cancel_all(BUY);
+    cancel_all(SELL);
+
+    // a write during a sweep applies only to the operations after it
+    for (int i = 0; i < 300; i++) begin
+      int quantity = range(10, 20);
+      total += quantity;
+      void'(send_order(SELL, quantity, 0));
+      while (send_queue.size() > 16) @(posedge clk);
+    end
+    void'(send_order(SELL, 15, 0));
+    wait_quiet();
+    if (model.live_count[SELL] != 301) fail("sweep setup did not rest");
+    first_fill_cycle = -1;
+    void'(send_order(BUY, total, 1));
+    while (first_fill_cycle < 0) @(posedge clk);
+    set_threshold(1, 5000);
+    if (expected.size() == 0 && accepted.size() == 0) $display("note: the sweep ended before the write was acknowledged");
+    void'(send_order(BUY, 15, 1));
+    void'(send_order(BUY, 5000, 1));
+    wait_quiet();
+    check_counts();
+
+    // edges written mid-sweep: the head that migrates uses the values in force
+    cancel_all(SELL);
+    cancel_all(BUY);
+    set_edges(2, 100, 1000, 10000);
+    for (int i = 0; i < 200; i++) void'(send_order(SELL, 20, 0));
+    void'(send_order(SELL, 5000, 2));
+    wait_quiet();
+    first_fill_cycle = -1;
+    void'(send_order(BUY, 4000 + 4100, 0));
+    while (first_fill_cycle < 0) @(posedge clk);
+    set_edges(2, 100, 500, 800);
+    void'(send_order(SELL, 950, 2));
+    void'(send_order(BUY, 100, 0));
+    void'(send_order(BUY, 2000, 0));
+    wait_quiet();
+    check_counts();
+  endtask
+
+  task automatic test_throughput();
+    bit [18:0] ids [1000];
+    real order_cycles;
+    real cancel_cycles;
+
+    // resting stream, one side, every class
+    accept_log.delete();
+    log_accepts = 1;
+    for (int i = 0; i < 1000; i++) ids[i] = send_order(BUY, range(1, 60000), i % 8);
+    wait_quiet();
+    log_accepts = 0;
+    order_cycles = real'(accept_log[900] - accept_log[400]) / 500.0;
+    print_figure("order_cycles", order_cycles);
+    check_counts();
+
+    // cancel stream in random order, heads and deep records
+    for (int i = 999; i > 0; i--) begin
+      int j = range(0, i);
+      bit [18:0] swap = ids[i];
+      ids[i] = ids[j];
+      ids[j] = swap;
+    end
+    accept_log.delete();
+    log_accepts = 1;
+    for (int i = 0; i < 1000; i++) send_cancel(BUY, ids[i], 11'(handle_of(BUY, ids[i])));
+    wait_quiet();
+    log_accepts = 0;
+    cancel_cycles = real'(accept_log[900] - accept_log[400]) / 500.0;
+    print_figure("cancel_cycles", cancel_cycles);
+    check_counts();
+    wait_scrubbed();
+
+    // mixed stream of orders that rest and fill
+    accept_log.delete();
+    log_accepts = 1;
+    for (int i = 0; i < 600; i++) void'(send_order(i % 2, 10, 0));
+    wait_quiet();
+    log_accepts = 0;
+    print_figure("cross_order_cycles", real'(accept_log[500] - accept_log[100]) / 400.0);
+    check_counts();
+  endtask
+
+  task automatic test_workload();
+    int phases;
+    int rounds = 4;
+    int smalls = 64;
+    longint start_cycle;
+    longint start_fills;
+    longint start_migrations;
+    real start_ns;
+    int large_sizes [4] = '{1500, 4500, 6500, 2200};
+
+    if (!$value$plusargs("phases=%d", phases)) phases = 4;
+    set_threshold(0, 0);
+    set_threshold(2, 100);
+    set_edges(0, 10, 40, 70);
+    set_edges(2, 1000, 3000, 6000);
+    price_interval = 40;
+    price_random = 1;
+
+    start_cycle = cycle;
+    start_fills = model.fills;
+    start_migrations = model.migrations;
+    start_ns = $realtime;
+    fill_log.delete();
+    log_fills = 1;
+    for (int phase = 0; phase < phases; phase++) begin
+      bit resting = phase % 2;
+      int residual = 0;
+      for (int round = 0; round < rounds; round++) begin
+        int sum = 0;
+        int partial = large_sizes[(round + phase) % 4];
+        for (int i = 0; i < smalls; i++) begin
+          int quantity = range(1, 99);
+          sum += quantity;
+          void'(send_order(resting, quantity, 0));
+        end
+        void'(send_order(resting, 7000, 2));
+        void'(send_order(!resting, residual + sum + partial, 0));
+        residual = 7000 - partial;
+        while (send_queue.size() > 32) @(posedge clk);
+      end
+      void'(send_order(!resting, residual, 0));
+    end
+    wait_quiet();
+    log_fills = 0;
+    price_random = 0;
+    print_figure("storm_cycles", cycle - start_cycle);
+    print_figure("storm_fills", model.fills - start_fills);
+    print_figure("storm_migrations", model.migrations - start_migrations);
+    print_figure("storm_start_ns", start_ns);
+    print_figure("storm_end_ns", $realtime);
+    begin
+      longint sweep_cycles = 0;
+      longint sweep_fills = 0;
+      for (int i = 1; i < fill_log.size(); i++)
+        if (fill_log[i] - fill_log[i - 1] <= 8) begin
+          sweep_cycles += fill_log[i] - fill_log[i - 1];
+          sweep_fills++;
+        end
+      if (sweep_fills > 0) print_figure("storm_fill_cycles", real'(sweep_cycles) / sweep_fills);
+    end
+    if (model.live_count[0] != 0 || model.live_count[1] != 0) fail("storm left orders resting");
+    check_counts();
+  endtask
+
+  task automatic test_random();
+    int count;
+    if (!$value$plusargs("operations=%d", count)) count = 3000;
+    random_config();
+    price_interval = 200;
+    for (int block = 0; block < 6; block++) begin
+      ready_mode = block % 3;
+      ready_percent = 60;
+      stall_max = 24;
+      gap_percent = (block % 2) ? 30 : 0;
+      drop_valid_percent = (block % 2) ? 10 : 0;
+      run_random(count / 6, 97);
+      wait_quiet();
+      check_counts();
+      if (block == 2) random_config();
+    end
+    gap_percent = 0;
+    drop_valid_percent = 0;
+    ready_mode = 0;
+    wait_quiet();
+  endtask
+
+  // reset test helpers
+  task automatic core_reset(int low_cycles, real offset_ns, bit drop_price = 0);
+    #(offset_ns);
+    if (drop_price) mid_valid = 0;
+    rst_n = 0;
+    checking = 0;
+    clear_bench_state();
+    #(period_ns * low_cycles + 0.1);
+    rst_n = 1;
+    core_reset_rise = $realtime;
+    checking = 1;
+  endtask
+
+  task automatic check_empty_after_reset();
+    bit [15:0] value;
+    for (int a = 0; a < 8; a++) begin
+      cfg_get(8'(a), value);
+      if (value != 0) fail($sformatf("THRESHOLD[%0d] reads 0x%04h after a core reset", a, value));
+    end
+    cfg_get(8'h10, value);
+    if (value != 0) fail("EDGE[0][0] not cleared by a core reset");
+  endtask
+
+  task automatic load_book(int count);
+    for (int i = 0; i < count; i++) void'(send_order(BUY, range(10, 500), i % 8));
+  endtask
+
+  task automatic test_reset();
+    bit [15:0] value;
+    bit [15:0] previous;
+    bit [15:0] written;
+    bit acknowledged_after;
+
+    // book, thresholds and edges before the reset
+    set_threshold(1, 40);
+    set_edges(0, 100, 1000, 10000);
+    load_book(40);
+    wait_quiet();
+    check_counts();
+
+    // core reset alone in mid-traffic, then contra orders find an empty book
+    load_book(30);
+    for (int i = 0; i < 30; i++) void'(send_order(SELL, range(10, 500), 0));
+    clocks(60);
+    core_reset(4, 0.37, 1);
+    for (int i = 0; i < 20; i++) void'(send_order(SELL, range(10, 500), i % 8));
+    clocks(400);
+    if (ord_ready) fail("ord_ready rose without a price");
+    cfg_get(ADDR_STATUS, value);
+    if (value[0]) fail("STATUS price valid set before a price was sent");
+    bring_up(32'h1234_5678);
+    wait_quiet();
+    check_counts();
+    if (model.live_count[SELL] != 20) fail("sells after reset did not all rest");
+    check_empty_after_reset();
+
+    // first-cycle accesses after a core reset: order and register port at once, price in the first cycle
+    load_book(20);
+    wait_quiet();
+    for (int i = 0; i < 10; i++) void'(send_order(SELL, 1000, 0));
+    clocks(7);
+    #(0.21);
+    rst_n = 0;
+    checking = 0;
+    clear_bench_state();
+    for (int i = 0; i < 10; i++) void'(send_order(BUY, 1000, 0));
+    #(period_ns * 4 + 0.1);
+    fork
+      begin
+        rst_n = 1;
+        checking = 1;
+        @(posedge clk);
+        mid_price = 32'h0000_0abc;
+        mid_valid = 1;
+      end
+      begin
+        bit [15:0] ignored;
+        cfg_access(1, 8'h02, 16'd77, ignored, 5000);
+      end
+    join
+    wait_ready();
+    wait_quiet();
+    cfg_get(8'h02, value);
+    if (value != 77) fail($sformatf("register write raised at core reset release reads %0d", value));
+    check_counts();
+
+    // register-port reset alone, swept across a write, with order traffic running
+    for (int point = 0; point < 14; point++) begin
+      int c = 7;
+      previous = cfg_now.threshold[c];
+      written = 16'(1000 + point);
+      load_book(6);
+      fork
+        begin
+          cfg_write <= 1;
+          cfg_addr <= 8'(c);
+          cfg_wdata <= written;
+          @(posedge cfg_clk);
+          cfg_req <= 1;
+          repeat (point) @(posedge cfg_clk);
+          #(1.3 + 0.4 * (point % 5));
+          cfg_rst_n = 0;
+          cfg_req <= 0;
+          #(10.0 * 4 + 0.2);
+          cfg_rst_n = 1;
+        end
+      join
+      @(posedge cfg_clk);
+      if (cfg_ack) fail("cfg_ack high in the first cycle after a register-port reset");
+      cfg_get(8'(c), value);
+      if (value != previous && value != written)
+        fail($sformatf("THRESHOLD[%0d] reads %0d after an interrupted write of %0d over %0d", c, value, written, previous));
+      begin
+        mce_config updated = cfg_now.copy();
+        updated.threshold[c] = value;
+        cfg_now = updated;
+      end
+      wait_quiet();
+    end
+    check_counts();
+
+    // core reset swept across a register write
+    for (int point = 0; point < 40; point++) begin
+      bit [15:0] ignored;
+      written = 16'(2000 + point);
+      fork
+        cfg_access(1, 8'h03, written, ignored, 5000);
+        begin
+          #(period_ns * (3 * point) + 0.29);
+          core_reset(4, 0.0);
+          @(posedge clk);
+          mid_valid = 1;
+        end
+      join
+      wait_ready();
+      acknowledged_after = last_ack_time > core_reset_rise;
+      cfg_get(8'h03, value);
+      if (value != written && (acknowledged_after || value != 0))
+        fail($sformatf("THRESHOLD[3] reads %0d after a write of %0d %s a core reset", value, written,
+                       acknowledged_after ? "acknowledged after" : "cut by"));
+      begin
+        mce_config updated = cfg_now.copy();
+        updated.threshold[3] = value;
+        cfg_now = updated;
+      end
+      if (point % 8 == 0) begin
+        for (int a = 0; a < 8; a++) begin
+          cfg_get(8'(a), value);
+          if (value != cfg_now.threshold[a])
+            fail($sformatf("THRESHOLD[%0d] reads %0d after a core reset, expected %0d", a, value, cfg_now.threshold[a]));
+        end
+        load_book(8);
+        for (int i = 0; i < 8; i++) void'(send_order(SELL, range(10, 500), 3));
+        wait_quiet();
+        check_counts();
+      end
+    end
+
+    // both resets together, at their minimum lengths, across a write and in traffic
+    for (int point = 0; point < 10; point++) begin
+      load_book(10);
+      for (int i = 0; i < 10; i++) void'(send_order(SELL, range(10, 500), i % 8));
+      fork
+        begin
+          cfg_write <= 1;
+          cfg_addr <= 8'h04;
+          cfg_wdata <= 16'(3000 + point);
+          @(posedge cfg_clk);
+          cfg_req <= 1;
+          repeat (point) @(posedge cfg_clk);
+          #(2.1);
+          cfg_rst_n = 0;
+          cfg_req <= 0;
+          #(period_ns * (point % 4) + 0.3);
+          rst_n = 0;
+          checking = 0;
+          clear_bench_state();
+          #(period_ns * 4 + 0.1);
+          rst_n = 1;
+          checking = 1;
+          #(10.0 * 4 + 0.2 - period_ns * (point % 4 + 4));
+          cfg_rst_n = 1;
+        end
+      join
+      @(posedge clk);
+      mid_valid = 1;
+      @(posedge cfg_clk);
+      cfg_get(8'h04, value);
+      if (value != 0 && value != 16'(3000 + point))
+        fail($sformatf("THRESHOLD[4] reads %0d after both resets", value));
+      begin
+        mce_config updated = cfg_now.copy();
+        updated.threshold[4] = value;
+        cfg_now = updated;
+      end
+      wait_ready();
+      for (int i = 0; i < 10; i++) void'(send_order(SELL, range(10, 500), i % 8));
+      load_book(10);
+      wait_quiet();
+      check_counts();
+    end
+
+    // a register-port reset at its minimum with a request raised in its first cycle after
+    #(1.7);
+    cfg_rst_n = 0;
+    #(10.0 * 4 + 0.1);
+    cfg_rst_n = 1;
+    cfg_set(8'h05, 16'd55);
+    cfg_get(8'h05, value);
+    if (value != 55) fail("write after a register-port reset did not land");
+    load_book(10);
+    for (int i = 0; i < 10; i++) void'(send_order(SELL, range(10, 500), 5));
+    wait_quiet();
+    check_counts();
+  endtask
+
+  // main
+  initial begin
+    rst_n = 0;
+    cfg_rst_n = 0;
+    ord_valid = 0;
+    ord_data = '0;
+    rpt_ready = 0;
+    mid_valid = 0;
+    mid_price = 0;
+    cfg_req = 0;
+    cfg_write = 0;
+    cfg_addr = 0;
+    cfg_wdata = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = 0;
+    cycle = 0;
+    idle_cycles = 0;
+    checking = 0;
+    failed = 0;
+    reset_edges = 0;
+    cfg_reset_edges = 0;
+    price_taken = 0;
+    hold_orders = 0;
+    queue_generation = 0;
+    presented_generation = 0;
+    core_reset_fall = 0;
+    core_reset_rise = 0;
+    last_ack_time = 0;
+    ack_seen = 0;
+    gap_percent = 0;
+    drop_valid_percent = 0;
+    next_id = 0;
+    ready_mode = 0;
+    ready_percent = 100;
+    stall_max = 32;
+    ready_run = 0;
+    stall_length = 32;
+    ready_value = 1;
+    report_stalled = 0;
+    report_held = 0;
+    price_random = 0;
+    price_interval = 100;
+    accepted_count = 0;
+    reports_seen = 0;
+    operations_done = 0;
+    last_report_cycle = 0;
+    last_accept_cycle = 0;
+    log_accepts = 0;
+    log_fills = 0;
+    log_first = 0;
+    first_fill_cycle = -1;
+    current_operation = null;
+    model = new(4);
+    cfg_now = new();
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    rng_state = 64'h9e37_79b9_7f4a_7c15 ^ (seed * 64'h0000_0100_0000_01b3);
+    if (rng_state == 0) rng_state = 1;
+
+    case (test_name)
+      "wrap": watchdog_cycles = 2_000_000;
+      "random", "full", "reset", "config": watchdog_cycles = 400_000;
+      default: watchdog_cycles = 200_000;
+    endcase
+
+    // power-on reset, both domains
+    #(period_ns * 10 + 0.13);
+    cfg_rst_n = 1;
+    #(period_ns * 6 + 0.2);
+    rst_n = 1;
+    bring_up(32'h0001_0000);
+    read_param();
+
+    case (test_name)
+      "basic": test_basic();
+      "sweep": test_sweep();
+      "migrate": test_migrate();
+      "cancel": test_cancel();
+      "full": test_full();
+      "wrap": test_wrap();
+      "backpressure": test_backpressure();
+      "reset": test_reset();
+      "config": test_config();
+      "throughput": test_throughput();
+      "workload": test_workload();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_quiet();
+    $display("%s: %0d operations, %0d reports, %0d fills, %0d migrations, %0d rests, %0d cancels, %0d not found, %0d rejects, %0d cycles",
+             test_name, model.operations, reports_seen, model.fills, model.migrations, model.rests, model.cancels,
+             model.not_found, model.rejects, cycle);
+    if (!failed) $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
