@@ -633,9 +633,11 @@ the outcome of every such meeting, or says where the order is free.
    * - Register request in the first cycle after ``cfg_rst_n`` is released
      - Carried out normally, provided that ``cfg_ack`` is seen at 0 first.
    * - Core reset during a register write
-     - A write whose ``cfg_ack`` is first seen at 1 after ``rst_n`` has been released
-       holds its value after the reset. A write acknowledged earlier may be undone by the
-       reset. ``cfg_ack`` keeps the four-phase order.
+     - A core reset asserted while a write is under way (from the rise of ``cfg_req`` to
+       the fall of ``cfg_ack``) leaves that register either at 0 or at the written value,
+       even when ``cfg_ack`` rises after the reset has been released. ``cfg_ack`` keeps the
+       four-phase order. A core reset returns every threshold and edge to 0, so software
+       writes them again after it, including a write that overlapped the reset.
    * - Register port reset during a write
      - The write is either applied or abandoned, and the register holds the new value or
        the old one. Thresholds and edges are otherwise unchanged.

@@ -1,0 +1,52 @@
+FLOW_HOME ?= /opt/orfs/flow
+ROOT := $(CURDIR)
+
+RTL_FILES ?= $(addprefix $(ROOT)/,$(shell sed -n '/"files"/,/]/p' design.json | grep -o 'rtl/[^"]*'))
+FLOW_SDC ?= $(firstword $(wildcard $(ROOT)/constraints/flow.sdc $(ROOT)/constraints/func.sdc))
+FLOW_WORK ?= $(ROOT)/build/flow
+FLOW_VARIANT ?= base
+NUM_CORES ?= 8
+
+# the platform sets DONT_USE_CELLS itself, so the list is given on the command line.
+# DFFHQx4 and DFFLQx4 are added because they have no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(DONT_USE)" \
+	RTL_FILES="$(RTL_FILES)" \
+	FLOW_SDC=$(FLOW_SDC) \
+	FLOW_DIR=$(ROOT)/flow \
+	SCAN_DIR=$(ROOT)/scripts
+
+RESULTS = $(FLOW_WORK)/results/asap7/mce/$(FLOW_VARIANT)
+
+.PHONY: synth floorplan place ci-place flow-clean
+
+synth floorplan place:
+	@test -n "$(FLOW_SDC)" || { echo "no flow SDC under constraints/"; exit 1; }
+	$(ORFS) $@
+
+# CI stops at global placement and runs the structural checks on its database
+ci-place: FLOW_VARIANT = ci
+ci-place: NUM_CORES = 4
+ci-place:
+	@test -n "$(FLOW_SDC)" || { echo "no flow SDC under constraints/"; exit 1; }
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/ci_checks.tcl CHECK_ODB=$(RESULTS)/3_3_place_gp.odb RUN_LOG_NAME_STEM=ci_checks
+	test "$$(cat $(FLOW_WORK)/reports/asap7/mce/$(FLOW_VARIANT)/ci_checks.txt)" = passed
+
+flow-clean:
+	rm -rf $(FLOW_WORK)/results/asap7/mce/$(FLOW_VARIANT) $(FLOW_WORK)/logs/asap7/mce/$(FLOW_VARIANT) \
+	       $(FLOW_WORK)/reports/asap7/mce/$(FLOW_VARIANT) $(FLOW_WORK)/objects/asap7/mce/$(FLOW_VARIANT)
+
+# any stage of the flow by its own name, for a restart from the saved database
+# (make orfs-do-3_5_place_dp, make orfs-clean_place)
+orfs-%:
+	$(ORFS) $*
+
+# the CI sequence
+-include ci.mk

@@ -1,0 +1,58 @@
+export DESIGN_NAME = mce
+export PLATFORM = asap7
+
+export VERILOG_FILES = $(RTL_FILES)
+export SDC_FILE = $(FLOW_SDC)
+
+# synthesis
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+
+# the kit's full-adder map gives slow ripple adders at this clock
+export ADDER_MAP_FILE =
+
+# macros
+MACRO_DIR = $(PLATFORM_DIR)
+export ADDITIONAL_LEFS = $(MACRO_DIR)/lef/fakeram_256x64.lef \
+                         $(MACRO_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(MACRO_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(MACRO_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(SCAN_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/bumps.tcl
+
+# the synthesized netlist's buffers are dropped, and placement buffers what it needs
+export REMOVE_ABC_BUFFERS = 1
+
+# placement
+export PLACE_DENSITY_LB_ADDON = 0.20
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(SCAN_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# repair
+export HOLD_SLACK_MARGIN = 20
+export TNS_END_PERCENT = 100
