@@ -177,23 +177,27 @@ module mce #(
   wire [BUCKETS-1:0]          buy_winner;
   wire                        buy_found;
   wire [BUCKETS-1:0]          buy_covered;
+  wire [BUCKETS-1:0]          buy_reaches;
   wire [BUCKETS-1:0]          sell_winner;
   wire                        sell_found;
   wire [BUCKETS-1:0]          sell_covered;
+  wire [BUCKETS-1:0]          sell_reaches;
 
-  wire [BUCKETS-1:0]          select;
+  wire                        buy_pick_valid;
+  wire                        sell_pick_valid;
   wire                        update_remove;
-  wire                        update_free;
   wire [15:0]                 update_qty;
   wire                        command_cancel;
   wire                        command_allocate;
   wire [INDEX_BITS-1:0]       command_bucket;
   wire [9:0]                  command_slot;
+  wire [9:0]                  lookup_slot;
   wire [18:0]                 command_id;
   wire [15:0]                 command_qty;
   wire [2:0]                  command_class;
 
   wire                        buy_update_valid;
+  wire                        buy_residual_valid;
   wire                        buy_command_valid;
   wire                        buy_background_grant;
   wire [9:0]                  buy_select_slot;
@@ -210,6 +214,7 @@ module mce #(
   wire                        buy_pass_due;
 
   wire                        sell_update_valid;
+  wire                        sell_residual_valid;
   wire                        sell_command_valid;
   wire                        sell_background_grant;
   wire [9:0]                  sell_select_slot;
@@ -262,23 +267,27 @@ module mce #(
     .buy_winner            (buy_winner),
     .buy_found             (buy_found),
     .buy_covered           (buy_covered),
+    .buy_reaches           (buy_reaches),
     .buy_hold              (buy_hold),
     .sell_winner           (sell_winner),
     .sell_found            (sell_found),
     .sell_covered          (sell_covered),
+    .sell_reaches          (sell_reaches),
     .sell_hold             (sell_hold),
-    .select                (select),
+    .buy_pick_valid        (buy_pick_valid),
+    .sell_pick_valid       (sell_pick_valid),
     .update_remove         (update_remove),
-    .update_free           (update_free),
     .update_qty            (update_qty),
     .command_cancel        (command_cancel),
     .command_allocate      (command_allocate),
     .command_bucket        (command_bucket),
     .command_slot          (command_slot),
+    .lookup_slot           (lookup_slot),
     .command_id            (command_id),
     .command_qty           (command_qty),
     .command_class         (command_class),
     .buy_update_valid      (buy_update_valid),
+    .buy_residual_valid    (buy_residual_valid),
     .buy_command_valid     (buy_command_valid),
     .buy_background_grant  (buy_background_grant),
     .buy_select_slot       (buy_select_slot),
@@ -295,6 +304,7 @@ module mce #(
     .buy_pass_due          (buy_pass_due),
     .buy_full              (buy_live_count[10]),
     .sell_update_valid     (sell_update_valid),
+    .sell_residual_valid   (sell_residual_valid),
     .sell_command_valid    (sell_command_valid),
     .sell_background_grant (sell_background_grant),
     .sell_select_slot      (sell_select_slot),
@@ -324,7 +334,8 @@ module mce #(
     .class_met           (pick_class_met),
     .winner              (buy_winner),
     .found               (buy_found),
-    .head_covered        (buy_covered)
+    .head_covered        (buy_covered),
+    .head_reaches        (buy_reaches)
   );
 
   mce_tree #(
@@ -339,7 +350,8 @@ module mce #(
     .class_met           (pick_class_met),
     .winner              (sell_winner),
     .found               (sell_found),
-    .head_covered        (sell_covered)
+    .head_covered        (sell_covered),
+    .head_reaches        (sell_reaches)
   );
 
   mce_bucket_manager #(
@@ -353,19 +365,21 @@ module mce #(
     .view_qty         (buy_view_qty),
     .view_older       (buy_view_older),
     .view_hold        (buy_hold),
-    .select           (select),
+    .pick_valid       (buy_pick_valid),
+    .winner           (buy_winner),
     .select_slot      (buy_select_slot),
     .select_id        (buy_select_id),
     .select_qty       (buy_select_qty),
     .update_valid     (buy_update_valid),
+    .residual_valid   (buy_residual_valid),
     .update_remove    (update_remove),
-    .update_free      (update_free),
     .update_qty       (update_qty),
     .command_valid    (buy_command_valid),
     .command_cancel   (command_cancel),
     .command_allocate (command_allocate),
     .command_bucket   (command_bucket),
     .command_slot     (command_slot),
+    .lookup_slot      (lookup_slot),
     .command_id       (command_id),
     .command_qty      (command_qty),
     .command_class    (command_class),
@@ -394,19 +408,21 @@ module mce #(
     .view_qty         (sell_view_qty),
     .view_older       (sell_view_older),
     .view_hold        (sell_hold),
-    .select           (select),
+    .pick_valid       (sell_pick_valid),
+    .winner           (sell_winner),
     .select_slot      (sell_select_slot),
     .select_id        (sell_select_id),
     .select_qty       (sell_select_qty),
     .update_valid     (sell_update_valid),
+    .residual_valid   (sell_residual_valid),
     .update_remove    (update_remove),
-    .update_free      (update_free),
     .update_qty       (update_qty),
     .command_valid    (sell_command_valid),
     .command_cancel   (command_cancel),
     .command_allocate (command_allocate),
     .command_bucket   (command_bucket),
     .command_slot     (command_slot),
+    .lookup_slot      (lookup_slot),
     .command_id       (command_id),
     .command_qty      (command_qty),
     .command_class    (command_class),

@@ -12,16 +12,17 @@ module mce_bucket_manager #(
   output wire [BUCKETS*BUCKETS-1:0]   view_older,
   output wire                         view_hold,
 
-  // selected head
-  input  wire [BUCKETS-1:0]           select,
+  // selected head: the tree's winner, or the head named by a cancel
+  input  wire                         pick_valid,
+  input  wire [BUCKETS-1:0]           winner,
   output reg  [9:0]                   select_slot,
   output reg  [18:0]                  select_id,
   output reg  [15:0]                  select_qty,
 
-  // head update after a fill
+  // head update after a fill, and the residual write or move one cycle later
   input  wire                         update_valid,
+  input  wire                         residual_valid,
   input  wire                         update_remove,
-  input  wire                         update_free,
   input  wire [15:0]                  update_qty,
 
   // commands
@@ -30,6 +31,7 @@ module mce_bucket_manager #(
   input  wire                         command_allocate,
   input  wire [$clog2(BUCKETS)-1:0]   command_bucket,
   input  wire [9:0]                   command_slot,
+  input  wire [9:0]                   lookup_slot,
   input  wire [18:0]                  command_id,
   input  wire [15:0]                  command_qty,
   input  wire [2:0]                   command_class,
@@ -62,8 +64,6 @@ module mce_bucket_manager #(
   localparam [4:0] APPEND_READ_TAIL = 5'd3;
   localparam [4:0] APPEND_WRITE_TAIL = 5'd4;
   localparam [4:0] CANCEL_CHECK = 5'd5;
-  localparam [4:0] CANCEL_HEAD = 5'd6;
-  localparam [4:0] CANCEL_READ = 5'd7;
   localparam [4:0] CANCEL_EVALUATE = 5'd8;
   localparam [4:0] SCRUB_BEGIN = 5'd9;
   localparam [4:0] SCRUB_CHECK = 5'd10;
@@ -136,17 +136,15 @@ module mce_bucket_manager #(
 
   // engine registers
   reg  [4:0]             state;
-  reg  [INDEX_BITS-1:0]  engine_bucket;
   reg  [9:0]             engine_slot;
   reg  [18:0]            engine_id;
   reg  [15:0]            engine_qty;
-  reg  [2:0]             engine_class;
   reg  [63:0]            engine_record;
   reg  [9:0]             append_tail;
   reg                    append_deep;
-  reg  [15:0]            append_stamp;
-  reg  [INDEX_BITS-1:0]  cancel_bucket;
-  reg  [15:0]            cancel_head_qty;
+  reg                    cancel_head_hit;
+  reg                    cancel_allocated;
+  reg  [63:0]            write_data;
 
   // head cache, tails and cursors, flattened
   wire [BUCKETS-1:0]     head_valid;
@@ -165,6 +163,8 @@ module mce_bucket_manager #(
   reg  [BUCKETS-1:0]     refill_onehot;
   reg  [INDEX_BITS-1:0]  refill_bucket;
   reg  [9:0]             refill_slot;
+  reg  [9:0]             refill_tail;
+  reg                    refill_at_tail;
   reg                    refill_follow;
   // verilator lint_off UNUSEDSIGNAL
   reg  [63:0]            refill_record;
@@ -184,9 +184,9 @@ module mce_bucket_manager #(
   reg                    pass_pending;
   reg                    pass_active;
   reg  [9:0]             pass_number;
-  reg  [INDEX_BITS-1:0]  pass_bucket;
   reg  [9:0]             pass_slot;
   reg  [9:0]             pass_next;
+  reg                    pass_at_tail;
   reg  [4:0]             pass_share;
   reg                    pass_due_q;
   reg  [2:0]             settle;
@@ -195,28 +195,41 @@ module mce_bucket_manager #(
   reg  [INDEX_BITS-1:0]  scrub_bucket;
   reg  [9:0]             scrub_predecessor;
   reg                    scrub_predecessor_head;
-  reg  [63:10]           scrub_predecessor_record;
   reg  [9:0]             scrub_current;
   reg                    scrub_restart;
 
   // selected head
+  reg  [BUCKETS-1:0]     select;
+  reg  [BUCKETS-1:0]     next_select;
+  reg                    select_valid;
   reg  [9:0]             select_next;
+  reg  [3:0]             select_next_bank;
   reg  [9:0]             select_tail;
+  reg                    select_cursor_valid;
+  reg  [9:0]             select_cursor_slot;
   reg  [INDEX_BITS-1:0]  select_index;
 
   always @(*) begin
+    select_valid = 1'b0;
     select_slot = 10'd0;
     select_id = 19'd0;
     select_qty = 16'd0;
     select_next = 10'd0;
+    select_next_bank = 4'd0;
     select_tail = 10'd0;
+    select_cursor_valid = 1'b0;
+    select_cursor_slot = 10'd0;
     select_index = {INDEX_BITS{1'b0}};
     for (k = 0; k < BUCKETS; k = k + 1) begin
+      select_valid = select_valid | (head_valid[k] & select[k]);
       select_slot = select_slot | (head_slot[10*k +: 10] & {10{select[k]}});
       select_id = select_id | (head_id[19*k +: 19] & {19{select[k]}});
       select_qty = select_qty | (head_qty[16*k +: 16] & {16{select[k]}});
-      select_next = select_next | (head_next[10*k +: 10] & {10{select[k]}});
+      select_next = select_next | (head_next[10*k +: 10] & {10{next_select[k]}});
+      select_next_bank = select_next_bank | ((4'd1 << head_next[10*k+8 +: 2]) & {4{next_select[k]}});
       select_tail = select_tail | (tail[10*k +: 10] & {10{select[k]}});
+      select_cursor_valid = select_cursor_valid | (cursor_valid[k] & select[k]);
+      select_cursor_slot = select_cursor_slot | (cursor_slot[10*k +: 10] & {10{select[k]}});
       select_index = select_index | (k[INDEX_BITS-1:0] & {INDEX_BITS{select[k]}});
     end
   end
@@ -226,7 +239,6 @@ module mce_bucket_manager #(
   wire [15:0] refill_stamp = refill_record[25:10];
   wire [9:0]  refill_next = refill_record[9:0];
   wire        refill_dead = (refill_qty == 16'd0);
-  wire        refill_at_tail = (refill_slot == tail[10*refill_bucket +: 10]);
   wire        refill_old = (refill_stamp[15] != stamp_phase);
   wire        refill_write = refill_valid & ~refill_dead;
   wire        refill_drop = refill_valid & refill_dead;
@@ -241,9 +253,7 @@ module mce_bucket_manager #(
   reg         engine_write;
   reg         engine_refill;
   reg  [9:0]  engine_address;
-  reg  [63:0] engine_wdata;
 
-  wire        access_valid = update_read | resolve_read | engine_access;
   wire        access_write = engine_granted & engine_write;
   wire [9:0]  access_slot = update_read ? select_next : (resolve_read ? refill_next : engine_address);
   wire        engine_done = engine_access & engine_granted;
@@ -251,14 +261,18 @@ module mce_bucket_manager #(
   wire [63:0] read_data;
   wire [255:0] bank_read_data;
 
+  // the update read takes its bank enable from the head's decoded next pointer
+  wire [3:0] other_bank = (4'd1 << (resolve_read ? refill_next[9:8] : engine_address[9:8])) & {4{resolve_read | engine_access}};
+  wire [3:0] access_bank = update_read ? select_next_bank : other_bank;
+
   generate
     for (b = 0; b < 4; b = b + 1) begin : bank
       mce_bank u_bank (
         .clk   (clk),
-        .ce    (access_valid & (access_slot[9:8] == b)),
+        .ce    (access_bank[b]),
         .we    (access_write),
         .addr  (access_slot[7:0]),
-        .wdata (engine_wdata),
+        .wdata (write_data),
         .rdata (bank_read_data[64*b +: 64])
       );
     end
@@ -266,20 +280,17 @@ module mce_bucket_manager #(
 
   assign read_data = bank_read_data[64*access_slot[9:8] +: 64];
 
-  // head removal by a fill or a cancel
-  wire                  cancel_remove = (state == CANCEL_HEAD) & engine_done;
-  wire                  removal = (update_valid & update_remove) | cancel_remove;
-  wire [INDEX_BITS-1:0] removal_bucket = update_valid ? select_index : cancel_bucket;
-  wire [9:0]            removal_slot = head_slot[10*removal_bucket +: 10];
-  wire                  removal_single = (removal_slot == tail[10*removal_bucket +: 10]);
-  wire                  removal_free = update_valid ? update_free : 1'b1;
-  wire                  removal_cursor = cursor_valid[removal_bucket] & (cursor_slot[10*removal_bucket +: 10] == removal_slot);
-  reg  [BUCKETS-1:0]    removal_onehot;
-
-  always @(*) begin
-    for (k = 0; k < BUCKETS; k = k + 1)
-      removal_onehot[k] = update_valid ? select[k] : (cancel_bucket == k[INDEX_BITS-1:0]);
-  end
+  // head removal by a fill, a migration or a cancel; a migrating head keeps its slot
+  wire                  cancel_head_match = (select_id == engine_id);
+  wire                  cancel_remove = (state == CANCEL_CHECK) & cancel_head_hit & cancel_head_match & engine_granted;
+  wire                  removal = ((update_valid | residual_valid) & update_remove) | cancel_remove;
+  wire [INDEX_BITS-1:0] removal_bucket = select_index;
+  wire [9:0]            removal_slot = select_slot;
+  wire [9:0]            removal_tail = select_tail;
+  wire                  removal_single = (select_slot == select_tail);
+  wire                  removal_free = ~residual_valid;
+  wire                  removal_cursor = select_cursor_valid & (select_cursor_slot == select_slot);
+  wire [BUCKETS-1:0]    removal_onehot = select;
 
   // refill register
   wire refill_load = update_read | resolve_read | (engine_done & engine_refill);
@@ -292,12 +303,15 @@ module mce_bucket_manager #(
     .gated_clk   (refill_clk)
   );
 
+  // the bucket is taken at every update read, so that it does not wait for the fill decision
   always @(posedge refill_clk) begin
     refill_record <= read_data;
     refill_slot <= access_slot;
-    if (removal) begin
+    refill_at_tail <= (access_slot == (resolve_read ? refill_tail : removal_tail));
+    if (~resolve_read) begin
       refill_bucket <= removal_bucket;
       refill_onehot <= removal_onehot;
+      refill_tail <= removal_tail;
     end
   end
 
@@ -318,29 +332,25 @@ module mce_bucket_manager #(
 
   // engine port requests
   wire [15:0] new_stamp = {stamp_phase, stamp_count};
-  wire        cancel_match = (engine_record[63:45] == engine_id) & (engine_record[44:29] != 16'd0);
+  wire        cancel_match = cancel_allocated & (engine_record[63:45] == engine_id) & (engine_record[44:29] != 16'd0);
   wire        scrub_dead = (engine_record[44:29] == 16'd0);
-  wire [9:0]  scrub_tail = tail[10*scrub_bucket +: 10];
-  wire        pass_at_tail = (pass_slot == tail[10*pass_bucket +: 10]);
+  wire [9:0]  scrub_tail = select_tail;
 
   always @(*) begin
     engine_access = 1'b0;
     engine_write = 1'b0;
     engine_refill = 1'b0;
     engine_address = 10'd0;
-    engine_wdata = 64'd0;
     case (state)
       APPEND_START: begin
         engine_access = 1'b1;
         engine_write = 1'b1;
         engine_address = engine_slot;
-        engine_wdata = {engine_id, engine_qty, engine_class, new_stamp, 10'd0};
       end
       APPEND_WRITE: begin
         engine_access = 1'b1;
         engine_write = 1'b1;
         engine_address = engine_slot;
-        engine_wdata = {engine_id, engine_qty, engine_class, append_stamp, 10'd0};
       end
       APPEND_READ_TAIL: begin
         engine_access = 1'b1;
@@ -350,22 +360,16 @@ module mce_bucket_manager #(
         engine_access = 1'b1;
         engine_write = 1'b1;
         engine_address = append_tail;
-        engine_wdata = {engine_record[63:10], engine_slot};
       end
-      CANCEL_HEAD: begin
+      CANCEL_CHECK: begin
         engine_access = 1'b1;
-        engine_refill = 1'b1;
-        engine_address = head_next[10*cancel_bucket +: 10];
-      end
-      CANCEL_READ: begin
-        engine_access = 1'b1;
-        engine_address = engine_slot;
+        engine_refill = cancel_head_hit & cancel_head_match;
+        engine_address = cancel_head_hit ? select_next : engine_slot;
       end
       CANCEL_EVALUATE: begin
         engine_access = cancel_match;
         engine_write = 1'b1;
         engine_address = engine_slot;
-        engine_wdata = {engine_record[63:45], 16'd0, engine_record[28:0]};
       end
       SCRUB_READ_PREDECESSOR: begin
         engine_access = 1'b1;
@@ -373,13 +377,12 @@ module mce_bucket_manager #(
       end
       SCRUB_READ_CURRENT: begin
         engine_access = 1'b1;
-        engine_address = scrub_predecessor_head ? scrub_current : engine_record[9:0];
+        engine_address = scrub_current;
       end
       SCRUB_EVALUATE: begin
         engine_access = scrub_dead & ~scrub_predecessor_head;
         engine_write = 1'b1;
         engine_address = scrub_predecessor;
-        engine_wdata = {scrub_predecessor_record[63:10], engine_record[9:0]};
       end
       SCRUB_CURSOR_READ: begin
         engine_access = 1'b1;
@@ -393,7 +396,6 @@ module mce_bucket_manager #(
         engine_access = 1'b1;
         engine_write = 1'b1;
         engine_address = pass_slot;
-        engine_wdata = {engine_record[63:26], stamp_phase, 5'd0, pass_number, engine_record[9:0]};
       end
       PASS_ADVANCE: begin
         engine_access = ~pass_at_tail;
@@ -410,20 +412,70 @@ module mce_bucket_manager #(
       engine_record <= read_data;
   end
 
-  // cancel lookup among the heads
-  reg [BUCKETS-1:0]    cancel_hit;
-  reg [INDEX_BITS-1:0] cancel_hit_index;
-
-  always @(*) begin
-    cancel_hit_index = {INDEX_BITS{1'b0}};
-    for (k = 0; k < BUCKETS; k = k + 1) begin
-      cancel_hit[k] = head_valid[k] & (head_slot[10*k +: 10] == engine_slot);
-      cancel_hit_index = cancel_hit_index | (k[INDEX_BITS-1:0] & {INDEX_BITS{cancel_hit[k]}});
-    end
+  // next write word, registered a cycle ahead because the banks take it on the falling edge
+  always @(posedge clk) begin
+    if (command_valid & ~command_cancel)
+      write_data <= {command_id, command_qty, command_class, new_stamp, 10'd0};
+    else if (engine_load & (state == APPEND_READ_TAIL))
+      write_data <= {read_data[63:10], engine_slot};
+    else if (engine_load & (state == CANCEL_CHECK))
+      write_data <= {read_data[63:45], 16'd0, read_data[28:0]};
+    else if (engine_load & (state == SCRUB_READ_CURRENT))
+      write_data <= {engine_record[63:10], read_data[9:0]};
+    else if (engine_load & (state == PASS_READ))
+      write_data <= {read_data[63:26], stamp_phase, 5'd0, pass_number, read_data[9:0]};
   end
 
-  wire cancel_head_hit = |cancel_hit;
-  wire cancel_head_match = (head_id[19*cancel_hit_index +: 19] == engine_id);
+  // cancel lookup among the heads, done as the command is taken; a hit selects that head
+  reg [BUCKETS-1:0] cancel_hit;
+
+  always @(*) begin
+    for (k = 0; k < BUCKETS; k = k + 1)
+      cancel_hit[k] = head_valid[k] & (head_slot[10*k +: 10] == lookup_slot);
+  end
+
+  wire                  cancel_lookup = command_valid & command_cancel;
+  wire [INDEX_BITS-1:0] focus_bucket = command_valid ? command_bucket : (pass_work ? minimum_index : scrub_bucket);
+  wire                  select_load = pick_valid | command_valid | background_start;
+  wire                  select_clk;
+  reg  [BUCKETS-1:0]    focus;
+
+  always @(*) begin
+    for (k = 0; k < BUCKETS; k = k + 1)
+      focus[k] = (focus_bucket == k[INDEX_BITS-1:0]);
+  end
+
+  mce_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (select_load),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always @(posedge select_clk) begin
+    if (pick_valid)
+      select <= winner;
+    else if (cancel_lookup)
+      select <= cancel_hit;
+    else
+      select <= focus;
+  end
+
+  // a copy for the next pointer alone, which reaches the banks in half a cycle
+  always @(posedge select_clk) begin
+    if (pick_valid)
+      next_select <= winner;
+    else if (cancel_lookup)
+      next_select <= cancel_hit;
+    else
+      next_select <= focus;
+  end
+
+  always @(posedge clk) begin
+    if (cancel_lookup)
+      cancel_head_hit <= |cancel_hit;
+    cancel_allocated <= allocated[engine_slot];
+  end
 
   // background arbitration
   // verilator lint_off UNUSEDSIGNAL
@@ -440,16 +492,16 @@ module mce_bucket_manager #(
   assign pass_due = pass_due_q;
 
   // engine sequencing
-  wire [9:0] append_tail_now = tail[10*engine_bucket +: 10];
-  wire       append_valid_now = head_valid[engine_bucket];
-  wire       append_single_now = (head_slot[10*engine_bucket +: 10] == append_tail_now);
+  wire [9:0] append_tail_now = select_tail;
+  wire       append_valid_now = select_valid;
+  wire       append_single_now = (select_slot == select_tail);
   wire       append_start = (state == APPEND_START);
   wire       append_new_head = append_start & ~append_valid_now;
   wire       append_single = append_start & append_valid_now & append_single_now;
   wire       cancel_deep_found = (state == CANCEL_EVALUATE) & cancel_match & engine_done;
   wire       scrub_unlink = (state == SCRUB_EVALUATE) & scrub_dead;
-  wire       scrub_cursor_hit = cursor_valid[scrub_bucket] & (cursor_slot[10*scrub_bucket +: 10] == scrub_current);
-  wire       pass_head = (cursor_slot[10*minimum_index +: 10] == head_slot[10*minimum_index +: 10]);
+  wire       scrub_cursor_hit = select_cursor_valid & (select_cursor_slot == scrub_current);
+  wire       pass_head = (select_cursor_slot == select_slot);
 
   always @(posedge clk) begin
     if (!reset_n) begin
@@ -483,19 +535,11 @@ module mce_bucket_manager #(
             state <= IDLE;
         end
         CANCEL_CHECK: begin
-          if (cancel_head_hit & cancel_head_match)
-            state <= CANCEL_HEAD;
-          else if (~cancel_head_hit & allocated[engine_slot])
-            state <= CANCEL_READ;
+          if (engine_access & ~engine_granted)
+            state <= CANCEL_CHECK;
+          else if (cancel_head_hit)
+            state <= IDLE;
           else
-            state <= IDLE;
-        end
-        CANCEL_HEAD: begin
-          if (engine_granted)
-            state <= IDLE;
-        end
-        CANCEL_READ: begin
-          if (engine_granted)
             state <= CANCEL_EVALUATE;
         end
         CANCEL_EVALUATE: begin
@@ -506,7 +550,7 @@ module mce_bucket_manager #(
           state <= SCRUB_CHECK;
         end
         SCRUB_CHECK: begin
-          if (~head_valid[scrub_bucket] | (scrub_predecessor == scrub_tail))
+          if (~select_valid | (scrub_predecessor == scrub_tail))
             state <= IDLE;
           else if (scrub_predecessor_head)
             state <= SCRUB_READ_CURRENT;
@@ -572,11 +616,9 @@ module mce_bucket_manager #(
   );
 
   always @(posedge command_clk) begin
-    engine_bucket <= command_bucket;
     engine_slot <= command_slot;
     engine_id <= command_id;
     engine_qty <= command_qty;
-    engine_class <= command_class;
   end
 
   // sequence registers
@@ -584,23 +626,19 @@ module mce_bucket_manager #(
     if (append_start) begin
       append_tail <= append_tail_now;
       append_deep <= append_valid_now & ~append_single_now;
-      append_stamp <= new_stamp;
-    end
-    if (state == CANCEL_CHECK) begin
-      cancel_bucket <= cancel_hit_index;
-      cancel_head_qty <= head_qty[16*cancel_hit_index +: 16];
     end
   end
 
-  // cancel result
+  // cancel result, held until the next command
   always @(posedge clk) begin
     if (!reset_n) begin
       cancel_done <= 1'b0;
       cancel_found <= 1'b0;
       cancel_qty <= 16'd0;
     end else begin
-      cancel_done <= 1'b0;
-      if ((state == CANCEL_CHECK) & ~(cancel_head_hit & cancel_head_match) & ~(~cancel_head_hit & allocated[engine_slot])) begin
+      if (command_valid)
+        cancel_done <= 1'b0;
+      if ((state == CANCEL_CHECK) & cancel_head_hit & ~cancel_head_match) begin
         cancel_done <= 1'b1;
         cancel_found <= 1'b0;
         cancel_qty <= 16'd0;
@@ -608,7 +646,7 @@ module mce_bucket_manager #(
       if (cancel_remove) begin
         cancel_done <= 1'b1;
         cancel_found <= 1'b1;
-        cancel_qty <= cancel_head_qty;
+        cancel_qty <= select_qty;
       end
       if ((state == CANCEL_EVALUATE) & (engine_granted | ~cancel_match)) begin
         cancel_done <= 1'b1;
@@ -627,22 +665,21 @@ module mce_bucket_manager #(
     end else begin
       if (state == SCRUB_BEGIN) begin
         if (scrub_restart) begin
-          scrub_predecessor <= head_slot[10*scrub_bucket +: 10];
+          scrub_predecessor <= select_slot;
           scrub_predecessor_head <= 1'b1;
           scrub_restart <= 1'b0;
         end
       end
       if (state == SCRUB_CHECK) begin
-        if (~head_valid[scrub_bucket] | (scrub_predecessor == scrub_tail)) begin
+        if (~select_valid | (scrub_predecessor == scrub_tail)) begin
           scrub_bucket <= (scrub_bucket == LAST_BUCKET) ? {INDEX_BITS{1'b0}} : scrub_bucket + 1'b1;
           scrub_restart <= 1'b1;
         end else if (scrub_predecessor_head) begin
-          scrub_current <= head_next[10*scrub_bucket +: 10];
+          scrub_current <= select_next;
         end
       end
-      if (state == SCRUB_READ_CURRENT) begin
-        scrub_predecessor_record <= engine_record[63:10];
-        scrub_current <= engine_address;
+      if (state == SCRUB_READ_PREDECESSOR) begin
+        scrub_current <= read_data[9:0];
       end
       if (state == SCRUB_EVALUATE) begin
         if (scrub_dead) begin
@@ -713,13 +750,13 @@ module mce_bucket_manager #(
 
   always @(posedge clk) begin
     if (state == PASS_BEGIN) begin
-      pass_bucket <= minimum_index;
-      pass_slot <= cursor_slot[10*minimum_index +: 10];
+      pass_slot <= select_cursor_slot;
     end
     if (state == PASS_WRITE)
       pass_next <= engine_record[9:0];
     if (state == PASS_HEAD)
-      pass_next <= head_next[10*pass_bucket +: 10];
+      pass_next <= select_next;
+    pass_at_tail <= (pass_slot == select_tail);
   end
 
   // cursor minimum, three pipelined radix-4 stages; a step waits until the pipeline has seen every change
@@ -775,17 +812,16 @@ module mce_bucket_manager #(
   endgenerate
 
   // pairwise age bits, one flop per pair
-  wire bypass = refill_write;
+  // a dead refill holds the pick, so the bypass need not wait for the quantity test
+  wire bypass = refill_valid;
 
   generate
     for (i = 0; i < BUCKETS; i = i + 1) begin : age_row
       for (j = 0; j < BUCKETS; j = j + 1) begin : age_column
         if (i < j) begin : stored
           reg older;
-          wire [INDEX_BITS-1:0] index_i = i;
-          wire [INDEX_BITS-1:0] index_j = j;
-          wire youngest_i = append_new_head & (engine_bucket == index_i);
-          wire youngest_j = append_new_head & (engine_bucket == index_j);
+          wire youngest_i = append_new_head & select[i];
+          wire youngest_j = append_new_head & select[j];
 
           always @(posedge clk) begin
             if (youngest_i)
@@ -822,17 +858,14 @@ module mce_bucket_manager #(
 
   generate
     for (b = 0; b < BUCKETS; b = b + 1) begin : entry
-      wire [INDEX_BITS-1:0] index = b;
       wire here_refill = refill_onehot[b];
-      wire here_engine = (engine_bucket == index);
-      wire here_scrub = (scrub_bucket == index);
-      wire here_pass = (pass_bucket == index);
+      wire here_focus = select[b];
       wire write_refill = refill_write & here_refill;
-      wire write_new = append_new_head & here_engine;
-      wire write_single = append_single & here_engine;
-      wire write_update = update_valid & ~update_remove & select[b];
-      wire write_scrub = scrub_head_next & here_scrub;
-      wire write_pass = pass_head_write & here_pass;
+      wire write_new = append_new_head & here_focus;
+      wire write_single = append_single & here_focus;
+      wire write_update = residual_valid & here_focus;
+      wire write_scrub = scrub_head_next & here_focus;
+      wire write_pass = pass_head_write & here_focus;
       wire write_head = write_refill | write_new | write_single | write_update | write_scrub | write_pass;
       wire head_clk;
 
@@ -887,7 +920,7 @@ module mce_bucket_manager #(
       end
 
       // tail pointer
-      wire write_tail = (append_start & here_engine) | (scrub_tail_move & here_scrub);
+      wire write_tail = (append_start | scrub_tail_move) & here_focus;
       wire tail_clk;
       reg [9:0] tail_q;
 
@@ -907,8 +940,8 @@ module mce_bucket_manager #(
 
       // renumbering cursor: the first record of this queue still in the old phase
       wire follow_set = refill_valid & here_refill & refill_follow;
-      wire scrub_set = scrub_cursor_set & here_scrub;
-      wire pass_set = pass_cursor_set & here_pass;
+      wire scrub_set = scrub_cursor_set & here_focus;
+      wire pass_set = pass_cursor_set & here_focus;
       wire write_cursor = pass_init | follow_set | scrub_set | pass_set;
       wire cursor_clk;
       reg       cursor_valid_q;
@@ -951,7 +984,7 @@ module mce_bucket_manager #(
           cursor_valid_q <= 1'b0;
         else if ((scrub_set | pass_set) & ~pass_cursor_old)
           cursor_valid_q <= 1'b0;
-        else if ((scrub_cursor_end & here_scrub) | (pass_cursor_end & here_pass))
+        else if ((scrub_cursor_end | pass_cursor_end) & here_focus)
           cursor_valid_q <= 1'b0;
       end
 
@@ -976,9 +1009,18 @@ module mce_bucket_manager #(
 
   // allocation map
   wire       allocate_set = command_valid & command_allocate;
+  // a freed slot is cleared one cycle later, before any allocation or cancel can look at it
   wire       clear_removal = removal & removal_free;
-  wire       clear_any = clear_removal | refill_drop | scrub_unlink;
-  wire [9:0] clear_slot = clear_removal ? removal_slot : (refill_drop ? refill_slot : scrub_current);
+  reg        clear_any;
+  reg  [9:0] clear_slot;
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      clear_any <= 1'b0;
+    else
+      clear_any <= clear_removal | refill_drop | scrub_unlink;
+    clear_slot <= refill_drop ? refill_slot : (scrub_unlink ? scrub_current : removal_slot);
+  end
 
   // set and clear decoded in two halves of five address bits
   wire [31:0] set_high = {31'd0, allocate_set} << command_slot[9:5];
@@ -1027,8 +1069,16 @@ module mce_bucket_manager #(
   assign allocate_slot = {free_bank, free_index};
 
   // live and dead counts
+  reg  live_down;
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      live_down <= 1'b0;
+    else
+      live_down <= (removal & removal_free) | cancel_deep_found;
+  end
+
   wire live_up = allocate_set;
-  wire live_down = (removal & removal_free) | cancel_deep_found;
   wire dead_up = cancel_deep_found;
   wire dead_down = refill_drop | scrub_unlink;
 

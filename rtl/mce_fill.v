@@ -43,27 +43,31 @@ module mce_fill #(
   input  wire [BUCKETS-1:0]          buy_winner,
   input  wire                        buy_found,
   input  wire [BUCKETS-1:0]          buy_covered,
+  input  wire [BUCKETS-1:0]          buy_reaches,
   input  wire                        buy_hold,
   input  wire [BUCKETS-1:0]          sell_winner,
   input  wire                        sell_found,
   input  wire [BUCKETS-1:0]          sell_covered,
+  input  wire [BUCKETS-1:0]          sell_reaches,
   input  wire                        sell_hold,
 
   // fields shared by both bucket managers
-  output wire [BUCKETS-1:0]          select,
+  output wire                        buy_pick_valid,
+  output wire                        sell_pick_valid,
   output wire                        update_remove,
-  output wire                        update_free,
   output wire [15:0]                 update_qty,
   output wire                        command_cancel,
   output wire                        command_allocate,
   output wire [$clog2(BUCKETS)-1:0]  command_bucket,
   output wire [9:0]                  command_slot,
+  output wire [9:0]                  lookup_slot,
   output wire [18:0]                 command_id,
   output wire [15:0]                 command_qty,
   output wire [2:0]                  command_class,
 
   // buy bucket manager
   output wire                        buy_update_valid,
+  output wire                        buy_residual_valid,
   output wire                        buy_command_valid,
   output wire                        buy_background_grant,
   input  wire [9:0]                  buy_select_slot,
@@ -82,6 +86,7 @@ module mce_fill #(
 
   // sell bucket manager
   output wire                        sell_update_valid,
+  output wire                        sell_residual_valid,
   output wire                        sell_command_valid,
   output wire                        sell_background_grant,
   input  wire [9:0]                  sell_select_slot,
@@ -107,7 +112,7 @@ module mce_fill #(
   localparam [2:0] PICK = 3'd1;
   localparam [2:0] UPDATE = 3'd2;
   localparam [2:0] REST = 3'd3;
-  localparam [2:0] CANCEL = 3'd4;
+  localparam [2:0] RESIDUAL = 3'd4;
   localparam [2:0] CANCEL_WAIT = 3'd5;
   localparam [2:0] REPORT = 3'd6;
 
@@ -155,7 +160,15 @@ module mce_fill #(
 
   // an operation starts only between background steps and never beside a settings update
   wire background_hold = buy_background_busy | sell_background_busy | buy_pass_due | sell_pass_due;
-  wire start = (state == IDLE) & incoming_valid & ~update_request & ~background_hold;
+
+  // a cancel goes to its side's bucket manager in the cycle it starts
+  wire incoming_unknown = incoming_kind[1];
+  wire incoming_cancel = (incoming_kind == 2'd1);
+  wire incoming_zero = (incoming_qty == 16'd0);
+  wire incoming_foreign = (incoming_handle[10] != incoming_side);
+  wire incoming_lookup = incoming_cancel & ~incoming_foreign;
+  wire incoming_book_ready = incoming_side ? (sell_settled & sell_engine_idle) : (buy_settled & buy_engine_idle);
+  wire start = (state == IDLE) & incoming_valid & ~update_request & ~background_hold & (~incoming_lookup | incoming_book_ready);
 
   always @(posedge clk) begin
     if (!reset_n)
@@ -177,10 +190,6 @@ module mce_fill #(
   reg  [3:0]          report_type;
   reg  [1:0]          report_reason;
 
-  wire incoming_unknown = incoming_kind[1];
-  wire incoming_cancel = (incoming_kind == 2'd1);
-  wire incoming_zero = (incoming_qty == 16'd0);
-  wire incoming_foreign = (incoming_handle[10] != incoming_side);
   wire aggressor_clk;
 
   mce_clock_gate u_aggressor_gate (
@@ -213,6 +222,7 @@ module mce_fill #(
   wire [BUCKETS-1:0] contra_winner = aggressor_side ? buy_winner : sell_winner;
   wire               contra_found = aggressor_side ? buy_found : sell_found;
   wire [BUCKETS-1:0] contra_covered = aggressor_side ? buy_covered : sell_covered;
+  wire [BUCKETS-1:0] contra_reaches = aggressor_side ? buy_reaches : sell_reaches;
   wire               contra_hold = aggressor_side ? buy_hold : sell_hold;
   wire [9:0]         contra_slot = aggressor_side ? buy_select_slot : sell_select_slot;
   wire [18:0]        contra_id = aggressor_side ? buy_select_id : sell_select_id;
@@ -251,6 +261,7 @@ module mce_fill #(
 
   reg [BUCKETS-1:0] pick_winner;
   reg [BUCKETS-1:0] pick_covered;
+  reg [BUCKETS-1:0] pick_reaches;
   reg [2:0]         aggressor_band;
   wire              pick_clk;
 
@@ -264,10 +275,11 @@ module mce_fill #(
   always @(posedge pick_clk) begin
     pick_winner <= contra_winner;
     pick_covered <= contra_covered;
+    pick_reaches <= contra_reaches;
     aggressor_band <= aggressor_band_now;
   end
 
-  // update: size the fill and place the residual head
+  // update: size the fill from the winner's compare bits registered at the pick
   reg [7:0]            winner_class_hit;
   reg [EDGES-1:0]      winner_band_hit;
   reg [2:0]            winner_class;
@@ -276,9 +288,9 @@ module mce_fill #(
   reg [2:0]            residual_band;
 
   wire        covered = |(pick_winner & pick_covered);
+  wire        equal = covered & (|(pick_winner & pick_reaches));
   wire [15:0] head_rest = contra_qty - aggressor_qty;
   wire [15:0] aggressor_rest = aggressor_qty - contra_qty;
-  wire        equal = (contra_qty == aggressor_qty);
   wire        aggressor_done = ~covered | equal;
 
   always @(*) begin
@@ -298,46 +310,64 @@ module mce_fill #(
     end
   end
 
-  // the band test runs beside the subtraction: head - aggressor >= edge as head >= aggressor + edge
+  // a residual head is written back, or moved down, in the cycle after the update
+  reg [15:0]         residual_qty;
+  reg [2:0]          residual_class;
+  reg [2:0]          residual_home_band;
+  reg [EDGES*16-1:0] residual_edges;
+
+  always @(posedge clk) begin
+    if (state == UPDATE) begin
+      residual_qty <= head_rest;
+      residual_class <= winner_class;
+      residual_home_band <= winner_band;
+      residual_edges <= winner_edges;
+    end
+  end
+
   always @(*) begin
     residual_band = 3'd0;
     for (k = 0; k < EDGES; k = k + 1)
-      residual_band = residual_band + {2'd0, ({1'b0, contra_qty} >= {1'b0, aggressor_qty} + {1'b0, winner_edges[16*k +: 16]})};
+      residual_band = residual_band + {2'd0, (residual_qty >= residual_edges[16*k +: 16])};
   end
 
-  wire migrate = ~covered & (residual_band < winner_band);
+  wire migrate = (residual_band < residual_home_band);
 
   // bucket manager requests
   wire update = (state == UPDATE);
+  wire residual = (state == RESIDUAL);
   wire rest_ready = (state == REST) & own_settled & own_idle & event_free & (own_full | own_allocate_ok);
   wire rest_command = rest_ready & ~own_full;
-  wire cancel_command = (state == CANCEL) & own_settled & own_idle & event_free;
-  wire migrate_command = update & migrate;
+  wire cancel_command = start & incoming_lookup;
+  wire migrate_command = residual & migrate;
   wire urgent = (state == REST) & ~own_allocate_ok & ~own_full;
   wire pass_due_any = buy_pass_due | sell_pass_due;
   wire idle_grant = (state == IDLE) & (~incoming_valid | pass_due_any);
 
-  assign select = pick_winner;
-  assign update_remove = covered | migrate;
-  assign update_free = covered;
-  assign update_qty = head_rest;
-  assign buy_update_valid = update & aggressor_side;
-  assign sell_update_valid = update & ~aggressor_side;
+  assign buy_pick_valid = (state == PICK) & aggressor_side;
+  assign sell_pick_valid = (state == PICK) & ~aggressor_side;
+  assign update_remove = residual ? migrate : covered;
+  assign update_qty = residual_qty;
+  assign buy_update_valid = buy_update_q;
+  assign sell_update_valid = sell_update_q;
+  assign buy_residual_valid = buy_residual_q;
+  assign sell_residual_valid = sell_residual_q;
+  assign lookup_slot = incoming_handle[9:0];
 
-  assign buy_command_valid = (migrate_command & aggressor_side) | ((rest_command | cancel_command) & ~aggressor_side);
-  assign sell_command_valid = (migrate_command & ~aggressor_side) | ((rest_command | cancel_command) & aggressor_side);
-  assign command_cancel = (state == CANCEL);
+  assign buy_command_valid = (migrate_command & aggressor_side) | (rest_command & ~aggressor_side) | (cancel_command & ~incoming_side);
+  assign sell_command_valid = (migrate_command & ~aggressor_side) | (rest_command & aggressor_side) | (cancel_command & incoming_side);
+  assign command_cancel = (state == IDLE);
   assign command_allocate = (state == REST);
   // verilator lint_off UNUSEDSIGNAL
-  wire [7:0] migrate_bucket = {5'd0, winner_class} * BAND_COUNT + {5'd0, residual_band};
+  wire [7:0] migrate_bucket = {5'd0, residual_class} * BAND_COUNT + {5'd0, residual_band};
   wire [7:0] rest_bucket = {5'd0, aggressor_class} * BAND_COUNT + {5'd0, aggressor_band};
   // verilator lint_on UNUSEDSIGNAL
 
-  assign command_bucket = update ? migrate_bucket[INDEX_BITS-1:0] : rest_bucket[INDEX_BITS-1:0];
-  assign command_slot = update ? contra_slot : ((state == REST) ? own_allocate_slot : aggressor_handle[9:0]);
-  assign command_id = update ? contra_id : aggressor_id;
-  assign command_qty = update ? head_rest : aggressor_qty;
-  assign command_class = update ? winner_class : aggressor_class;
+  assign command_bucket = residual ? migrate_bucket[INDEX_BITS-1:0] : rest_bucket[INDEX_BITS-1:0];
+  assign command_slot = residual ? contra_slot : ((state == REST) ? own_allocate_slot : incoming_handle[9:0]);
+  assign command_id = residual ? contra_id : ((state == REST) ? aggressor_id : incoming_id);
+  assign command_qty = residual ? residual_qty : aggressor_qty;
+  assign command_class = residual ? residual_class : aggressor_class;
 
   assign buy_background_grant = idle_grant | (urgent & ~aggressor_side);
   assign sell_background_grant = idle_grant | (urgent & aggressor_side);
@@ -351,7 +381,7 @@ module mce_fill #(
           if (incoming_unknown | (~incoming_cancel & incoming_zero) | (incoming_cancel & incoming_foreign))
             state_next = REPORT;
           else if (incoming_cancel)
-            state_next = CANCEL;
+            state_next = CANCEL_WAIT;
           else
             state_next = PICK;
         end
@@ -365,18 +395,22 @@ module mce_fill #(
           state_next = REST;
       end
       UPDATE: begin
-        state_next = aggressor_done ? IDLE : PICK;
+        if (~covered)
+          state_next = RESIDUAL;
+        else if (equal)
+          state_next = IDLE;
+        else
+          state_next = PICK;
+      end
+      RESIDUAL: begin
+        state_next = IDLE;
       end
       REST: begin
         if (rest_ready)
           state_next = IDLE;
       end
-      CANCEL: begin
-        if (cancel_command)
-          state_next = CANCEL_WAIT;
-      end
       CANCEL_WAIT: begin
-        if (own_cancel_done)
+        if (own_cancel_done & event_free)
           state_next = IDLE;
       end
       REPORT: begin
@@ -389,15 +423,29 @@ module mce_fill #(
     endcase
   end
 
+  // the update strobes to the bucket managers are decoded ahead, as they reach the banks in half a cycle
+  reg buy_update_q;
+  reg sell_update_q;
+  reg buy_residual_q;
+  reg sell_residual_q;
+
   always @(posedge clk) begin
     if (!reset_n) begin
       state <= IDLE;
       core_quiet <= 1'b0;
       core_busy <= 1'b0;
+      buy_update_q <= 1'b0;
+      sell_update_q <= 1'b0;
+      buy_residual_q <= 1'b0;
+      sell_residual_q <= 1'b0;
     end else begin
       state <= state_next;
       core_quiet <= (state_next == IDLE);
       core_busy <= (state_next != IDLE);
+      buy_update_q <= (state_next == UPDATE) & aggressor_side;
+      sell_update_q <= (state_next == UPDATE) & ~aggressor_side;
+      buy_residual_q <= (state_next == RESIDUAL) & aggressor_side;
+      sell_residual_q <= (state_next == RESIDUAL) & ~aggressor_side;
     end
   end
 
@@ -412,7 +460,7 @@ module mce_fill #(
   // event register
   wire event_fill = update;
   wire event_rest = rest_ready;
-  wire event_cancel = (state == CANCEL_WAIT) & own_cancel_done;
+  wire event_cancel = (state == CANCEL_WAIT) & own_cancel_done & event_free;
   wire event_report = (state == REPORT) & event_free;
   wire event_load = event_fill | event_rest | event_cancel | event_report;
   wire event_clk;

@@ -10,7 +10,8 @@ module mce_tree #(
   input  wire [7:0]                 class_met,
   output wire [BUCKETS-1:0]         winner,
   output wire                       found,
-  output wire [BUCKETS-1:0]         head_covered
+  output wire [BUCKETS-1:0]         head_covered,
+  output wire [BUCKETS-1:0]         head_reaches
 );
 
   wire [BUCKETS-1:0] eligible;
@@ -27,6 +28,7 @@ module mce_tree #(
       wire covered = (aggressor_qty >= qty);
 
       assign head_covered[i] = covered;
+      assign head_reaches[i] = meets_aggressor;
       assign eligible[i] = head_valid[i] & (meets_threshold | meets_aggressor) & (class_met[i / BANDS] | covered);
     end
   endgenerate
