@@ -48,5 +48,13 @@ flow-clean:
 orfs-%:
 	$(ORFS) $*
 
+# own simulations outside the bench
+.PHONY: fourstate long
+fourstate:
+	sh tests/fourstate/run.sh
+
+long:
+	sh tests/long/run.sh
+
 # the CI sequence
--include ci.mk
+include ci.mk

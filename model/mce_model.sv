@@ -144,7 +144,7 @@ package mce_model_pkg;
     longint not_found;
     longint operations;
 
-    function new(int bands = 4);
+    function new(int bands);
       this.bands = bands;
       reset();
     endfunction

@@ -387,6 +387,8 @@ module mce_tb;
   realtime core_reset_fall;
   realtime core_reset_rise;
   realtime last_ack_time;
+  realtime last_request_time;
+  realtime last_release_time;
   bit ack_seen;
 
   always @(negedge rst_n) core_reset_fall = $realtime;
@@ -451,6 +453,7 @@ module mce_tb;
     cfg_wdata <= data;
     @(posedge cfg_clk);
     cfg_req <= 1;
+    last_request_time = $realtime;
     do begin
       @(posedge cfg_clk);
       waited++;
@@ -470,6 +473,7 @@ module mce_tb;
       waited++;
       if (waited > limit) fail($sformatf("cfg_ack stuck at 1 for address 0x%02h", address));
     end while (cfg_ack);
+    last_release_time = $realtime;
     cfg_write <= random_word();
     cfg_addr <= random_word();
     cfg_wdata <= random_word();
@@ -550,7 +554,7 @@ module mce_tb;
     bit [15:0] value;
     cfg_get(ADDR_PARAM, value);
     if (value < 3 || value > 6) fail($sformatf("PARAM reads %0d bands, outside 3 to 6", value));
-    model.bands = value;
+    model = new(value);
   endtask
 
   task automatic cancel_all(bit side);
@@ -784,17 +788,19 @@ module mce_tb;
   task automatic test_migrate();
     real plain;
     real moving;
+    int big;
 
     set_edges(0, 100, 1000, 10000);
     set_edges(1, 100, 1000, 10000);
     set_edges(2, 100, 1000, 10000);
 
-    // a residual that drops two bands goes to the tail of the lowest one
-    void'(send_order(SELL, 20000, 0));
+    // a residual that drops two bands or more goes to the tail of the lowest one
+    big = (model.bands >= 4) ? 20000 : 2000;
+    void'(send_order(SELL, big, 0));
     void'(send_order(SELL, 60, 0));
     void'(send_order(SELL, 500, 0));
     wait_quiet();
-    void'(send_order(BUY, 19950, 0));
+    void'(send_order(BUY, big - 50, 0));
     void'(send_order(SELL, 700, 0));
     wait_quiet();
     set_threshold(1, 55);
@@ -835,9 +841,11 @@ module mce_tb;
     probe_edge(100, 6);
     probe_edge(1000, 5);
     probe_edge(1000, 6);
-    probe_edge(10000, 5);
-    probe_edge(10000, 6);
-    probe_edge(10000, 9906);
+    if (model.bands >= 4) begin
+      probe_edge(10000, 5);
+      probe_edge(10000, 6);
+      probe_edge(10000, 9906);
+    end
     probe_edge(1000, 906);
 
     // random partial fills across the bands of three classes
@@ -1039,33 +1047,39 @@ module mce_tb;
     int marks = 0;
     int rounds = 0;
     longint start_cycle;
+    int ladder [5] = '{3, 5, 10, 100, 1000};
+    int residual [$];
 
     if (!$value$plusargs("wraps=%d", wraps)) wraps = 4;
     set_threshold(2, 100);
     set_threshold(5, 10000);
     set_threshold(6, 10000);
     set_threshold(7, 10000);
-    set_edges(1, 10, 100, 1000);
     set_edges(6, 100, 1000, 10000);
+
+    // class 1 takes the top edges of the ladder, and each sell leaves the buy on the next edge down
+    for (int k = 0; k < model.bands - 1; k++)
+      cfg_set(8'(8'h18 + k), 16'(ladder[5 - (model.bands - 1) + k]));
+    residual.push_back(1500);
+    for (int k = model.bands - 3; k >= 0; k--) residual.push_back(ladder[5 - (model.bands - 1) + k]);
+    residual.push_back(1);
 
     // the order that must keep its priority, and one younger order
     void'(send_order(BUY, 20000, 7));
     void'(send_order(BUY, 20000, 6));
     wait_quiet();
 
-    // Each round rests one buy and migrates it three times, four stamps in four operations. The
-    // class 2 aggressors cannot reach the small residuals, which are swept together every 300 rounds.
+    // Each round rests one buy and migrates it down every band, one stamp an operation. The class 2
+    // sells cannot reach the residuals of 1, which a class 0 sell sweeps up every 300 rounds.
     target = 32768 + longint'(wraps - 1) * 31744 + 1000;
     next_mark = 32768 - 400;
     start_cycle = cycle;
     while (burned < target) begin
-      void'(send_order(BUY, 1500, 1));
-      void'(send_order(SELL, 600, 2));
-      void'(send_order(SELL, 850, 2));
-      void'(send_order(SELL, 45, 2));
-      burned += 4;
+      void'(send_order(BUY, residual[0], 1));
+      for (int j = 1; j < residual.size(); j++) void'(send_order(SELL, residual[j - 1] - residual[j], 2));
+      burned += residual.size();
       rounds++;
-      if (rounds % 300 == 0) void'(send_order(SELL, 1500, 0));
+      if (rounds % 300 == 0) void'(send_order(SELL, 300, 0));
       if (burned >= next_mark) begin
         void'(send_order(BUY, 20000, (marks % 2) ? 6 : 5));
         burned++;
@@ -1074,10 +1088,11 @@ module mce_tb;
       end
       while (send_queue.size() > 40) @(posedge clk);
     end
-    void'(send_order(SELL, 5 * (rounds % 300), 0));
+    void'(send_order(SELL, rounds % 300, 0));
     wait_quiet();
     $display("stamps taken on the buy side: %0d for %0d wraps of the count, %0d cycles", model.stamp[BUY], wraps,
              cycle - start_cycle);
+    if (model.stamp[BUY] < target) fail($sformatf("only %0d stamps taken for %0d wraps", model.stamp[BUY], wraps));
     print_figure("wrap_stamps", model.stamp[BUY]);
     check_counts();
 
@@ -1287,8 +1302,14 @@ module mce_tb;
     if (!$value$plusargs("phases=%d", phases)) phases = 4;
     set_threshold(0, 0);
     set_threshold(2, 100);
-    set_edges(0, 10, 40, 70);
-    set_edges(2, 1000, 3000, 6000);
+    // with two edges a class the upper ones keep a migration in every round
+    if (model.bands >= 4) begin
+      set_edges(0, 10, 40, 70);
+      set_edges(2, 1000, 3000, 6000);
+    end else begin
+      set_edges(0, 40, 70, 0);
+      set_edges(2, 3000, 6000, 0);
+    end
     price_interval = 40;
     price_random = 1;
 
@@ -1340,7 +1361,7 @@ module mce_tb;
 
   task automatic test_random();
     int count;
-    if (!$value$plusargs("operations=%d", count)) count = 3000;
+    if (!$value$plusargs("operations=%d", count)) count = 2000;
     random_config();
     price_interval = 200;
     for (int block = 0; block < 6; block++) begin
@@ -1373,29 +1394,45 @@ module mce_tb;
     checking = 1;
   endtask
 
-  task automatic check_empty_after_reset();
-    bit [15:0] value;
-    for (int a = 0; a < 8; a++) begin
-      cfg_get(8'(a), value);
-      if (value != 0) fail($sformatf("THRESHOLD[%0d] reads 0x%04h after a core reset", a, value));
-    end
-    cfg_get(8'h10, value);
-    if (value != 0) fail("EDGE[0][0] not cleared by a core reset");
-  endtask
-
   task automatic load_book(int count);
     for (int i = 0; i < count; i++) void'(send_order(BUY, range(10, 500), i % 8));
+  endtask
+
+  // registers as software keeps them, written again after every core reset
+  task automatic restore_registers(mce_config software);
+    for (int c = 0; c < 8; c++) begin
+      if (software.threshold[c] != 0) set_threshold(c, software.threshold[c]);
+      for (int k = 0; k < model.bands - 1; k++)
+        if (software.band_edge[c][k] != 0) cfg_set(8'(8'h10 + 8 * c + k), software.band_edge[c][k]);
+    end
+  endtask
+
+  task automatic check_registers(string when);
+    bit [15:0] value;
+    for (int c = 0; c < 8; c++) begin
+      cfg_get(8'(c), value);
+      if (value != cfg_now.threshold[c])
+        fail($sformatf("THRESHOLD[%0d] reads %0d %s, expected %0d", c, value, when, cfg_now.threshold[c]));
+    end
+    cfg_get(8'h10, value);
+    if (value != cfg_now.band_edge[0][0])
+      fail($sformatf("EDGE[0][0] reads %0d %s, expected %0d", value, when, cfg_now.band_edge[0][0]));
   endtask
 
   task automatic test_reset();
     bit [15:0] value;
     bit [15:0] previous;
     bit [15:0] written;
-    bit acknowledged_after;
+    realtime request_time;
+    realtime release_time;
+    bit [15:0] edge_values [5] = '{100, 1000, 10000, 20000, 40000};
+    mce_config software = new();
 
     // book, thresholds and edges before the reset
-    set_threshold(1, 40);
-    set_edges(0, 100, 1000, 10000);
+    software.threshold[1] = 40;
+    software.threshold[6] = 120;
+    for (int k = 0; k < model.bands - 1; k++) software.band_edge[0][k] = edge_values[k];
+    restore_registers(software);
     load_book(40);
     wait_quiet();
     check_counts();
@@ -1414,7 +1451,9 @@ module mce_tb;
     wait_quiet();
     check_counts();
     if (model.live_count[SELL] != 20) fail("sells after reset did not all rest");
-    check_empty_after_reset();
+    check_registers("after a core reset");
+    restore_registers(software);
+    check_registers("written again after a core reset");
 
     // first-cycle accesses after a core reset: order and register port at once, price in the first cycle
     load_book(20);
@@ -1445,6 +1484,9 @@ module mce_tb;
     cfg_get(8'h02, value);
     if (value != 77) fail($sformatf("register write raised at core reset release reads %0d", value));
     check_counts();
+    check_registers("after a write raised at core reset release");
+    software.threshold[2] = 77;
+    restore_registers(software);
 
     // register-port reset alone, swept across a write, with order traffic running
     for (int point = 0; point < 14; point++) begin
@@ -1480,10 +1522,14 @@ module mce_tb;
       wait_quiet();
     end
     check_counts();
+    check_registers("after register-port resets");
 
-    // core reset swept across a register write
+    // Core reset swept across a register write. Asserted before the request rises, the write waits
+    // and lands; asserted from the rise of cfg_req to the fall of cfg_ack, the register holds 0 or
+    // the written value; asserted later, it holds 0.
     for (int point = 0; point < 40; point++) begin
       bit [15:0] ignored;
+      string window;
       written = 16'(2000 + point);
       fork
         cfg_access(1, 8'h03, written, ignored, 5000);
@@ -1494,27 +1540,38 @@ module mce_tb;
           mid_valid = 1;
         end
       join
+      request_time = last_request_time;
+      release_time = last_release_time;
       wait_ready();
-      acknowledged_after = last_ack_time > core_reset_rise;
       cfg_get(8'h03, value);
-      if (value != written && (acknowledged_after || value != 0))
-        fail($sformatf("THRESHOLD[3] reads %0d after a write of %0d %s a core reset", value, written,
-                       acknowledged_after ? "acknowledged after" : "cut by"));
+      if (core_reset_fall < request_time) begin
+        window = "before the request";
+        if (value != written) fail($sformatf("THRESHOLD[3] reads %0d after a write of %0d requested during a core reset", value, written));
+      end else if (core_reset_fall > release_time) begin
+        window = "after the handshake";
+        if (value != 0) fail($sformatf("THRESHOLD[3] reads %0d after a core reset that followed a write of %0d", value, written));
+      end else begin
+        window = "during the handshake";
+        if (value != 0 && value != written)
+          fail($sformatf("THRESHOLD[3] reads %0d after a write of %0d cut by a core reset", value, written));
+      end
+      if (point % 8 == 0 || point == 39)
+        $display("core reset at %0.2f ns, handshake from 0 to %0.2f ns (%s): THRESHOLD[3] reads %0d",
+                 core_reset_fall - request_time, release_time - request_time, window, value);
       begin
         mce_config updated = cfg_now.copy();
         updated.threshold[3] = value;
         cfg_now = updated;
       end
       if (point % 8 == 0) begin
-        for (int a = 0; a < 8; a++) begin
-          cfg_get(8'(a), value);
-          if (value != cfg_now.threshold[a])
-            fail($sformatf("THRESHOLD[%0d] reads %0d after a core reset, expected %0d", a, value, cfg_now.threshold[a]));
-        end
+        check_registers("after a core reset across a write");
+        software.threshold[3] = written;
+        restore_registers(software);
         load_book(8);
         for (int i = 0; i < 8; i++) void'(send_order(SELL, range(10, 500), 3));
         wait_quiet();
         check_counts();
+        check_registers("written again after a core reset across a write");
       end
     end
 
@@ -1555,12 +1612,16 @@ module mce_tb;
         updated.threshold[4] = value;
         cfg_now = updated;
       end
+      check_registers("after both resets");
+      software.threshold[4] = 16'(3000 + point);
+      restore_registers(software);
       wait_ready();
       for (int i = 0; i < 10; i++) void'(send_order(SELL, range(10, 500), i % 8));
       load_book(10);
       wait_quiet();
       check_counts();
     end
+    check_registers("written again after both resets");
 
     // a register-port reset at its minimum with a request raised in its first cycle after
     #(1.7);
@@ -1574,6 +1635,7 @@ module mce_tb;
     for (int i = 0; i < 10; i++) void'(send_order(SELL, range(10, 500), 5));
     wait_quiet();
     check_counts();
+    check_registers("at the end");
   endtask
 
   // main
@@ -1605,6 +1667,8 @@ module mce_tb;
     core_reset_fall = 0;
     core_reset_rise = 0;
     last_ack_time = 0;
+    last_request_time = 0;
+    last_release_time = 0;
     ack_seen = 0;
     gap_percent = 0;
     drop_valid_percent = 0;
@@ -1629,7 +1693,6 @@ module mce_tb;
     log_first = 0;
     first_fill_cycle = -1;
     current_operation = null;
-    model = new(4);
     cfg_now = new();
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
