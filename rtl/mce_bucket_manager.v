@@ -161,6 +161,7 @@ module mce_bucket_manager #(
   // refill register
   reg                    refill_valid;
   reg  [BUCKETS-1:0]     refill_onehot;
+  reg  [BUCKETS-1:0]     refill_bypass;
   reg  [INDEX_BITS-1:0]  refill_bucket;
   reg  [9:0]             refill_slot;
   reg  [9:0]             refill_tail;
@@ -200,7 +201,8 @@ module mce_bucket_manager #(
 
   // selected head
   reg  [BUCKETS-1:0]     select;
-  reg  [BUCKETS-1:0]     next_select;
+  reg  [BUCKETS-1:0]     next_select_n;
+  wire [BUCKETS-1:0]     next_select = ~next_select_n;
   reg                    select_valid;
   reg  [9:0]             select_next;
   reg  [3:0]             select_next_bank;
@@ -252,9 +254,10 @@ module mce_bucket_manager #(
   reg         engine_access;
   reg         engine_write;
   reg         engine_refill;
+  reg         engine_commit;
   reg  [9:0]  engine_address;
 
-  wire        access_write = engine_granted & engine_write;
+  wire        access_write = engine_granted & engine_write & engine_commit;
   wire [9:0]  access_slot = update_read ? select_next : (resolve_read ? refill_next : engine_address);
   wire        engine_done = engine_access & engine_granted;
   wire        engine_load = engine_done & ~engine_write;
@@ -315,6 +318,18 @@ module mce_bucket_manager #(
     end
   end
 
+  // the tree bypass of each leaf is selected by its own flop, loaded with the refill register
+  // a dead refill holds the pick, so the bypass need not wait for the quantity test
+  wire                refill_valid_next = removal ? ~removal_single : (refill_valid & resolve_read);
+  wire [BUCKETS-1:0]  refill_onehot_next = (refill_load & ~resolve_read) ? removal_onehot : refill_onehot;
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      refill_bypass <= {BUCKETS{1'b0}};
+    else
+      refill_bypass <= refill_onehot_next & {BUCKETS{refill_valid_next}};
+  end
+
   always @(posedge clk) begin
     if (!reset_n) begin
       refill_valid <= 1'b0;
@@ -340,6 +355,7 @@ module mce_bucket_manager #(
     engine_access = 1'b0;
     engine_write = 1'b0;
     engine_refill = 1'b0;
+    engine_commit = 1'b1;
     engine_address = 10'd0;
     case (state)
       APPEND_START: begin
@@ -366,9 +382,12 @@ module mce_bucket_manager #(
         engine_refill = cancel_head_hit & cancel_head_match;
         engine_address = cancel_head_hit ? select_next : engine_slot;
       end
+      // the bank is enabled whatever the check gives, and the check gates only the write,
+      // because the enable reaches the banks in half a cycle
       CANCEL_EVALUATE: begin
-        engine_access = cancel_match;
+        engine_access = 1'b1;
         engine_write = 1'b1;
+        engine_commit = cancel_match;
         engine_address = engine_slot;
       end
       SCRUB_READ_PREDECESSOR: begin
@@ -380,8 +399,9 @@ module mce_bucket_manager #(
         engine_address = scrub_current;
       end
       SCRUB_EVALUATE: begin
-        engine_access = scrub_dead & ~scrub_predecessor_head;
+        engine_access = ~scrub_predecessor_head;
         engine_write = 1'b1;
+        engine_commit = scrub_dead;
         engine_address = scrub_predecessor;
       end
       SCRUB_CURSOR_READ: begin
@@ -462,13 +482,14 @@ module mce_bucket_manager #(
   end
 
   // a copy for the next pointer alone, which reaches the banks in half a cycle
+  // it is held inverted so that synthesis does not merge it back into select
   always @(posedge select_clk) begin
     if (pick_valid)
-      next_select <= winner;
+      next_select_n <= ~winner;
     else if (cancel_lookup)
-      next_select <= cancel_hit;
+      next_select_n <= ~cancel_hit;
     else
-      next_select <= focus;
+      next_select_n <= ~focus;
   end
 
   always @(posedge clk) begin
@@ -812,8 +833,6 @@ module mce_bucket_manager #(
   endgenerate
 
   // pairwise age bits, one flop per pair
-  // a dead refill holds the pick, so the bypass need not wait for the quantity test
-  wire bypass = refill_valid;
 
   generate
     for (i = 0; i < BUCKETS; i = i + 1) begin : age_row
@@ -834,7 +853,7 @@ module mce_bucket_manager #(
               older <= ~fresh_older[i];
           end
 
-          wire view = (bypass & refill_onehot[i]) ? fresh_older[j] : ((bypass & refill_onehot[j]) ? ~fresh_older[i] : older);
+          wire view = refill_bypass[i] ? fresh_older[j] : (refill_bypass[j] ? ~fresh_older[i] : older);
 
           assign view_older[BUCKETS*i + j] = view;
           assign view_older[BUCKETS*j + i] = ~view;
@@ -1001,7 +1020,7 @@ module mce_bucket_manager #(
 
       // tree view with the refill bypass at this leaf
       assign view_valid[b] = valid_q;
-      assign view_qty[16*b +: 16] = (bypass & here_refill) ? refill_qty : qty_q;
+      assign view_qty[16*b +: 16] = refill_bypass[b] ? refill_qty : qty_q;
     end
   endgenerate
 
