@@ -371,7 +371,7 @@ Book
 ----
 
 Each side rests up to 1,024 orders in ``8 * BANDS`` buckets, one for each pair (class,
-band). ``BANDS`` is read from the PARAM register and is 4 in the planned build. Each bucket
+band). ``BANDS`` is read from the PARAM register and is 3 in this build. Each bucket
 is a queue in time priority. An order's time priority is set when it rests and again when
 it migrates, and it is then younger than every other order of its side.
 

@@ -47,7 +47,7 @@ register port, which runs on its own clock.
    * - Bucket manager
      - ``mce_bucket_manager``, one a side
      - Head and tail pointers, head cache in flops (record and slot of every bucket head),
-       pairwise age bits of the heads, free lists, bank port arbitration, refill, append,
+       pairwise age bits of the heads, free-slot map, bank port arbitration, refill, append,
        cancel, renumbering pass, scrubber
    * - Tree
      - ``mce_tree``, one a side
@@ -71,8 +71,10 @@ register port, which runs on its own clock.
        two-flop synchronizer, reset synchronizer
 
 The sizing parameter ``BANDS`` sets the number of size bands in each class. It may be 3 to
-6 and is 4 in the planned build, so each side has ``BUCKETS = 8 * BANDS`` buckets (32).
-Throughput does not depend on ``BANDS``.
+6. The plan was 4, which gives 32 buckets a side. The first synthesis at 4 gave 129,669
+cells, and after the timing work 113,653 at 4 and 90,889 at 3, against about 50,000
+planned, so this build sets ``BANDS`` to 3 and each side has ``BUCKETS = 8 * BANDS = 24``
+buckets. Throughput does not depend on ``BANDS``.
 
 Book and records
 ================
@@ -104,15 +106,15 @@ the 1,024 slots of a side can hold a resting order. A record is one 64-bit bank 
      - 15-bit count of the sequence stamp
    * - 9:8
      - next bank
-     - Bank of the next record in the same queue or free list
+     - Bank of the next record in the same queue
    * - 7:0
      - next address
      - Address of the next record within that bank
 
 The next pointer names a slot of the same side. A bucket's last record is known from the
 tail pointer, so the next pointer of a tail record is not defined and no null code is
-needed. Each bank keeps its own last-in first-out free list, threaded through the same
-next pointer field. Every slot on a free list holds quantity 0 in its bank word.
+needed. Free slots are kept in a map of allocation bits, not in the bank words (see
+`Free slots`_).
 
 The record is full. It has no room for a previous pointer, which is why a cancelled record
 that is not a head is left linked (see `Cancels and dead records`_).
@@ -217,18 +219,26 @@ The pass must end before the count can wrap again. A side takes at most one stam
 cycles, because an operation is issued at most every 4 cycles and takes at most one stamp
 on each side (a rest on its own side, a migration on the other). The count covers 31,744
 stamps from 1,024 to 32,767, so the next wrap is at least 126,976 cycles (158.7 us) away.
-The pass has a reserved share of bank cycles that renumbers up to 1,024 records in that
-time.
+The pass has a reserved share: while it is active, one pass step is forced after every 16
+stamps, and steps also run whenever the core is idle. Up to 1,024 records then need at most
+16,384 stamps, well inside the 31,744 before the next wrap. A step keeps a cursor for every
+bucket at its first record of the old phase, takes the lowest count among the cursors
+through a three-stage pipelined minimum, rewrites that record's stamp (only the cache for
+a head, a read and a write for a deeper record) and moves the cursor on. A forced step costs
+about 7 to 10 cycles, so under a saturated order stream the rate drops by about 0.6 cycle an
+operation while a pass is active, once every 31,744 stamps.
 
 Age bits and ranking
 --------------------
 
 The tree does not compare stamps during the pick. Each side stores one age bit for every
 pair of buckets, which says which of the two heads is older under the ranking above
-(496 bits a side with 32 buckets). When a head changes, its age bits against every other
+(276 bits a side with 24 buckets). When a head changes, its age bits against every other
 head are recomputed by 16-bit stamp compares, and the pick uses the fresh bits in the same
-cycle through a bypass. A node of the tournament then selects between its children from
-stored bits, and the pick holds no serial magnitude compare.
+cycle through a bypass. A leaf wins when it is eligible and its age bit against every other
+eligible leaf says older, so the pick is a tournament in which every pair of leaves meets
+once, decided by stored bits. It holds no serial magnitude compare and gives a one-hot
+winner with no encoder.
 
 Cancels and dead records
 ========================
@@ -251,15 +261,15 @@ Refill of dead records
 A refill that brings a dead record to the head frees its slot and reads its successor. The
 pick of that side holds until the bucket's head is live or the bucket is empty, so the
 pick never passes over a bucket whose head is being resolved. A dead record is never
-reported and never filled. The number of cycles that each dead record adds to a sweep is
-set by the bank schedule.
+reported and never filled. Each dead record reached by a refill adds one cycle to a sweep,
+because its slot is freed and its successor read in the cycle in which the pick holds.
 
 Scrubber
 --------
 
 The scrubber in each bucket manager unlinks dead records in bank cycles that are otherwise
 idle. It walks a queue keeping the predecessor, writes the predecessor's next pointer past
-the dead record and returns the slot to its bank's free list. When the dead record is the
+the dead record and marks the slot free, at about 4 cycles for each record walked. When the dead record is the
 tail, the tail pointer moves to the predecessor, and when the predecessor is the head, the
 cached next pointer is updated as well.
 
@@ -292,17 +302,23 @@ Pick
 ----
 
 The tree of the contra side evaluates the eligibility of every leaf from the head cache and
-runs a radix-4 tournament decided by the stored age bits. The winner's bucket number and
-record are registered at the end of the cycle.
+picks the oldest eligible head from the stored age bits. Each leaf compares its head's
+quantity with the aggressor's both ways and with the aggressor's minimum, and the eight
+compares of the aggressor against every class threshold are shared. The one-hot winner and
+the per-leaf results of the quantity compares are registered at the end of the cycle.
 
 Update
 ------
 
-The fill unit takes the winner's record, sizes the fill, subtracts, tests the residual
-against the band edges and writes the head cache, all in one cycle. The band test runs in
-parallel with the subtraction (head minus fill minus edge), so the loop holds one adder
-delay and a select. The cells of this loop may use SLVT. The one-cycle update lets
-back-to-back fills against one bucket proceed without a stall.
+The fill unit selects the winner's record and the registered compare results, sizes the
+fill, updates the aggressor and sends the FILL event, all in one cycle. A head that is
+consumed is removed and refilled in the same cycle. A fill that leaves a residual in the
+head always ends the operation, because the fill is the smaller quantity, so the residual's
+band test against the class's edges and the write-back or migration are done in the cycle
+after Update, where no pick can observe them. The free-slot map and the live count are also
+updated one cycle after Update, before anything reads them. The cells of this loop may use
+SLVT. The one-cycle update lets back-to-back fills against one bucket proceed without a
+stall.
 
 Banks and the refill register
 -----------------------------
@@ -322,10 +338,11 @@ the new order.
 Migration
 ---------
 
-A migration adds 2 cycles to its fill. The record leaves its source bucket, whose next
-record becomes the head by a refill as for a consumed head. Of the 2 cycles, the first
-reads and rewrites the next pointer of the destination bucket's old tail, and the second
-writes the record itself with its new quantity and stamp. The destination's tail pointer then names the migrated slot. When the
+A migration adds 2 cycles to its operation. The record leaves its source bucket in the
+cycle after Update, and the source's next record becomes the head by a refill as for a
+consumed head. The append then writes the record itself with its new quantity and stamp,
+and reads and rewrites the next pointer of the destination bucket's old tail, while the
+next operation starts. The destination's tail pointer then names the migrated slot. When the
 destination bucket is empty, the record becomes its head in the cache, and when the old
 tail is the destination's head, the cached next pointer is updated as for an append.
 
@@ -334,17 +351,24 @@ An order that does not fill rests after one pick.
 Bank schedule
 -------------
 
-Each bank has one port, used by refill, append, migration, cancel, the scrubber and the
-renumbering pass. The refill is served in time for the next pick, and the scrubber has
-priority while an order waits for a slot. The assignment of the remaining bank cycles to
-each user is part of the bucket manager's design.
+Each side makes one bank access a cycle, on one of its four banks. The refill read of
+Update comes first, then the successor read after a dead refill, then the command engine,
+which serves appends (rests and migrations), cancels, the scrubber and the renumbering pass
+one command at a time. The scrubber and the pass run only between operations, each step
+whole, so no operation sees half a step. They run when the core is idle, the scrubber
+first while an order waits for a slot, and a pass step is forced after every 16 stamps.
+Bank address, enables and write data come from registers, because the banks take them
+on the falling edge.
 
 Free slots
 ----------
 
-Each bank keeps a last-in first-out free list through the next pointer field, and every
-free slot holds quantity 0. After a core reset every slot is free, and ``ord_ready`` stays
-0 until the free slots are initialized.
+Each side keeps a map of 1,024 allocation bits in flops and a registered search for the
+next free slot. A core reset clears the map in one cycle, so every slot is free at once and
+the banks need no initialization. A cancel of a slot whose bit is clear answers NOT_FOUND,
+whatever its bank word holds. Freeing a slot clears its bit and writes nothing to the
+bank. This replaces the free lists threaded through the next pointer, which would cost a
+bank access for every allocation and an initialization walk after reset.
 
 Throughput and latency
 ======================

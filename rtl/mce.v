@@ -1,5 +1,5 @@
 module mce #(
-  parameter BANDS = 4
+  parameter BANDS = 3
 ) (
   input  wire         clk,
   input  wire         rst_n,

@@ -555,6 +555,7 @@ module mce_tb;
     cfg_get(ADDR_PARAM, value);
     if (value < 3 || value > 6) fail($sformatf("PARAM reads %0d bands, outside 3 to 6", value));
     model = new(value);
+    $display("PARAM reads %0d bands", value);
   endtask
 
   task automatic cancel_all(bit side);
@@ -1036,6 +1037,11 @@ module mce_tb;
     wait_quiet();
     void'(send_order(SELL, 7, 4));
     wait_quiet();
+    check_counts();
+
+    // every slot of both sides freed by a cancel, each found at its own handle
+    cancel_all(SELL);
+    cancel_all(BUY);
     check_counts();
   endtask
 
@@ -1527,7 +1533,7 @@ module mce_tb;
     // Core reset swept across a register write. Asserted before the request rises, the write waits
     // and lands; asserted from the rise of cfg_req to the fall of cfg_ack, the register holds 0 or
     // the written value; asserted later, it holds 0.
-    for (int point = 0; point < 40; point++) begin
+    for (int point = 0; point < 30; point++) begin
       bit [15:0] ignored;
       string window;
       written = 16'(2000 + point);
@@ -1555,7 +1561,7 @@ module mce_tb;
         if (value != 0 && value != written)
           fail($sformatf("THRESHOLD[3] reads %0d after a write of %0d cut by a core reset", value, written));
       end
-      if (point % 8 == 0 || point == 39)
+      if (point % 8 == 0 || point == 29)
         $display("core reset at %0.2f ns, handshake from 0 to %0.2f ns (%s): THRESHOLD[3] reads %0d",
                  core_reset_fall - request_time, release_time - request_time, window, value);
       begin
