@@ -56,5 +56,10 @@ fourstate:
 long:
 	sh tests/long/run.sh
 
+# layout picture of the placed database (needs a display: xvfb-run)
+.PHONY: picture
+picture:
+	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_POWER=false PICTURE_WIDTH=1200 PICTURE_FILE=$(FLOW_WORK)/place.png xvfb-run -a openroad -exit flow/picture.tcl
+
 # the CI sequence
 include ci.mk

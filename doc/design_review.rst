@@ -48,7 +48,8 @@ First review
      - Serious
      - Phase bit and 15-bit count, and an order-preserving renumbering pass, oldest first
        across the side's queues, with a reserved share of bank cycles.
-     - ``wrap`` (an order resting across four wraps still fills first)
+     - ``make long`` (an order resting across four wraps still fills first), and
+       ``wrap`` for one wrap within the bench's time budget
    * - 5
      - With edges 100, 1,000 and 10,000, a head of 20,000 filled by 19,950 leaves 50,
        which a one-band move files in the 1,000 band, where it blocks every aggressor

@@ -170,7 +170,8 @@ Order port pin order
 ====================
 
 The floorplan scripts place the order port pins and write their order to a file that is
-delivered with the hand-off views. The file lists every order port pin with its edge,
+delivered with the hand-off views. ``make floorplan`` writes it as
+``build/flow/results/asap7/mce/base/order_port_pins.txt``. The file lists every order port pin with its edge,
 layer and coordinates, from south to north.
 
 The pins are on the west edge, in the upper half, on M4. ``ord_data[0]`` is nearest the

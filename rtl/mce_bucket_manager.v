@@ -454,6 +454,9 @@ module mce_bucket_manager #(
       cancel_hit[k] = head_valid[k] & (head_slot[10*k +: 10] == lookup_slot);
   end
 
+  wire                  pass_work;
+  wire [INDEX_BITS-1:0] minimum_index;
+  wire                  background_start;
   wire                  cancel_lookup = command_valid & command_cancel;
   wire [INDEX_BITS-1:0] focus_bucket = command_valid ? command_bucket : (pass_work ? minimum_index : scrub_bucket);
   wire                  select_load = pick_valid | command_valid | background_start;
@@ -503,10 +506,10 @@ module mce_bucket_manager #(
   reg  [21:0] minimum;
   // verilator lint_on UNUSEDSIGNAL
   wire        minimum_valid = ~minimum[21];
-  wire [INDEX_BITS-1:0] minimum_index = minimum[INDEX_BITS-1:0];
-  wire        pass_work = pass_pending | (pass_active & (settle == 3'd0));
+  assign minimum_index = minimum[INDEX_BITS-1:0];
+  assign pass_work = pass_pending | (pass_active & (settle == 3'd0));
   wire        scrub_work = (dead_count != 11'd0);
-  wire        background_start = (state == IDLE) & ~command_valid & background_grant & settled & (pass_work | scrub_work);
+  assign background_start = (state == IDLE) & ~command_valid & background_grant & settled & (pass_work | scrub_work);
 
   assign background_busy = (state >= SCRUB_BEGIN);
   assign engine_idle = (state == IDLE);

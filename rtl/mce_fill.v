@@ -342,6 +342,11 @@ module mce_fill #(
   wire migrate_command = residual & migrate;
   wire urgent = (state == REST) & ~own_allocate_ok & ~own_full;
   wire pass_due_any = buy_pass_due | sell_pass_due;
+  reg buy_update_q;
+  reg sell_update_q;
+  reg buy_residual_q;
+  reg sell_residual_q;
+
   wire idle_grant = (state == IDLE) & (~incoming_valid | pass_due_any);
 
   assign buy_pick_valid = (state == PICK) & aggressor_side;
@@ -424,10 +429,6 @@ module mce_fill #(
   end
 
   // the update strobes to the bucket managers are decoded ahead, as they reach the banks in half a cycle
-  reg buy_update_q;
-  reg sell_update_q;
-  reg buy_residual_q;
-  reg sell_residual_q;
 
   always @(posedge clk) begin
     if (!reset_n) begin
