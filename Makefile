@@ -49,12 +49,22 @@ orfs-%:
 	$(ORFS) $*
 
 # own simulations outside the bench
-.PHONY: fourstate long
+.PHONY: fourstate long scan-sim scan-sim-fault
 fourstate:
 	sh tests/fourstate/run.sh
 
 long:
 	sh tests/long/run.sh
+
+# scan shift through every chain of the final netlist (a .odb is accepted)
+SCAN_NETLIST ?= $(RESULTS)/6_final.v
+
+scan-sim:
+	sh tests/scan/run.sh $(SCAN_NETLIST)
+
+# breaks chain 3 in a copy of the database (6_final.odb beside 6_final.v) and expects the failure
+scan-sim-fault:
+	sh tests/scan/run.sh --fault $(SCAN_NETLIST)
 
 # layout picture of the placed database (needs a display: xvfb-run)
 .PHONY: picture
@@ -63,3 +73,4 @@ picture:
 
 # the CI sequence
 include ci.mk
+include flow/handoff.mk

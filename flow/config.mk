@@ -47,11 +47,18 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(SCAN_DIR)/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
+
+# clock tree: a BUFx12 tree, estimated and routed on M5 and above, with the timing repair
+# run after the SDC is read again on the built tree
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
 # routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
 
 # repair
 export HOLD_SLACK_MARGIN = 20

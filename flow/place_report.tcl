@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-set summary [open $::env(REPORTS_DIR)/3_place_summary.rpt w]
+set summary [open $::env(REPORTS_DIR)/${report_stem}_summary.rpt w]
 puts $summary [format "core_area_um2 %.1f" $core_area]
 puts $summary [format "cell_area_um2 %.1f" $cell_area]
 puts $summary [format "macro_area_um2 %.1f" $macro_area]
@@ -66,4 +66,4 @@ foreach path_end [lrange $path_ends 0 19] {
 close $summary
 
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
-  -sort_by_slack -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/3_place_paths.rpt
+  -sort_by_slack -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/${report_stem}_paths.rpt
