@@ -64,6 +64,7 @@ module mce_bucket_manager #(
   localparam [4:0] APPEND_READ_TAIL = 5'd3;
   localparam [4:0] APPEND_WRITE_TAIL = 5'd4;
   localparam [4:0] CANCEL_CHECK = 5'd5;
+  localparam [4:0] CANCEL_WRITE = 5'd6;
   localparam [4:0] CANCEL_EVALUATE = 5'd8;
   localparam [4:0] SCRUB_BEGIN = 5'd9;
   localparam [4:0] SCRUB_CHECK = 5'd10;
@@ -144,7 +145,7 @@ module mce_bucket_manager #(
   reg                    append_deep;
   reg                    cancel_head_hit;
   reg                    cancel_allocated;
-  reg  [63:0]            write_data;
+  wire [63:0]            write_data;
 
   // head cache, tails and cursors, flattened
   wire [BUCKETS-1:0]     head_valid;
@@ -201,10 +202,10 @@ module mce_bucket_manager #(
 
   // selected head
   reg  [BUCKETS-1:0]     select;
-  reg  [BUCKETS-1:0]     next_select_n;
-  wire [BUCKETS-1:0]     next_select = ~next_select_n;
+  reg  [BUCKETS*8-1:0]   selected_address;
+  reg  [BUCKETS*4-1:0]   selected_bank;
   reg                    select_valid;
-  reg  [9:0]             select_next;
+  reg  [7:0]             select_next_address;
   reg  [3:0]             select_next_bank;
   reg  [9:0]             select_tail;
   reg                    select_cursor_valid;
@@ -216,7 +217,7 @@ module mce_bucket_manager #(
     select_slot = 10'd0;
     select_id = 19'd0;
     select_qty = 16'd0;
-    select_next = 10'd0;
+    select_next_address = 8'd0;
     select_next_bank = 4'd0;
     select_tail = 10'd0;
     select_cursor_valid = 1'b0;
@@ -227,14 +228,16 @@ module mce_bucket_manager #(
       select_slot = select_slot | (head_slot[10*k +: 10] & {10{select[k]}});
       select_id = select_id | (head_id[19*k +: 19] & {19{select[k]}});
       select_qty = select_qty | (head_qty[16*k +: 16] & {16{select[k]}});
-      select_next = select_next | (head_next[10*k +: 10] & {10{next_select[k]}});
-      select_next_bank = select_next_bank | ((4'd1 << head_next[10*k+8 +: 2]) & {4{next_select[k]}});
+      select_next_address = select_next_address | selected_address[8*k +: 8];
+      select_next_bank = select_next_bank | selected_bank[4*k +: 4];
       select_tail = select_tail | (tail[10*k +: 10] & {10{select[k]}});
       select_cursor_valid = select_cursor_valid | (cursor_valid[k] & select[k]);
       select_cursor_slot = select_cursor_slot | (cursor_slot[10*k +: 10] & {10{select[k]}});
       select_index = select_index | (k[INDEX_BITS-1:0] & {INDEX_BITS{select[k]}});
     end
   end
+
+  wire [9:0] select_next = {select_next_bank[3] | select_next_bank[2], select_next_bank[3] | select_next_bank[1], select_next_address};
 
   // refill record fields
   wire [15:0] refill_qty = refill_record[44:29];
@@ -257,16 +260,25 @@ module mce_bucket_manager #(
   reg         engine_commit;
   reg  [9:0]  engine_address;
 
+  // the cancel of a head reads the record behind it
+  wire        engine_next_read = (state == CANCEL_CHECK) & cancel_head_hit;
+  wire        next_read = update_read | engine_next_read;
+
+  // the resolve read is decided last, as it waits for the quantity test of the refill
+  // register, and the other sources are merged ahead of it
+  wire        resolve_access = ~update_read & resolve_read;
+  wire [9:0]  base_slot = next_read ? select_next : engine_address;
+  wire [3:0]  engine_bank = (4'd1 << engine_address[9:8]) & {4{engine_access & ~next_read}};
+  wire [3:0]  base_bank = (select_next_bank & {4{next_read}}) | engine_bank;
+  wire [3:0]  refill_bank = 4'd1 << refill_next[9:8];
+
   wire        access_write = engine_granted & engine_write & engine_commit;
-  wire [9:0]  access_slot = update_read ? select_next : (resolve_read ? refill_next : engine_address);
+  wire [9:0]  access_slot = resolve_access ? refill_next : base_slot;
+  wire [3:0]  access_bank = resolve_access ? refill_bank : base_bank;
   wire        engine_done = engine_access & engine_granted;
   wire        engine_load = engine_done & ~engine_write;
   wire [63:0] read_data;
   wire [255:0] bank_read_data;
-
-  // the update read takes its bank enable from the head's decoded next pointer
-  wire [3:0] other_bank = (4'd1 << (resolve_read ? refill_next[9:8] : engine_address[9:8])) & {4{resolve_read | engine_access}};
-  wire [3:0] access_bank = update_read ? select_next_bank : other_bank;
 
   generate
     for (b = 0; b < 4; b = b + 1) begin : bank
@@ -380,14 +392,13 @@ module mce_bucket_manager #(
       CANCEL_CHECK: begin
         engine_access = 1'b1;
         engine_refill = cancel_head_hit & cancel_head_match;
-        engine_address = cancel_head_hit ? select_next : engine_slot;
+        engine_address = engine_slot;
       end
-      // the bank is enabled whatever the check gives, and the check gates only the write,
-      // because the enable reaches the banks in half a cycle
-      CANCEL_EVALUATE: begin
+      // the record of a deep cancel is written a cycle after its check, because the
+      // 19-bit ID compare does not fit in the half cycle before the bank edge
+      CANCEL_WRITE: begin
         engine_access = 1'b1;
         engine_write = 1'b1;
-        engine_commit = cancel_match;
         engine_address = engine_slot;
       end
       SCRUB_READ_PREDECESSOR: begin
@@ -427,24 +438,62 @@ module mce_bucket_manager #(
     endcase
   end
 
-  always @(posedge clk) begin
-    if (engine_load)
-      engine_record <= read_data;
+  // the record register is clock gated, so that the read data meets no enable mux
+  wire record_clk;
+
+  mce_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (engine_load),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always @(posedge record_clk)
+    engine_record <= read_data;
+
+  // next write word, from the record read under a registered mask of kept fields (id, qty,
+  // class, stamp, next) and a registered overlay of new ones, so that no write register
+  // waits for the read data
+  reg  [4:0]  write_keep;
+  reg  [63:0] write_overlay;
+  wire        write_prepare = (command_valid & ~command_cancel) | (state == APPEND_READ_TAIL) | (state == CANCEL_CHECK) | (state == SCRUB_READ_CURRENT) | (state == PASS_READ);
+  wire        write_clk;
+
+  mce_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_prepare),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always @(posedge write_clk) begin
+    case (state)
+      APPEND_READ_TAIL: begin
+        write_keep <= 5'b11110;
+        write_overlay <= {54'd0, engine_slot};
+      end
+      CANCEL_CHECK: begin
+        write_keep <= 5'b10111;
+        write_overlay <= 64'd0;
+      end
+      SCRUB_READ_CURRENT: begin
+        write_keep <= 5'b00001;
+        write_overlay <= {engine_record[63:10], 10'd0};
+      end
+      PASS_READ: begin
+        write_keep <= 5'b11101;
+        write_overlay <= {38'd0, stamp_phase, 5'd0, pass_number, 10'd0};
+      end
+      default: begin
+        write_keep <= 5'b00000;
+        write_overlay <= {command_id, command_qty, command_class, new_stamp, 10'd0};
+      end
+    endcase
   end
 
-  // next write word, registered a cycle ahead because the banks take it on the falling edge
-  always @(posedge clk) begin
-    if (command_valid & ~command_cancel)
-      write_data <= {command_id, command_qty, command_class, new_stamp, 10'd0};
-    else if (engine_load & (state == APPEND_READ_TAIL))
-      write_data <= {read_data[63:10], engine_slot};
-    else if (engine_load & (state == CANCEL_CHECK))
-      write_data <= {read_data[63:45], 16'd0, read_data[28:0]};
-    else if (engine_load & (state == SCRUB_READ_CURRENT))
-      write_data <= {engine_record[63:10], read_data[9:0]};
-    else if (engine_load & (state == PASS_READ))
-      write_data <= {read_data[63:26], stamp_phase, 5'd0, pass_number, read_data[9:0]};
-  end
+  wire [63:0] write_mask = {{19{write_keep[4]}}, {16{write_keep[3]}}, {3{write_keep[2]}}, {16{write_keep[1]}}, {10{write_keep[0]}}};
+
+  assign write_data = (engine_record & write_mask) | write_overlay;
 
   // cancel lookup among the heads, done as the command is taken; a hit selects that head
   reg [BUCKETS-1:0] cancel_hit;
@@ -475,25 +524,25 @@ module mce_bucket_manager #(
     .gated_clk   (select_clk)
   );
 
-  always @(posedge select_clk) begin
-    if (pick_valid)
-      select <= winner;
-    else if (cancel_lookup)
-      select <= cancel_hit;
-    else
-      select <= focus;
-  end
+  wire [BUCKETS-1:0] select_new = pick_valid ? winner : (cancel_lookup ? cancel_hit : focus);
 
-  // a copy for the next pointer alone, which reaches the banks in half a cycle
-  // it is held inverted so that synthesis does not merge it back into select
-  always @(posedge select_clk) begin
-    if (pick_valid)
-      next_select_n <= ~winner;
-    else if (cancel_lookup)
-      next_select_n <= ~cancel_hit;
-    else
-      next_select_n <= ~focus;
-  end
+  always @(posedge select_clk)
+    select <= select_new;
+
+  // the next pointer of every leaf, masked by the new selection, so that the bank address
+  // and enable of the next record are an OR of flops in the half cycle before the bank edge
+  // a leaf refilled in this cycle takes the next pointer of the refill register, and as a
+  // dead refill holds the pick, the choice need not wait for the quantity test
+  generate
+    for (b = 0; b < BUCKETS; b = b + 1) begin : selected
+      wire [9:0] leaf_next = refill_bypass[b] ? refill_next : head_next[10*b +: 10];
+
+      always @(posedge select_clk) begin
+        selected_address[8*b +: 8] <= leaf_next[7:0] & {8{select_new[b]}};
+        selected_bank[4*b +: 4] <= (4'd1 << leaf_next[9:8]) & {4{select_new[b]}};
+      end
+    end
+  endgenerate
 
   always @(posedge clk) begin
     if (cancel_lookup)
@@ -522,7 +571,7 @@ module mce_bucket_manager #(
   wire       append_start = (state == APPEND_START);
   wire       append_new_head = append_start & ~append_valid_now;
   wire       append_single = append_start & append_valid_now & append_single_now;
-  wire       cancel_deep_found = (state == CANCEL_EVALUATE) & cancel_match & engine_done;
+  wire       cancel_deep_found = (state == CANCEL_EVALUATE) & cancel_match;
   wire       scrub_unlink = (state == SCRUB_EVALUATE) & scrub_dead;
   wire       scrub_cursor_hit = select_cursor_valid & (select_cursor_slot == scrub_current);
   wire       pass_head = (select_cursor_slot == select_slot);
@@ -567,7 +616,10 @@ module mce_bucket_manager #(
             state <= CANCEL_EVALUATE;
         end
         CANCEL_EVALUATE: begin
-          if (engine_granted | ~cancel_match)
+          state <= cancel_match ? CANCEL_WRITE : IDLE;
+        end
+        CANCEL_WRITE: begin
+          if (engine_granted)
             state <= IDLE;
         end
         SCRUB_BEGIN: begin
@@ -672,7 +724,7 @@ module mce_bucket_manager #(
         cancel_found <= 1'b1;
         cancel_qty <= select_qty;
       end
-      if ((state == CANCEL_EVALUATE) & (engine_granted | ~cancel_match)) begin
+      if (state == CANCEL_EVALUATE) begin
         cancel_done <= 1'b1;
         cancel_found <= cancel_match;
         cancel_qty <= cancel_match ? engine_record[44:29] : 16'd0;
@@ -698,17 +750,10 @@ module mce_bucket_manager #(
         if (~select_valid | (scrub_predecessor == scrub_tail)) begin
           scrub_bucket <= (scrub_bucket == LAST_BUCKET) ? {INDEX_BITS{1'b0}} : scrub_bucket + 1'b1;
           scrub_restart <= 1'b1;
-        end else if (scrub_predecessor_head) begin
-          scrub_current <= select_next;
         end
       end
-      if (state == SCRUB_READ_PREDECESSOR) begin
-        scrub_current <= read_data[9:0];
-      end
       if (state == SCRUB_EVALUATE) begin
-        if (scrub_dead) begin
-          scrub_current <= engine_record[9:0];
-        end else begin
+        if (~scrub_dead) begin
           scrub_predecessor <= scrub_current;
           scrub_predecessor_head <= 1'b0;
         end
@@ -717,6 +762,27 @@ module mce_bucket_manager #(
       if (removal & (removal_bucket == scrub_bucket))
         scrub_restart <= 1'b1;
     end
+  end
+
+  // scrubber walk pointer
+  wire scrub_walk = (state == SCRUB_CHECK) & select_valid & (scrub_predecessor != scrub_tail) & scrub_predecessor_head;
+  wire scrub_current_load = scrub_walk | (state == SCRUB_READ_PREDECESSOR) | ((state == SCRUB_EVALUATE) & scrub_dead);
+  wire scrub_clk;
+
+  mce_clock_gate u_scrub_gate (
+    .clk         (clk),
+    .enable      (scrub_current_load),
+    .test_enable (scan_en),
+    .gated_clk   (scrub_clk)
+  );
+
+  always @(posedge scrub_clk) begin
+    if (state == SCRUB_READ_PREDECESSOR)
+      scrub_current <= read_data[9:0];
+    else if (state == SCRUB_CHECK)
+      scrub_current <= select_next;
+    else
+      scrub_current <= engine_record[9:0];
   end
 
   // stamps
