@@ -19,7 +19,7 @@ ci:
 	  cat $$out.log; \
 	  [ $$status -eq 0 ] && tail -n 1 $$out.log | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'; \
 	}; \
-	step "sign-off: lock, design, bench, mutants" judged only --only lock,design,bench,mutants; \
+	step "sign-off: lock, design, bench, mutants, coverage" judged only --only lock,design,bench,mutants,coverage; \
 	step "flow through global placement" $(MAKE) --no-print-directory ci-place; \
 	step "sign-off: early constraints on the placed database" judged early --early $(CI_PLACED); \
 	step "floorplan and scan targets" env ODB=$(CI_PLACED) FLOW_CONFIG=flow/config.mk \

@@ -569,6 +569,12 @@ module mce_tb;
     $display("FIGURE %s %0.3f", name, value);
   endtask
 
+  // a throughput figure over its target fails the run
+  task automatic print_target(string name, real value, real target);
+    print_figure(name, value);
+    if (value > target) fail($sformatf("%s is %0.3f, over the target of %0.0f", name, value, target));
+  endtask
+
   // traffic
   function automatic int random_quantity();
     int r = range(0, 99);
@@ -721,7 +727,7 @@ module mce_tb;
     first_fill = first_report_log[0];
     log_first = 0;
     $display("first report: rest %0d cycles, fill %0d cycles", first_rest, first_fill);
-    print_figure("first_report_cycles", (first_rest > first_fill) ? first_rest : first_fill);
+    print_target("first_report_cycles", (first_rest > first_fill) ? first_rest : first_fill, 12);
 
     // one bucket, pop and refill
     for (int i = 0; i < 96; i++) begin
@@ -738,7 +744,7 @@ module mce_tb;
     log_fills = 0;
     if (fill_log.size() != 96) fail($sformatf("sweep gave %0d fills", fill_log.size()));
     fill_cycles = real'(fill_log[$] - fill_log[0]) / (fill_log.size() - 1);
-    print_figure("fill_cycles", fill_cycles);
+    print_target("fill_cycles", fill_cycles, 2);
 
     // many buckets, oldest first across them
     set_edges(0, 10, 20, 30);
@@ -757,6 +763,40 @@ module mce_tb;
     log_fills = 0;
     print_figure("bucket_sweep_fill_cycles", real'(fill_log[$] - fill_log[0]) / (fill_log.size() - 1));
     check_counts();
+
+    // every ordered pair of buckets meets as the oldest and next oldest head
+    cancel_all(SELL);
+    for (int c = 0; c < 8; c++) set_edges(c, 100, 1000, 10000);
+    if (model.bands <= 4) begin
+      for (int row = 0; row < 8 * model.bands; row++) sweep_buckets(BUY, row);
+      for (int row = 0; row < 8 * model.bands; row += 6) sweep_buckets(SELL, row);
+    end
+    wait_quiet();
+    check_counts();
+  endtask
+
+  // One order a bucket, rested in the order of one row of a row-complete Latin square, then
+  // aggressors that take them all. Over all rows every ordered pair of buckets is adjacent in
+  // age exactly once, which needs an even bucket count.
+  task automatic sweep_buckets(bit side, int row);
+    int buckets = 8 * model.bands;
+    int edge_values [4] = '{1, 100, 1000, 10000};
+    int total = 0;
+    for (int k = 0; k < buckets; k++) begin
+      int position = (k % 2) ? (k + 1) / 2 : (buckets - k / 2) % buckets;
+      int bucket = (position + row) % buckets;
+      int band = bucket % model.bands;
+      int low = edge_values[band];
+      int high = (band == model.bands - 1) ? 3 * low : edge_values[band + 1] - 1;
+      int quantity = range(low, high);
+      total += quantity;
+      void'(send_order(side, quantity, bucket / model.bands));
+    end
+    while (total > 0) begin
+      int part = (total > 65535) ? 65535 : total;
+      void'(send_order(!side, part, 0));
+      total -= part;
+    end
   endtask
 
   task automatic measure_stream(int count, int quantity, int resting, output real per_operation);
@@ -864,7 +904,7 @@ module mce_tb;
     measure_stream(80, 100, 9000, plain);
     measure_stream(80, 100, 1050, moving);
     $display("cycles per operation: %0.3f without migration, %0.3f with migration", plain, moving);
-    print_figure("migration_cycles", moving - plain);
+    print_target("migration_cycles", moving - plain, 2);
     print_figure("single_fill_operation_cycles", plain);
     check_counts();
   endtask
@@ -1039,6 +1079,17 @@ module mce_tb;
     wait_quiet();
     check_counts();
 
+    // the top slot of every 32-slot group of the full sell side freed by the scrubber, then taken
+    // again while the other slots of its group stay live
+    for (int g = 0; g < 32; g++) begin
+      mce_order order = model.slot_owner[SELL][32 * g + 31];
+      if (order != null && order.live) send_cancel(SELL, order.id, {1'b1, 10'(32 * g + 31)});
+    end
+    wait_quiet();
+    wait_scrubbed();
+    for (int g = 0; g < 32; g++) void'(send_order(SELL, range(1, 9), 4));
+    wait_quiet();
+
     // every slot of both sides freed by a cancel, each found at its own handle
     cancel_all(SELL);
     cancel_all(BUY);
@@ -1055,13 +1106,16 @@ module mce_tb;
     longint start_cycle;
     int ladder [5] = '{3, 5, 10, 100, 1000};
     int residual [$];
+    bit placed [2] = '{0, 0};
 
     if (!$value$plusargs("wraps=%d", wraps)) wraps = 4;
-    set_threshold(2, 100);
+    set_threshold(2, 10000);
+    set_threshold(3, 100);
     set_threshold(5, 10000);
     set_threshold(6, 10000);
     set_threshold(7, 10000);
     set_edges(6, 100, 1000, 10000);
+    set_edges(2, 11000, 13000, 60000);
 
     // class 1 takes the top edges of the ladder, and each sell leaves the buy on the next edge down
     for (int k = 0; k < model.bands - 1; k++)
@@ -1070,19 +1124,27 @@ module mce_tb;
     for (int k = model.bands - 3; k >= 0; k--) residual.push_back(ladder[5 - (model.bands - 1) + k]);
     residual.push_back(1);
 
-    // the order that must keep its priority, and one younger order
+    // the order that must keep its priority, and younger ones in three buckets of class 2 for the
+    // renumbering pass to walk
     void'(send_order(BUY, 20000, 7));
     void'(send_order(BUY, 20000, 6));
+    void'(send_order(BUY, 12000, 2));
+    void'(send_order(BUY, 10500, 2));
+    void'(send_order(BUY, 14000, 2));
     wait_quiet();
 
-    // Each round rests one buy and migrates it down every band, one stamp an operation. The class 2
-    // sells cannot reach the residuals of 1, which a class 0 sell sweeps up every 300 rounds.
+    // Each round rests one buy and migrates it down every band, one stamp an operation. The class 3
+    // sells cannot reach the residuals of 1, which a class 0 sell sweeps up every 300 rounds. Around
+    // the first flip of the phase, one class 2 buy goes in just before it, behind the oldest class 2
+    // order of its bucket, and two more just after it, one in that bucket and one in another. The
+    // three class 2 buys above count as stamps already taken.
     target = 32768 + longint'(wraps - 1) * 31744 + 1000;
+    burned = 3;
     next_mark = 32768 - 400;
     start_cycle = cycle;
     while (burned < target) begin
       void'(send_order(BUY, residual[0], 1));
-      for (int j = 1; j < residual.size(); j++) void'(send_order(SELL, residual[j - 1] - residual[j], 2));
+      for (int j = 1; j < residual.size(); j++) void'(send_order(SELL, residual[j - 1] - residual[j], 3));
       burned += residual.size();
       rounds++;
       if (rounds % 300 == 0) void'(send_order(SELL, 300, 0));
@@ -1091,6 +1153,17 @@ module mce_tb;
         burned++;
         next_mark += (marks % 2) ? 31744 - 600 : 600;
         marks++;
+      end
+      if (burned >= 31690 && !placed[0]) begin
+        void'(send_order(BUY, 14000, 2));
+        burned++;
+        placed[0] = 1;
+      end
+      if (burned >= 31760 && !placed[1]) begin
+        void'(send_order(BUY, 10500, 2));
+        void'(send_order(BUY, 14000, 2));
+        burned += 2;
+        placed[1] = 1;
       end
       while (send_queue.size() > 40) @(posedge clk);
     end
@@ -1103,6 +1176,7 @@ module mce_tb;
     check_counts();
 
     // the oldest order fills first, then the younger ones in their order
+    void'(send_order(SELL, 65535, 0));
     void'(send_order(SELL, 65535, 0));
     void'(send_order(SELL, 65535, 0));
     wait_quiet();
@@ -1265,7 +1339,7 @@ module mce_tb;
     wait_quiet();
     log_accepts = 0;
     order_cycles = real'(accept_log[900] - accept_log[400]) / 500.0;
-    print_figure("order_cycles", order_cycles);
+    print_target("order_cycles", order_cycles, 4);
     check_counts();
 
     // cancel stream in random order, heads and deep records
@@ -1281,7 +1355,7 @@ module mce_tb;
     wait_quiet();
     log_accepts = 0;
     cancel_cycles = real'(accept_log[900] - accept_log[400]) / 500.0;
-    print_figure("cancel_cycles", cancel_cycles);
+    print_target("cancel_cycles", cancel_cycles, 4);
     check_counts();
     wait_scrubbed();
 
@@ -1443,6 +1517,13 @@ module mce_tb;
     wait_quiet();
     check_counts();
 
+    // every threshold and edge set before the first core reset, so that each must read 0 after it
+    for (int c = 0; c < 8; c++) begin
+      if (software.threshold[c] == 0) set_threshold(c, 16'(7 + c));
+      for (int k = 0; k < model.bands - 1; k++)
+        if (software.band_edge[c][k] == 0) cfg_set(8'(8'h10 + 8 * c + k), 16'(300 + 16 * c + k));
+    end
+
     // core reset alone in mid-traffic, then contra orders find an empty book
     load_book(30);
     for (int i = 0; i < 30; i++) void'(send_order(SELL, range(10, 500), 0));
@@ -1458,6 +1539,11 @@ module mce_tb;
     check_counts();
     if (model.live_count[SELL] != 20) fail("sells after reset did not all rest");
     check_registers("after a core reset");
+    for (int c = 0; c < 8; c++)
+      for (int k = 0; k < model.bands - 1; k++) begin
+        cfg_get(8'(8'h10 + 8 * c + k), value);
+        if (value != 0) fail($sformatf("EDGE[%0d][%0d] reads %0d after a core reset", c, k, value));
+      end
     restore_registers(software);
     check_registers("written again after a core reset");
 
