@@ -43,6 +43,16 @@ flow-clean:
 	rm -rf $(FLOW_WORK)/results/asap7/mce/$(FLOW_VARIANT) $(FLOW_WORK)/logs/asap7/mce/$(FLOW_VARIANT) \
 	       $(FLOW_WORK)/reports/asap7/mce/$(FLOW_VARIANT) $(FLOW_WORK)/objects/asap7/mce/$(FLOW_VARIANT)
 
+# timing ECO on the routed database, as its own stage between routing and finishing:
+# 5_4_eco.odb replaces 5_route.odb, and the finishing stages follow from it
+.PHONY: eco
+eco:
+	rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco.sdc
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -s $(RESULTS)/5_4_eco.odb
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
+
 # any stage of the flow by its own name, for a restart from the saved database
 # (make orfs-do-3_5_place_dp, make orfs-clean_place)
 orfs-%:

@@ -335,6 +335,13 @@ When an order is appended behind a bucket that holds one record, the next pointe
 the head cache is updated together with the old tail's bank word, so that the refill finds
 the new order.
 
+Every bank input comes from registers through at most an OR or an AND-OR. Each leaf keeps
+the address and the one-hot bank of its head's next record, loaded together with the
+selection, so the refill address and bank enable are the OR of the selected leaf's copies.
+The write word is the record register ANDed with a registered field mask and ORed with a
+registered overlay, so bank read data never reaches a write register. A cancel of a deep
+record compares the order ID in one cycle and writes the bank in the next.
+
 Migration
 ---------
 
@@ -479,6 +486,18 @@ port, and only the registered request is synchronized, so the address and data a
 for at least one ``cfg_clk`` cycle before the request reaches the core. The read data is
 held stable in the core while the acknowledge crosses. Every crossing path is bounded to
 one ``clk`` period.
+
+Clock tree
+----------
+
+Each clock has one tree of BUFx12 buffers, estimated and routed on M5 to M7. The tree
+of ``clk`` feeds the ungated registers, the clock gates and the inverters in front of the
+ten macros. Each macro hangs on its own inverter, so the banks
+and queues take the falling edge from the same tree as the registers. The port budgets
+count from the mean arrival at the registers, so the constraints are read again once the
+tree is built, and only then is timing repaired. An own report of the flow
+(``4_clock_tree.rpt``) gives the insertion delay and skew of each clock, and the arrival of
+the port registers and of the macros against that mean.
 
 Resets
 ======

@@ -61,5 +61,9 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
 
 # repair
-export HOLD_SLACK_MARGIN = 20
+# with ideal clocks the scan input of most flops already has 15 to 25 ps of hold slack
+# over the SDC's uncertainty, so a margin of 20 ps bought about 14,000 hold buffers in
+# the first routed run. 5 ps covers the change from estimated to routed wires, and the
+# ECO stage repairs what is left on the routed database.
+export HOLD_SLACK_MARGIN = 5
 export TNS_END_PERCENT = 100

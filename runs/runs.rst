@@ -59,8 +59,30 @@ before routing have no overflow or DRC count yet.
      - n/a
      - 11,910
      - 47.2%
+   * - place-5
+     - c44ff13
+     - detailed placement and repair
+     - -1.9 (-56.2 before repair)
+     - -0.002 (-3.29 before repair)
+     - 0.0
+     - n/a
+     - n/a
+     - 12,208
+     - 47.4%
+   * - route-1
+     - 8ee7599 RTL, flow of 2ceddc0
+     - global route (detailed route stopped)
+     - -81.5
+     - -4.67
+     - repaired to the 20 ps margin
+     - 0
+     - n/a
+     - not read
+     - not read
 
 The records are place-1.rst (trial placement), place-2.rst (place-2 and place-3, the
-fill loop and the bank inputs) and place-4.rst (BANDS = 3). place-1 and place-4 ran in
+fill loop and the bank inputs) place-4.rst (BANDS = 3), place-5.rst (bank inputs from registers, repair after
+placement) and route-1.rst (first clock tree and global route). place-1 and place-4 ran in
 build/flow, place-2 in build/core2/flow and place-3 in build/core3/flow, each with
-``make place`` and the same flow settings.
+``make place`` and the same flow settings. route-1 ran in the variant ``base`` and place-5
+in the variant ``b`` of build/flow.
