@@ -15,7 +15,7 @@ ci:
 	}; \
 	judged() { \
 	  out=$(CI_OUT)/$$1; shift; \
-	  signoff run signoff/mce.toml --out $$out "$$@" > $$out.log 2>&1; status=$$?; \
+	  signoff run signoff/mce.toml -j 4 --out $$out "$$@" > $$out.log 2>&1; status=$$?; \
 	  cat $$out.log; \
 	  [ $$status -eq 0 ] && tail -n 1 $$out.log | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'; \
 	}; \

@@ -602,13 +602,12 @@ macros over the core area, measured on the routed database. The routed design mu
      - 2
      - 2,809 um2
 
-The first outline is derived from an estimate of 8,000 to 10,000 um2 of standard cells and
-8,430 um2 of macros. At 52% the upper estimate needs a core of 35,440 um2, which at 3:2 is
-about 230 by 155 um. The trial floorplan is sized in the same way from the synthesized
-netlist, with an allowance for scan, the clock tree and repair. The outline is fixed at RTL
-freeze from the routed area of the first full pass, because scan adds about 510 um2 and
-routing adds 8 to 24% to the cell area, so an outline sized at synthesis would end well
-above 52%.
+The trial floorplans were sized from the synthesized netlist with an allowance of a
+quarter of the cell area for scan, the clock tree and repair. The outline was fixed at RTL
+freeze from the routed database of the first full pass (route-2 in runs/), which holds
+21,713 um2 of standard cells, taps and macros. At 52% that needs a core of 41,756 um2,
+which at 3:2 on the 2.16 um floorplan grid is 250.56 by 166.32 um (41,673 um2, 52.1%).
+With a 2.16 um margin on every side the die is 254.88 by 170.64 um (43,493 um2).
 
 The layout follows the data flow from west to east. The port registers sit in a strip at
 the west edge next to their pins. The two queue macros stand in two staggered columns in
@@ -801,3 +800,10 @@ buffer drains at a net 0.5 report a cycle while fills continue.
 
 The ingress queue holds 256 operations, which is 1,024 cycles of arrivals at the full
 order rate.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit c44ff13, the RTL of the first full pass. From this commit on,
+an RTL change needs a reason from a sign-off report, a review finding or a failing test,
+and the outline of the Floorplan section is fixed.

@@ -15,18 +15,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# scan flops, the clock tree and timing repair add about a quarter to the synthesized cells
-set growth 1.25
-set utilization 0.52
-set aspect 1.5
-set core_area [expr {($cell_area * $growth + $macro_area) / $utilization}]
-
-# every edge on a 2.16 um grid, which holds whole rows (0.27) and M4 tracks (0.048),
-# so macros flush with the core edge keep their pins on track
-set grid 2.16
+# the outline is fixed at RTL freeze: 21,713 um2 of cells, taps and macros on the routed
+# database of route-2 need a core of 41,756 um2 at 52%, which at 3:2 on the grid below
+# is 250.56 by 166.32 um. Every edge is on a 2.16 um grid, which holds whole rows (0.27)
+# and M4 tracks (0.048), so macros flush with the core edge keep their pins on track.
 set margin 2.16
-set core_width [format %.2f [expr {$grid * round(sqrt($core_area * $aspect) / $grid)}]]
-set core_height [format %.2f [expr {$grid * round($core_area / $core_width / $grid)}]]
+set core_width 250.56
+set core_height 166.32
 set die_width [format %.2f [expr {$core_width + 2 * $margin}]]
 set die_height [format %.2f [expr {$core_height + 2 * $margin}]]
 

@@ -48,6 +48,35 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the eight chains are stitched by location after global placement"
 
+# reserved fields of the port words (the interface's order and report word formats)
+[[allow]]
+what = "unread_input"
+names = ["ord_data[115]", "ord_data[116]", "ord_data[117]", "ord_data[118]", "ord_data[119]",
+  "ord_data[120]", "ord_data[121]", "ord_data[122]", "ord_data[79]", "ord_data[75]",
+  "ord_data[0]", "ord_data[1]", "ord_data[2]", "ord_data[3]", "ord_data[4]", "ord_data[5]",
+  "ord_data[6]", "ord_data[7]", "ord_data[8]", "ord_data[9]", "ord_data[10]", "ord_data[11]",
+  "ord_data[12]", "ord_data[13]", "ord_data[14]", "ord_data[15]", "ord_data[16]",
+  "ord_data[17]", "ord_data[18]", "ord_data[19]", "ord_data[20]", "ord_data[21]",
+  "ord_data[22]", "ord_data[23]", "ord_data[24]", "ord_data[25]", "ord_data[26]",
+  "ord_data[27]", "ord_data[28]", "ord_data[29]", "ord_data[30]", "ord_data[31]",
+  "ord_data[32]", "ord_data[33]", "ord_data[34]", "ord_data[35]", "ord_data[36]",
+  "ord_data[37]", "ord_data[38]", "ord_data[39]", "ord_data[40]", "ord_data[41]",
+  "ord_data[42]", "ord_data[43]", "ord_data[44]", "ord_data[45]", "ord_data[46]",
+  "ord_data[47]", "ord_data[48]", "ord_data[49]", "ord_data[50]", "ord_data[51]",
+  "ord_data[52]", "ord_data[53]", "ord_data[54]", "ord_data[55]", "ord_data[56]",
+  "ord_data[57]", "ord_data[58]", "ord_data[59]", "ord_data[60]", "ord_data[61]",
+  "ord_data[62]", "ord_data[63]"]
+reason = "reserved bits of the order word, which the interface defines as zero and the engine ignores"
+
+[[allow]]
+what = "constant_output"
+names = ["rpt_data[115]", "rpt_data[116]", "rpt_data[117]", "rpt_data[118]", "rpt_data[75]",
+  "rpt_data[76]", "rpt_data[77]", "rpt_data[78]", "rpt_data[79]", "rpt_data[51]",
+  "rpt_data[52]", "rpt_data[53]", "rpt_data[54]", "rpt_data[55]", "rpt_data[56]",
+  "rpt_data[57]", "rpt_data[58]", "rpt_data[59]", "rpt_data[60]", "rpt_data[61]",
+  "rpt_data[62]", "rpt_data[63]"]
+reason = "reserved bits of the report word, which the interface defines as zero"
+
 # crossings of the register port
 [[crossing]]
 scheme = "synchroniser"
