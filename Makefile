@@ -43,8 +43,8 @@ flow-clean:
 	rm -rf $(FLOW_WORK)/results/asap7/mce/$(FLOW_VARIANT) $(FLOW_WORK)/logs/asap7/mce/$(FLOW_VARIANT) \
 	       $(FLOW_WORK)/reports/asap7/mce/$(FLOW_VARIANT) $(FLOW_WORK)/objects/asap7/mce/$(FLOW_VARIANT)
 
-# timing ECO on the routed database, as its own stage between routing and finishing:
-# 5_4_eco.odb replaces 5_route.odb, and the finishing stages follow from it
+# timing ECO on the routed database by threshold-voltage swaps, as its own stage between
+# routing and finishing: 5_4_eco.odb replaces 5_route.odb, and the finishing stages follow
 .PHONY: eco
 eco:
 	rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco.sdc
@@ -79,7 +79,12 @@ scan-sim-fault:
 # layout picture of the placed database (needs a display: xvfb-run)
 .PHONY: picture
 picture:
-	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_POWER=false PICTURE_WIDTH=1200 PICTURE_FILE=$(FLOW_WORK)/place.png xvfb-run -a openroad -exit flow/picture.tcl
+	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_WIRES=false PICTURE_POWER=false PICTURE_WIDTH=1200 PICTURE_FILE=$(FLOW_WORK)/place.png xvfb-run -a openroad -exit flow/picture.tcl
+
+# layout picture of the final database with its signal and clock wires
+.PHONY: picture-final
+picture-final:
+	PICTURE_ODB=$(RESULTS)/6_final.odb PICTURE_WIRES=true PICTURE_POWER=false PICTURE_WIDTH=1200 PICTURE_FILE=$(FLOW_WORK)/final.png xvfb-run -a openroad -exit flow/picture.tcl
 
 # the CI sequence
 include ci.mk

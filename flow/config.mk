@@ -29,7 +29,7 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
-export POST_FLOORPLAN_TCL = $(SCAN_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACE_HALO = 2 2
@@ -67,3 +67,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
 # ECO stage repairs what is left on the routed database.
 export HOLD_SLACK_MARGIN = 5
 export TNS_END_PERCENT = 100
+# route-2 left 53 to 101 data pins over the 0.32 ns slew limit at each corner (0.358 ns
+# at worst) after repair on estimated wires: repair to 20% under the limits, so that the
+# routed wires' extra load stays inside them
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+# route-2's setup fell from -1.9 ps after the placed repair to -10.3 ps after the tree
+# and -28.4 ps at global route: repair to 20 ps over the limit on estimated wires
+export SETUP_SLACK_MARGIN = 20

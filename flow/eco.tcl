@@ -1,10 +1,12 @@
-# timing ECO on the routed database: repair on extracted parasitics, place only the new
-# and resized cells, and route again only the nets whose pins changed
+# timing ECO on the routed database by threshold-voltage swaps only. The flavours of a
+# cell share its layout apart from the implant layers, so the wires stay as routed and
+# only the GDS is written again. The swaps are made here rather than by repair_timing,
+# which crashes in the global router's callback on a database without global routes.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
-set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set db [ord::get_db]
 
 # parasitics of the routed wires
 define_process_corner -ext_model_index 0 X
@@ -14,62 +16,115 @@ write_spef $spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
 
-# cells and masters before the repair
-remove_fillers
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
+proc eco_figures {label} {
+  set setup [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
+  set hold [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e12}]
+  set tns [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene slow] max] * 1e12}]
+  puts [format "eco: %s setup %.1f ps, tns %.1f ps, hold at fast %.1f ps" $label $setup $tns $hold]
+  return $setup
 }
+eco_figures before
 
-global_route -start_incremental
-repair_timing -setup -repair_tns 100 -setup_margin 0 -skip_last_gasp
-repair_timing -hold -hold_margin 2 -allow_setup_violations
-
-# only new and resized cells move
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+# the faster flavour of a combinational cell on a failing path; flops and clock gates
+# keep theirs
+proc faster_master {master} {
+  set name [$master getName]
+  if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $name -> base vt]} {
+    return ""
   }
-}
-puts "eco: [llength $changed] new or resized cells"
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
+  if {[regexp {^(SDF|DFF|ICG|DHL|DLL|TAP|FILL|DECAP)} $base]} {
+    return ""
   }
+  set faster [[ord::get_db] findMaster ${base}_ASAP7_75t_[expr {$vt eq "R" ? "L" : "SL"}]]
+  if {$faster eq "NULL" || [$faster getWidth] != [$master getWidth]} {
+    return ""
+  }
+  return $faster
 }
 
-# wires of the nets on those cells are routed again
-set nets [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set nets [$net getName] $net
+set swapped 0
+for {set pass 1} {$pass <= 6} {incr pass} {
+  set path_ends [find_timing_paths -path_delay max -scenes slow -group_path_count 400 \
+    -endpoint_path_count 1 -slack_max 0]
+  if {[llength $path_ends] == 0} {
+    break
+  }
+  set pass_swaps 0
+  foreach path_end $path_ends {
+    foreach pin [[$path_end path] pins] {
+      if {![$pin is_driver] || [$pin is_top_level_port]} {
+        continue
+      }
+      set inst [$block findInst [get_full_name [$pin instance]]]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set faster [faster_master [$inst getMaster]]
+      if {$faster ne ""} {
+        $inst swapMaster $faster
+        incr pass_swaps
+      }
     }
   }
-}
-foreach net [dict values $nets] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  incr swapped $pass_swaps
+  eco_figures "pass $pass, $pass_swaps swaps,"
+  if {$pass_swaps == 0} {
+    break
   }
 }
-puts "eco: [dict size $nets] nets routed again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+puts "eco: $swapped cells swapped to a faster threshold voltage"
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+# hold: the slower flavour of a combinational cell on a failing hold path, where its
+# setup slack can pay for it
+proc slower_master {master} {
+  set name [$master getName]
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $name -> base vt]} {
+    return ""
+  }
+  if {[regexp {^(SDF|DFF|ICG|DHL|DLL|TAP|FILL|DECAP)} $base]} {
+    return ""
+  }
+  set slower [[ord::get_db] findMaster ${base}_ASAP7_75t_[expr {$vt eq "SL" ? "L" : "R"}]]
+  if {$slower eq "NULL" || [$slower getWidth] != [$master getWidth]} {
+    return ""
+  }
+  return $slower
+}
+
+set slowed 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set path_ends [find_timing_paths -path_delay min -scenes fast -group_path_count 400 \
+    -endpoint_path_count 1 -slack_max 0]
+  if {[llength $path_ends] == 0} {
+    break
+  }
+  set pass_swaps 0
+  foreach path_end $path_ends {
+    foreach pin [[$path_end path] pins] {
+      if {![$pin is_driver] || [$pin is_top_level_port]} {
+        continue
+      }
+      set inst [$block findInst [get_full_name [$pin instance]]]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set slower [slower_master [$inst getMaster]]
+      set setup_slack [get_property $pin slack_max]
+      if {$slower ne "" && $setup_slack ne "" && $setup_slack > 40.0} {
+        $inst swapMaster $slower
+        incr pass_swaps
+      }
+    }
+  }
+  incr slowed $pass_swaps
+  eco_figures "hold pass $pass, $pass_swaps swaps,"
+  if {$pass_swaps == 0} {
+    break
+  }
+}
+puts "eco: $slowed cells swapped to a slower threshold voltage"
+eco_figures after
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc

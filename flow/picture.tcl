@@ -10,8 +10,8 @@ gui::show {
   gui::set_display_controls "Nets/*" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  gui::set_display_controls "Nets/Signal" visible false
-  gui::set_display_controls "Nets/Clock" visible false
+  gui::set_display_controls "Nets/Signal" visible $::env(PICTURE_WIRES)
+  gui::set_display_controls "Nets/Clock" visible $::env(PICTURE_WIRES)
   gui::set_display_controls "Nets/Power" visible $::env(PICTURE_POWER)
   gui::set_display_controls "Nets/Ground" visible $::env(PICTURE_POWER)
   save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_FILE)

@@ -79,10 +79,21 @@ before routing have no overflow or DRC count yet.
      - n/a
      - not read
      - not read
+   * - route-2
+     - c44ff13 RTL, flow of f710c97
+     - final (routed, GDS)
+     - -25.5
+     - -0.80
+     - -1.0
+     - 0
+     - 0 (router)
+     - 13,115
+     - 49.9%
 
 The records are place-1.rst (trial placement), place-2.rst (place-2 and place-3, the
-fill loop and the bank inputs) place-4.rst (BANDS = 3), place-5.rst (bank inputs from registers, repair after
-placement) and route-1.rst (first clock tree and global route). place-1 and place-4 ran in
+fill loop and the bank inputs), place-4.rst (BANDS = 3), place-5.rst (bank inputs from registers, repair after
+placement), route-1.rst (first clock tree and global route) and route-2.rst (first full
+pass). place-1 and place-4 ran in
 build/flow, place-2 in build/core2/flow and place-3 in build/core3/flow, each with
-``make place`` and the same flow settings. route-1 ran in the variant ``base`` and place-5
-in the variant ``b`` of build/flow.
+``make place`` and the same flow settings. route-1 ran in the variant ``base``, and place-5
+and route-2 in the variant ``b`` of build/flow.

@@ -277,11 +277,11 @@ foreach net [$block getNets] {
 if {$routed} {
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-        set shapes [odb::dbWireShapeItr]
-        $shapes begin [$net getWire]
-        while {![$shapes end]} {
-            set shape [$shapes next]
-            if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} {
+        set decoder [odb::dbWireDecoder]
+        $decoder begin [$net getWire]
+        while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+            set layer [$decoder getLayer]
+            if {$layer ne "NULL" && [$layer getRoutingLevel] > 7} {
                 dict set stray [$net getName] 1
                 break
             }

@@ -100,6 +100,11 @@ for vt in L SL; do
   sed "s/_ASAP7_75t_R\\b/_ASAP7_75t_$vt/" "$empty_cells"
 done > "$work/empty_cells.v" || fail "cannot write $work/empty_cells.v"
 
+# the flow sizes clock gates up by their sinks
+for drive in 2 3; do
+  sed "s/ICGx1_ASAP7_75t_L/ICGx${drive}_ASAP7_75t_L/" "$root/tests/long/ICGx1_ASAP7_75t_L.v"
+done > "$work/clock_gates.v" || fail "cannot write $work/clock_gates.v"
+
 # chains
 tclsh "$root/tests/scan/trace_chains.tcl" "$verilog" "$listing" "$work/chains.args"
 trace_status=$?
@@ -112,6 +117,7 @@ iverilog -g2012 -o "$work/scan.vvp" -s scan_tb \
   "$root/tb/models/fakeram_256x64.v" \
   "$root/tb/models/fakeram_256x128.v" \
   "$root/tests/long/ICGx1_ASAP7_75t_L.v" \
+  "$work/clock_gates.v" \
   "$work/cells.v" \
   "$empty_cells" \
   "$work/empty_cells.v" > "$work/compile.log" 2>&1 ||
