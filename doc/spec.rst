@@ -575,7 +575,10 @@ The design is full scan with eight chains. Chains 0 to 6 hold the ``clk`` flops 
 Clock gates are explicit ``mce_clock_gate`` instances of the ASAP7 ICG cell, in front of
 the head cache entries, the pointers, the configuration registers and the pipeline
 registers that have an enable. Each gate's test enable is tied to ``scan_en``, so every
-gate is open during shift.
+gate is open during shift. The RTL instantiates the smallest gate (ICGx1). Before
+placement the flow gives a gate that clocks more than 8 registers the ICGx2 cell, and one
+that clocks more than 32 the ICGx3 cell, because an ICGx1 that drives a leaf of a few dozen
+clock pins itself exceeds the 60 ps clock slew limit at TT.
 
 Floorplan
 =========

@@ -26,14 +26,14 @@ proc eco_figures {label} {
 }
 eco_figures before
 
-# the faster flavour of a combinational cell on a failing path; flops and clock gates
-# keep theirs
+# the faster flavour of a cell on a failing path. Clock gates keep theirs, since their
+# delay is part of the balanced tree.
 proc faster_master {master} {
   set name [$master getName]
   if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $name -> base vt]} {
     return ""
   }
-  if {[regexp {^(SDF|DFF|ICG|DHL|DLL|TAP|FILL|DECAP)} $base]} {
+  if {[regexp {^(ICG|DHL|DLL|TAP|FILL|DECAP)} $base]} {
     return ""
   }
   set faster [[ord::get_db] findMaster ${base}_ASAP7_75t_[expr {$vt eq "R" ? "L" : "SL"}]]
@@ -41,6 +41,35 @@ proc faster_master {master} {
     return ""
   }
   return $faster
+}
+
+# a faster flop shortens its own clock-to-output and setup, and so the hold paths from
+# and into it: a flop is swapped only where the hold slack at the fast corner of its pin
+# on the path stays above this. Cells that drive a clock net are never swapped.
+set flop_hold_guard 15.0
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc try_faster {inst pin} {
+  set faster [faster_master [$inst getMaster]]
+  if {$faster eq "" || [drives_clock $inst]} {
+    return 0
+  }
+  if {[regexp {^(SDF|DFF)} [$faster getName]]} {
+    set hold [get_property $pin slack_min]
+    if {$hold eq "" || $hold < $::flop_hold_guard} {
+      return 0
+    }
+  }
+  $inst swapMaster $faster
+  return 1
 }
 
 set swapped 0
@@ -52,18 +81,17 @@ for {set pass 1} {$pass <= 6} {incr pass} {
   }
   set pass_swaps 0
   foreach path_end $path_ends {
-    foreach pin [[$path_end path] pins] {
-      if {![$pin is_driver] || [$pin is_top_level_port]} {
+    set pins [[$path_end path] pins]
+    foreach pin $pins {
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      if {![$pin is_driver] && $pin ne [lindex $pins end]} {
         continue
       }
       set inst [$block findInst [get_full_name [$pin instance]]]
-      if {$inst eq "NULL"} {
-        continue
-      }
-      set faster [faster_master [$inst getMaster]]
-      if {$faster ne ""} {
-        $inst swapMaster $faster
-        incr pass_swaps
+      if {$inst ne "NULL"} {
+        incr pass_swaps [try_faster $inst $pin]
       }
     }
   }

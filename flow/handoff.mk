@@ -88,8 +88,10 @@ SIGNOFF_ODB = $(RESULTS)/6_final.odb
 UTILIZATION_MAX_PCT ?= 43
 
 # make runs any recipe that names the make variable itself even under -n, and would then
-# run every check below, so the flow is called through this variable.
-SIGNOFF_FLOW = $(MAKE) --no-print-directory flow-clean && $(ORFS) $(RESULTS)/6_final.gds
+# run every check below, so the flow is called through this variable. The ECO stage
+# stands between routing and the finishing stages.
+SIGNOFF_FLOW = $(MAKE) --no-print-directory flow-clean && $(ORFS) $(RESULTS)/5_route.odb && \
+  $(MAKE) --no-print-directory eco && $(ORFS) $(RESULTS)/6_final.gds
 
 .PHONY: signoff
 signoff:
