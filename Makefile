@@ -47,7 +47,9 @@ flow-clean:
 # routing and finishing: 5_4_eco.odb replaces 5_route.odb, and the finishing stages follow
 .PHONY: eco
 eco:
-	rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco.sdc
+	rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_4_eco_before.spef
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	test -s $(RESULTS)/5_4_eco_before.spef
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -s $(RESULTS)/5_4_eco.odb
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb

@@ -8,11 +8,9 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# parasitics of the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# parasitics of the routed wires, extracted in a session of its own (eco_extract.tcl),
+# because the extractor rewrites the wires of the database that it reads
 set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
-write_spef $spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
@@ -57,19 +55,57 @@ proc drives_clock {inst} {
   return 0
 }
 
-proc try_faster {inst pin} {
+proc faster_choice {inst pin} {
   set faster [faster_master [$inst getMaster]]
   if {$faster eq "" || [drives_clock $inst]} {
-    return 0
+    return ""
   }
   if {[regexp {^(SDF|DFF)} [$faster getName]]} {
     set hold [get_property $pin slack_min]
     if {$hold eq "" || $hold < $::flop_hold_guard} {
-      return 0
+      return ""
     }
   }
-  $inst swapMaster $faster
-  return 1
+  return $faster
+}
+
+# a swap invalidates the timer's paths, so each pass chooses first and swaps after
+proc swap_all {choices} {
+  dict for {inst master} $choices {
+    $inst swapMaster $master
+  }
+  return [dict size $choices]
+}
+
+# a path lists its pins from the endpoint back, and with propagated clocks also the clock
+# tree up to the launching register, which stays as built: pins on a clock net, or on a
+# net into a clock pin, are left out. Names are matched through the timer's own objects,
+# since the database escapes the brackets of bus bits.
+proc on_clock_net {pin} {
+  set sta_net [get_net -of_objects $pin]
+  if {$sta_net eq ""} {
+    return 1
+  }
+  set net [sta::sta_to_db_net $sta_net]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK clk}} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc data_pins {path_end} {
+  set pins {}
+  foreach pin [[$path_end path] pins] {
+    if {![on_clock_net $pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
 }
 
 set swapped 0
@@ -79,22 +115,32 @@ for {set pass 1} {$pass <= 6} {incr pass} {
   if {[llength $path_ends] == 0} {
     break
   }
-  set pass_swaps 0
+  # candidates from the paths first, since a hold search for the flops ends them
+  set candidates {}
   foreach path_end $path_ends {
-    set pins [[$path_end path] pins]
+    set pins [data_pins $path_end]
     foreach pin $pins {
       if {[$pin is_top_level_port]} {
         continue
       }
-      if {![$pin is_driver] && $pin ne [lindex $pins end]} {
+      if {![$pin is_driver] && $pin ne [lindex $pins 0]} {
         continue
       }
-      set inst [$block findInst [get_full_name [$pin instance]]]
-      if {$inst ne "NULL"} {
-        incr pass_swaps [try_faster $inst $pin]
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst ne "NULL" && ![dict exists $candidates $inst]} {
+        dict set candidates $inst $pin
       }
     }
   }
+
+  set choices {}
+  dict for {inst pin} $candidates {
+    set faster [faster_choice $inst $pin]
+    if {$faster ne ""} {
+      dict set choices $inst $faster
+    }
+  }
+  set pass_swaps [swap_all $choices]
   incr swapped $pass_swaps
   eco_figures "pass $pass, $pass_swaps swaps,"
   if {$pass_swaps == 0} {
@@ -103,14 +149,15 @@ for {set pass 1} {$pass <= 6} {incr pass} {
 }
 puts "eco: $swapped cells swapped to a faster threshold voltage"
 
-# hold: the slower flavour of a combinational cell on a failing hold path, where its
-# setup slack can pay for it
+# hold: the slower flavour of a cell on a failing hold path, where the setup slack of
+# the paths through its pin can pay for it. A scan input fed straight from the previous
+# flop of its chain has no cell between them, so the launching flop is slowed.
 proc slower_master {master} {
   set name [$master getName]
   if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $name -> base vt]} {
     return ""
   }
-  if {[regexp {^(SDF|DFF|ICG|DHL|DLL|TAP|FILL|DECAP)} $base]} {
+  if {[regexp {^(ICG|DHL|DLL|TAP|FILL|DECAP)} $base]} {
     return ""
   }
   set slower [[ord::get_db] findMaster ${base}_ASAP7_75t_[expr {$vt eq "SL" ? "L" : "R"}]]
@@ -127,24 +174,38 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   if {[llength $path_ends] == 0} {
     break
   }
-  set pass_swaps 0
+
+  # candidates from the hold paths first, since a setup search ends their paths
+  set candidates {}
   foreach path_end $path_ends {
-    foreach pin [[$path_end path] pins] {
+    foreach pin [data_pins $path_end] {
       if {![$pin is_driver] || [$pin is_top_level_port]} {
         continue
       }
-      set inst [$block findInst [get_full_name [$pin instance]]]
-      if {$inst eq "NULL"} {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || [drives_clock $inst] || [dict exists $candidates $inst]} {
         continue
       }
       set slower [slower_master [$inst getMaster]]
-      set setup_slack [get_property $pin slack_max]
-      if {$slower ne "" && $setup_slack ne "" && $setup_slack > 40.0} {
-        $inst swapMaster $slower
-        incr pass_swaps
+      if {$slower ne ""} {
+        dict set candidates $inst [list $pin $slower]
       }
     }
   }
+
+  set choices {}
+  dict for {inst candidate} $candidates {
+    lassign $candidate pin slower
+    set setup_paths [find_timing_paths -path_delay max -scenes slow -through $pin \
+      -group_path_count 1]
+    if {[llength $setup_paths] == 0} {
+      continue
+    }
+    if {[[lindex $setup_paths 0] slack] * 1e12 > 25.0} {
+      dict set choices $inst $slower
+    }
+  }
+  set pass_swaps [swap_all $choices]
   incr slowed $pass_swaps
   eco_figures "hold pass $pass, $pass_swaps swaps,"
   if {$pass_swaps == 0} {

@@ -89,11 +89,32 @@ before routing have no overflow or DRC count yet.
      - 0 (router)
      - 13,115
      - 49.9%
+   * - route-3
+     - c44ff13 RTL, flow of a8d8a4c
+     - final (routed, GDS), before the ECO
+     - -18.9
+     - -0.68
+     - -0.5
+     - 0
+     - 0 (router and DRC)
+     - 13,236
+     - 52.4%
+   * - route-3 ECO
+     - c44ff13 RTL, flow of a8d8a4c with the ECO of route-3.rst
+     - final (routed, ECO, GDS)
+     - -10.2
+     - -0.08
+     - 1.0
+     - 0
+     - see runs/route-3.rst
+     - 13,236
+     - 52.4%
 
 The records are place-1.rst (trial placement), place-2.rst (place-2 and place-3, the
 fill loop and the bank inputs), place-4.rst (BANDS = 3), place-5.rst (bank inputs from registers, repair after
-placement), route-1.rst (first clock tree and global route) and route-2.rst (first full
-pass). place-1 and place-4 ran in
+placement), route-1.rst (first clock tree and global route), route-2.rst (first full
+pass) and route-3.rst (the frozen RTL on the fixed outline, with the ECO). place-1 and place-4 ran in
 build/flow, place-2 in build/core2/flow and place-3 in build/core3/flow, each with
-``make place`` and the same flow settings. route-1 ran in the variant ``base``, and place-5
-and route-2 in the variant ``b`` of build/flow.
+``make place`` and the same flow settings. route-1 ran in the variant ``base``, place-5
+and route-2 in the variant ``b`` of build/flow, and route-3 in ``base`` with its ECO in
+``eco``.
