@@ -122,3 +122,75 @@ brackets of bus bits and a lookup by name missed every register.
 
 The ECO ran in the variant ``eco`` of build/flow, from a copy of the routed database of
 ``base``, and the finishing stages and the GDS followed there.
+
+Sign-off
+--------
+
+``signoff run signoff/mce.toml -D variant=eco --record`` judged the final database in full,
+in ``func`` and ``shift`` at SS, TT and FF. The synthesized netlist had not been copied into
+the variant, so size, equivalence and gate-level simulation stopped on the missing file in
+that run and were run again with ``--only size,equiv,gatesim --record`` once it was there.
+All three passed (24 of 24 gate-level runs).
+
+.. code-block:: text
+
+   OPEN  slack   fail setup/func/SS: -0.010195 ns (at least 0),
+                 u_sell_book/bank[2].u_bank/u_ram/rd_out[58] to u_sell_book/engine_record[58]$_DFF_P_/D;
+                 19 of 26364 endpoints miss, by 0.08277 ns in all
+   OPEN  clocks  fail slew/func/TT: 80.415 ps (at most 60), u_buy_book/entry[20].qty_q[2]$_DFFE_PP_/CLK;
+                 7 of 12697 pins over
+                 port_skew/func/SS/clk: 0.049216 ns (at most 0.0625), 0 of 235 port registers over
+   OPEN  rtl     fail random: 1 differences from the RTL in 64 random runs of 20000 cycles:
+                 u_report.u_queue.u_ram/wd_in[105] in cycle 0
+   PASS  ir      drop/VDD 2.0474 % (at most 2.4), 14.3 mV; drop/VSS 1.6353 % (at most 2.4), 11.4 mV
+   PASS  power   33.64 mW, of which 22.85 mW in the macros and 5.41 mW in the clock
+   PASS  drc     0 violations; 56159 markers lie in 17 rules that stock blocks break too
+
+Hold is met at every corner in both modes (worst +1.0 ps at FF), and the data slew and load
+limits that route-2 broke are met after the repair margins of 20%. The drop is static, so
+it is linear in the load current: at 1.25 times the storm's power it is 2.56% on VDD and
+2.04% on VSS, under the 3% of the specification. The worst drop on VDD lies near the top edge,
+at the clock gate of u_buy_book/entry[18] (151.7, 168.2 um). The maps below (blue for no drop, red
+for the map's worst) are drawn by scripts/ir_map.py from the run's ir/VDD.voltage.csv and
+ir/VSS.voltage.csv.
+
+.. image:: route-3-ir-vdd.png
+   :width: 500
+   :alt: static drop on VDD, route-3
+
+.. image:: route-3-ir-vss.png
+   :width: 500
+   :alt: static drop on VSS, route-3
+
+The project's own scripts on the same database:
+
+.. code-block:: text
+
+   PASS vt: SLVT is 14.4% of instances (at most 28%)
+   PASS utilization: standard cells fill 40.3% of the core outside the macros (at most 43%)
+   utilization: cells, taps and macros over the core 52.4%
+   floorplan: 0 failed
+   chain 0: 1807 flops, 64 bits compared, 0 mismatches, 0 unknown  PASS     (chains 1 to 6 alike)
+   chain 7: 46 flops, 1825 bits compared, 0 mismatches, 0 unknown  PASS
+   SCAN PASS
+   SCAN FAULT PASS: the open scan input on chain 3 is refused, the other chains pass
+
+The scan run first failed on the variant ``eco``, which had no copy of the chain listing
+that the stitching writes; with the listing copied from ``base`` it passed. ``make
+handoff FLOW_VARIANT=eco`` built every hand-off view from the final database.
+
+The layout picture is runs/route-3.png (from ``base``; the ECO swaps only threshold-voltage
+flavours, which the picture does not tell apart).
+
+.. image:: route-3.png
+   :width: 600
+   :alt: routed layout of route-3
+
+Open after this run
+-------------------
+
+Setup misses by 10.2 ps on bank reads, the clock slew limit by 20 ps on 7 pins of a gated
+leaf, and one RTL compare point rests on random runs. The bank clock's delay buffers come
+from the tree builder's balancing of the macro branch against the gated subtrees. Taking
+one of them out, with the bank inputs' slack checked first, and a clock net repair after
+the tree, are the next changes.

@@ -15,3 +15,16 @@ mce,bench_storm_fills,1056
 mce,bench_storm_migrations,16
 mce,bench_storm_start_ns,658.37
 mce,bench_wrap_stamps,33772
+mce,cell_area_um2,13235.6
+mce,core_area_um2,41673.1
+mce,die_area_um2,43492.7
+mce,excepted_endpoints,6190
+mce,exceptions,18
+mce,hold_slack_ns,0.001006
+mce,max_delays_ns,17.25
+mce,period_ns,1.25
+mce,power_mw,33.6443
+mce,setup_slack_ns,-0.010195
+mce,synth_cells,90969
+mce,timed_endpoints,52998
+mce,wire_length_um,782958
