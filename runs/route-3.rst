@@ -5,7 +5,10 @@ route-3 took commit c44ff13's RTL through the whole flow on the outline fixed at
 (core 250.56 by 166.32 um, die 254.88 by 170.64 um), from an empty build folder, in the
 variant ``base`` of build/flow. Against route-2 the flow sized the clock gates by their
 sinks, repaired slew and load to 20% under their limits and setup to 20 ps over the
-constraint (commit ecc1143).
+constraint (commit ecc1143). The stages ran one by one (``make orfs-place``, ``make
+orfs-grt``, ``make orfs-route``, ``make eco``, the finishing stages and the GDS), with a
+look at the tree and at global routing before detailed routing, rather than as one ``make
+signoff``, which chains the same stages and has not been run end to end.
 
 Placement
 ---------
