@@ -60,6 +60,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 
 # repair
 # with ideal clocks the scan input of most flops already has 15 to 25 ps of hold slack

@@ -83,6 +83,8 @@ $(HANDOFF_DIR)/%.sdc: $(ROOT)/constraints/%.sdc
 # Both variants are cleared first, because the hook scripts are no prerequisites of the
 # flow's stages and a changed hook would otherwise not rebuild.
 SIGNOFF_OUT ?= build/signoff/mce
+# the release run adds --release, under which an open item fails
+SIGNOFF_ARGS ?=
 SIGNOFF_ODB = $(ECO_RESULTS)/6_final.odb
 
 # the specification's 52% target, with the floorplan check's 54% ceiling after routing,
@@ -112,7 +114,7 @@ signoff:
 	  $(SIGNOFF_FLOW); \
 	}; \
 	judged() { \
-	  signoff run signoff/mce.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; status=$$?; \
+	  signoff run signoff/mce.toml -j $(NUM_CORES) --record $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; status=$$?; \
 	  cat $(SIGNOFF_OUT).log; \
 	  [ $$status -eq 0 ] && tail -n 1 $(SIGNOFF_OUT).log | grep -q '^SIGNOFF PASS'; \
 	}; \
