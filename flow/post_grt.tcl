@@ -1,22 +1,34 @@
 # clock leaf split
 # The global router keeps only the upper clock nets on M5 to M7, so a leaf net reaches its
-# registers on M2 to M4 and a sink far from its driver, or a leaf with many sinks, can break
-# the clock slew limit once routed (route-6, 114.7 ps at TT). Such a leaf is split here, on
-# the routed estimate: a copy of its driver, fed from the same upper net, is placed at the
-# centroid of the sinks farther from the original, so no buffer level is added to them.
+# registers on M2 to M4, and a sink far from its driver, or a leaf with many sinks, can
+# break the clock slew limit once routed (route-6, 114.7 ps at TT). Such a leaf is split
+# here on the routed estimate. Its far sinks, in groups of 20 um, each get a copy of the
+# driver at their centroid, fed from the same upper net, so no buffer level is added. A
+# driver with no sink near it is moved to its sinks instead.
 set block [ord::get_db_block]
 set split_slew 50.0
 set split_distance 45.0
+set keep_distance 25000
+set group_distance 20000
 
 proc clock_sink_slews {} {
   set slews {}
-  foreach pin [get_pins -hierarchical */CLK] {
+  set copies {}
+  catch {set copies [get_pins -quiet clock_split_buffer_*/A]}
+  foreach pin [concat [get_pins -hierarchical */CLK] $copies] {
     set slew [get_property $pin slew_max]
     if {[string is double -strict $slew]} {
       lappend slews [list $slew $pin]
     }
   }
   return [lsort -real -decreasing -index 0 $slews]
+}
+
+proc report_slews {slews label} {
+  foreach entry [lrange $slews 0 4] {
+    lassign $entry slew pin
+    puts [format "post_grt: %s %.1f ps at %s" $label $slew [get_full_name $pin]]
+  }
 }
 
 proc net_driver {net} {
@@ -36,142 +48,155 @@ proc iterm_xy {iterm} {
   return [list $x $y]
 }
 
-set slews [clock_sink_slews]
-lassign [lindex $slews 0] worst_slew worst_pin
-puts [format "post_grt: worst clock sink slew %.1f ps at %s before the split" $worst_slew \
-  [get_full_name $worst_pin]]
-
-# leaves to split
-set leaves {}
-foreach entry $slews {
-  lassign $entry slew pin
-  set name [get_full_name $pin]
-  set sink [sta::sta_to_db_pin $pin]
-  set net [$sink getNet]
-  set driver [net_driver $net]
-  if {$driver eq ""} {
-    continue
+proc centroid {sinks} {
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    incr sum_x [lindex $sink 1]
+    incr sum_y [lindex $sink 2]
   }
-  lassign [iterm_xy $sink] sink_x sink_y
-  lassign [iterm_xy $driver] driver_x driver_y
-  set distance [expr {(abs($sink_x - $driver_x) + abs($sink_y - $driver_y)) / 1000.0}]
-  if {$slew > $split_slew || $distance > $split_distance} {
+  return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+}
+
+set index 0
+for {set pass 1} {$pass <= 2} {incr pass} {
+  estimate_parasitics -global_routing
+  set slews [clock_sink_slews]
+  report_slews $slews "pass $pass, before"
+
+  # leaves to split
+  set leaves {}
+  foreach entry $slews {
+    lassign $entry slew pin
+    set sink [sta::sta_to_db_pin $pin]
+    set net [$sink getNet]
+    set driver [net_driver $net]
+    if {$driver eq "" || [dict exists $leaves [$net getName]]} {
+      continue
+    }
+    lassign [iterm_xy $sink] sink_x sink_y
+    lassign [iterm_xy $driver] driver_x driver_y
+    set distance [expr {(abs($sink_x - $driver_x) + abs($sink_y - $driver_y)) / 1000.0}]
+    if {$slew <= $split_slew && $distance <= $split_distance} {
+      continue
+    }
     if {![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
-      puts "post_grt: $name ([format %.1f $slew] ps) is driven by [[$driver getInst] getName], left alone"
+      puts [format "post_grt: %s (%.1f ps) is driven by %s, left alone" [get_full_name $pin] \
+        $slew [[$driver getInst] getName]]
       continue
     }
     dict set leaves [$net getName] 1
   }
-}
-
-global_route -start_incremental
-
-# two clusters of sinks, seeded at the driver and at the farthest sink
-set index 0
-set new_cells {}
-foreach net_name [dict keys $leaves] {
-  set net [$block findNet $net_name]
-  set driver [net_driver $net]
-  lassign [iterm_xy $driver] driver_x driver_y
-  set sinks {}
-  set far_sink ""
-  set far_distance -1
-  foreach iterm [$net getITerms] {
-    # the macros' clock inverters stay on the leaf that their tap chose
-    if {$iterm eq $driver || [[$iterm getMTerm] getName] ne "CLK"} {
-      continue
-    }
-    lassign [iterm_xy $iterm] x y
-    lappend sinks [list $iterm $x $y]
-    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-    if {$distance > $far_distance} {
-      set far_distance $distance
-      set far_sink [list $x $y]
-    }
+  if {[dict size $leaves] == 0} {
+    break
   }
-  if {[llength $sinks] < 2 && $far_distance < $split_distance * 1000} {
-    continue
-  }
-  set near_center [list $driver_x $driver_y]
-  set far_center $far_sink
-  for {set round 0} {$round < 10} {incr round} {
-    set far_group {}
-    set near_count 0
-    set far_sum_x 0
-    set far_sum_y 0
-    foreach sink $sinks {
-      lassign $sink iterm x y
-      set to_near [expr {abs($x - [lindex $near_center 0]) + abs($y - [lindex $near_center 1])}]
-      set to_far [expr {abs($x - [lindex $far_center 0]) + abs($y - [lindex $far_center 1])}]
-      if {$to_far < $to_near} {
-        lappend far_group $iterm
-        incr far_sum_x $x
-        incr far_sum_y $y
+
+  global_route -start_incremental
+  set movable {}
+  foreach net_name [dict keys $leaves] {
+    set net [$block findNet $net_name]
+    set driver [net_driver $net]
+    set driver_inst [$driver getInst]
+    lassign [iterm_xy $driver] driver_x driver_y
+
+    # the macros' clock inverters and the tree's dummy loads stay where the tree put them
+    set near {}
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      lassign [iterm_xy $iterm] x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance > $keep_distance} {
+        lappend far [list $iterm $x $y $distance]
       } else {
-        incr near_count
+        lappend near [list $iterm $x $y $distance]
       }
     }
-    if {[llength $far_group] == 0} {
-      break
+
+    # a leaf that is heavy rather than long gives its farther half away
+    if {[llength $far] == 0} {
+      set near [lsort -integer -index 3 $near]
+      set half [expr {[llength $near] / 2}]
+      set far [lrange $near $half end]
+      set near [lrange $near 0 [expr {$half - 1}]]
     }
-    set far_center [list [expr {$far_sum_x / [llength $far_group]}] \
-      [expr {$far_sum_y / [llength $far_group]}]]
-  }
-  if {[llength $far_group] == 0} {
-    continue
-  }
 
-  set driver_inst [$driver getInst]
-  set master [$driver_inst getMaster]
-  set copy [odb::dbInst_create $block $master clock_split_buffer_$index]
-  foreach iterm [$driver_inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    # far sinks in groups around the farthest one left
+    set groups {}
+    set rest [lsort -integer -decreasing -index 3 $far]
+    while {[llength $rest] > 0} {
+      lassign [lindex $rest 0] seed seed_x seed_y
+      set group {}
+      set others {}
+      foreach sink $rest {
+        lassign $sink iterm x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_distance} {
+          lappend group $sink
+        } else {
+          lappend others $sink
+        }
+      }
+      lappend groups $group
+      set rest $others
+    }
+
+    if {[llength $near] == 0 && [llength $groups] == 1} {
+      $driver_inst setLocation {*}[centroid [lindex $groups 0]]
+      lappend movable $driver_inst
+      puts [format "post_grt: %s moved to its %d sinks" [$driver_inst getName] \
+        [llength [lindex $groups 0]]]
+      continue
+    }
+    foreach group $groups {
+      set copy [odb::dbInst_create $block [$driver_inst getMaster] clock_split_buffer_$index]
+      foreach iterm [$driver_inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      set copy_net [odb::dbNet_create $block clock_split_net_$index]
+      $copy_net setSigType CLOCK
+      [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      $copy setLocation {*}[centroid $group]
+      $copy setPlacementStatus PLACED
+      lappend movable $copy
+      puts [format "post_grt: %s split, %d sinks to %s" $net_name [llength $group] [$copy getName]]
+      incr index
     }
   }
-  set copy_net [odb::dbNet_create $block clock_split_net_$index]
-  $copy_net setSigType CLOCK
-  [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
-  foreach iterm $far_group {
-    $iterm disconnect
-    $iterm connect $copy_net
+
+  # only the copies and moved drivers may move
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $movable $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-  $copy setLocation {*}$far_center
-  $copy setPlacementStatus PLACED
-  lappend new_cells $copy
-  puts [format "post_grt: %s split, %d of %d sinks to %s at (%.1f, %.1f)" $net_name \
-    [llength $far_group] [llength $sinks] [$copy getName] \
-    [expr {[lindex $far_center 0] / 1000.0}] [expr {[lindex $far_center 1] / 1000.0}]]
-  incr index
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+  global_route -end_incremental
+
+  foreach inst $movable {
+    set net [[$inst findITerm Y] getNet]
+    if {[llength [$net getGuides]] == 0} {
+      utl::error FLW 950 "[$net getName] has no route guides after the incremental global route"
+    }
+  }
 }
 
-# only the copies may move
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_cells $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
-global_route -end_incremental
-
-foreach inst $new_cells {
-  set net [[$inst findITerm Y] getNet]
-  if {[llength [$net getGuides]] == 0} {
-    utl::error FLW 950 "[$net getName] has no route guides after the incremental global route"
-  }
-}
 write_guides $::env(RESULTS_DIR)/route.guide
-
 estimate_parasitics -global_routing
-set slews [clock_sink_slews]
-puts "post_grt: $index clock leaves split"
-lassign [lindex $slews 0] worst_slew worst_pin
-puts [format "post_grt: worst clock sink slew %.1f ps at %s after the split" $worst_slew \
-  [get_full_name $worst_pin]]
+puts "post_grt: $index driver copies"
+report_slews [clock_sink_slews] "after"
