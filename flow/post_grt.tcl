@@ -2,20 +2,20 @@
 # The global router keeps only the upper clock nets on M5 to M7, so a leaf net reaches its
 # registers on M2 to M4, and a sink far from its driver, or a leaf with many sinks, can
 # break the clock slew limit once routed (route-6, 114.7 ps at TT). Such a leaf is split
-# here on the routed estimate. Its far sinks, in groups of 20 um, each get a copy of the
-# driver at their centroid, fed from the same upper net, so no buffer level is added. A
-# driver with no sink near it is moved to its sinks instead.
+# here on the global route's estimate. Its far sinks, in groups of 20 um, each get a copy
+# of the driver at their centroid, fed from the same upper net, so no buffer level is
+# added. A driver with no sink near it is moved to its sinks instead, and a leaf that is
+# heavy rather than long gives its farther half to a copy. The trigger of 40 ps at SS is
+# well under the limit because route-6's routed slews read up to 1.3 times this estimate.
 set block [ord::get_db_block]
-set split_slew 50.0
+set split_slew 40.0
 set split_distance 45.0
 set keep_distance 25000
 set group_distance 20000
 
 proc clock_sink_slews {} {
   set slews {}
-  set copies {}
-  catch {set copies [get_pins -quiet clock_split_buffer_*/A]}
-  foreach pin [concat [get_pins -hierarchical */CLK] $copies] {
+  foreach pin [get_pins -hierarchical */CLK] {
     set slew [get_property $pin slew_max]
     if {[string is double -strict $slew]} {
       lappend slews [list $slew $pin]
@@ -59,7 +59,7 @@ proc centroid {sinks} {
 }
 
 set index 0
-for {set pass 1} {$pass <= 2} {incr pass} {
+for {set pass 1} {$pass <= 3} {incr pass} {
   estimate_parasitics -global_routing
   set slews [clock_sink_slews]
   report_slews $slews "pass $pass, before"
@@ -115,7 +115,6 @@ for {set pass 1} {$pass <= 2} {incr pass} {
       }
     }
 
-    # a leaf that is heavy rather than long gives its farther half away
     if {[llength $far] == 0} {
       set near [lsort -integer -index 3 $near]
       set half [expr {[llength $near] / 2}]
@@ -200,3 +199,13 @@ write_guides $::env(RESULTS_DIR)/route.guide
 estimate_parasitics -global_routing
 puts "post_grt: $index driver copies"
 report_slews [clock_sink_slews] "after"
+
+# the limit binds at register clock pins, and the copies' inputs are only reported
+set copy_slew 0.0
+foreach inst [$block getInsts] {
+  if {[string match clock_split_buffer_* [$inst getName]]} {
+    set slew [get_property [get_pins [$inst getName]/A] slew_max]
+    set copy_slew [expr {max($copy_slew, $slew)}]
+  }
+}
+puts [format "post_grt: worst copy input slew %.1f ps" $copy_slew]
