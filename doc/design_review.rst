@@ -52,7 +52,8 @@ First review
      - Phase bit and 15-bit count, and an order-preserving renumbering pass, oldest first
        across the side's queues, with a reserved share of bank cycles.
      - ``make long`` (an order resting across four wraps still fills first), and
-       ``wrap`` for one wrap within the bench's time budget
+       ``wrap`` for one wrap of each side within the bench's time budget, with heads
+       cancelled and their slots reused while each side's pass is under way
    * - 5
      - With edges 100, 1,000 and 10,000, a head of 20,000 filled by 19,950 leaves 50,
        which a one-band move files in the 1,000 band, where it blocks every aggressor

@@ -1198,15 +1198,27 @@ module mce_tb;
     int ladder [5] = '{3, 5, 10, 100, 1000};
     int residual [$];
     bit placed [2] = '{0, 0};
+    longint flip = 31744;
+    longint sell_burned = 3;
+    int sell_rounds;
+    bit sell_late = 0;
+    int swaps = 0;
+    bit [18:0] sell_oldest [2];
+    bit [18:0] buy_head = 0;
+    bit buy_cancelled = 0;
 
     if (!$value$plusargs("wraps=%d", wraps)) wraps = 4;
     set_threshold(2, 10000);
-    set_threshold(3, 100);
+    set_threshold(3, 2800);
+    set_threshold(4, 2100);
     set_threshold(5, 10000);
     set_threshold(6, 10000);
     set_threshold(7, 10000);
     set_edges(6, 100, 1000, 10000);
     set_edges(2, 11000, 13000, 60000);
+    set_edges(4, 2500, 8000, 65535);
+    set_edges(5, 5000, 15000, 65535);
+    set_edges(7, 30000, 40000, 65535);
 
     // class 1 takes the top edges of the ladder, and each sell leaves the buy on the next edge down
     for (int k = 0; k < model.bands - 1; k++)
@@ -1222,6 +1234,12 @@ module mce_tb;
     void'(send_order(BUY, 12000, 2));
     void'(send_order(BUY, 10500, 2));
     void'(send_order(BUY, 14000, 2));
+
+    // sells under 10,000 in classes 5 to 7, out of reach of every order of the rounds, are the
+    // oldest records of the sell side's pass
+    sell_oldest[0] = send_order(SELL, 9000, 6);
+    sell_oldest[1] = send_order(SELL, 9500, 7);
+    void'(send_order(SELL, 9400, 5));
     wait_quiet();
 
     // Each round rests one buy and migrates it down every band, one stamp an operation. The class 3
@@ -1238,6 +1256,63 @@ module mce_tb;
       for (int j = 1; j < residual.size(); j++) void'(send_order(SELL, residual[j - 1] - residual[j], 3));
       burned += residual.size();
       rounds++;
+
+      // Sell rounds in class 4 take the sell side through one flip of its phase. They run two to
+      // a round until the sell side leads by 1,200 stamps, so that the two passes never overlap.
+      // A sell of 9,000 rests and two class 0 buys move it down two bands, the first buy also
+      // taking the residual of 2,000 that the round before left. From 40 stamps before the flip,
+      // a sell of 2,600 rests in band 1 of class 4, and each round then moves its sell straight
+      // to band 0 with a class 3 buy, which cannot reach the 2,600.
+      sell_rounds = (!sell_late && sell_burned < burned + 1200) ? 2 : 1;
+      for (int r = 0; r < sell_rounds && sell_burned < flip + 300; r++) begin
+        void'(send_order(SELL, 9000, 4));
+        if (!sell_late) begin
+          void'(send_order(BUY, (sell_burned > 3) ? 5000 : 3000, 0));
+          void'(send_order(BUY, 4000, 0));
+          sell_burned += 3;
+        end else begin
+          void'(send_order(BUY, 7000, 3));
+          void'(send_order(BUY, 2000, 0));
+          sell_burned += 2;
+        end
+        if (sell_burned >= flip + 300) void'(send_order(BUY, 2000, 0));
+      end
+      if (!sell_late && sell_burned >= flip - 40) begin
+        void'(send_order(SELL, 9300, 5));
+        void'(send_order(SELL, 2600, 4));
+        void'(send_order(SELL, 9100, 7));
+        sell_burned += 3;
+        sell_late = 1;
+      end
+
+      // The pass renumbers one record every 16 stamps of its side, oldest first. Each of two
+      // swaps cancels one of the two oldest sells and rests a class 5 sell, which takes the freed
+      // slot at the tail of a bucket whose old records are still to be renumbered. The first swap
+      // lands just after the pass has renumbered the oldest sell, and the second covers a pass
+      // that starts up to 16 stamps later.
+      if (swaps < 2 && sell_burned >= flip + 24 + 12 * swaps) begin
+        send_cancel(SELL, sell_oldest[swaps], 11'(handle_of(SELL, sell_oldest[swaps])));
+        void'(send_order(SELL, 9200 + 50 * swaps, 5));
+        sell_burned++;
+        swaps++;
+      end
+
+      // two class 7 buys start an empty bucket before the buy flip, and the head is cancelled
+      // once the pass has begun, so that the cursor must follow to the buy behind it
+      if (burned >= 31600 && buy_head == 0) begin
+        buy_head = send_order(BUY, 45000, 7);
+        void'(send_order(BUY, 44000, 7));
+        burned += 2;
+      end
+      if (burned >= 31850 && !buy_cancelled) begin
+        for (int waited = 0; handle_of(BUY, buy_head) < 0; waited++) begin
+          if (waited > 20000) fail("no rest report for the class 7 buy before the flip");
+          @(posedge clk);
+        end
+        send_cancel(BUY, buy_head, 11'(handle_of(BUY, buy_head)));
+        buy_cancelled = 1;
+      end
+
       if (rounds % 300 == 0) void'(send_order(SELL, 300, 0));
       if (burned >= next_mark) begin
         void'(send_order(BUY, 20000, (marks % 2) ? 6 : 5));
@@ -1260,13 +1335,15 @@ module mce_tb;
     end
     void'(send_order(SELL, rounds % 300, 0));
     wait_quiet();
-    $display("stamps taken on the buy side: %0d for %0d wraps of the count, %0d cycles", model.stamp[BUY], wraps,
-             cycle - start_cycle);
+    $display("stamps taken: %0d on the buy side for %0d wraps of the count, %0d on the sell side, %0d cycles",
+             model.stamp[BUY], wraps, model.stamp[SELL], cycle - start_cycle);
     if (model.stamp[BUY] < target) fail($sformatf("only %0d stamps taken for %0d wraps", model.stamp[BUY], wraps));
+    if (model.stamp[SELL] < flip + 300) fail($sformatf("only %0d stamps taken on the sell side", model.stamp[SELL]));
     print_figure("wrap_stamps", model.stamp[BUY]);
     check_counts();
 
-    // the oldest order fills first, then the younger ones in their order
+    // the oldest order fills first, then the younger ones in their order, on both sides
+    void'(send_order(BUY, 65535, 0));
     void'(send_order(SELL, 65535, 0));
     void'(send_order(SELL, 65535, 0));
     void'(send_order(SELL, 65535, 0));

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Four wraps of the stamp count with the sign-off bench, about 600,000 cycles, which is
+# Four wraps of the stamp count with the sign-off bench, about 730,000 cycles, which is
 # too long for the sign-off bench budget. Extra arguments go to the bench ahead of the
 # defaults, so they override them.
 set -e
