@@ -109,6 +109,37 @@ proc data_pins {path_end} {
   return $pins
 }
 
+# clock net slew: a clock buffer whose load pins come within 10 ps of the Liberty limit
+# gets its faster flavour. This runs ahead of the setup and hold passes, because it moves
+# the arrival of every register below it by a few ps.
+set clock_slew_margin 10.0
+sta::redirect_string_begin
+report_check_types -max_slew -max_count 200
+set slew_report [sta::redirect_string_end]
+set clock_drivers {}
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $line -> name limit slew slack]} {
+    continue
+  }
+  if {$slack >= $clock_slew_margin} {
+    continue
+  }
+  set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [$driver instance]]
+  if {$inst eq "NULL" || ![drives_clock $inst] || [dict exists $clock_drivers $inst]} {
+    continue
+  }
+  set faster [faster_master [$inst getMaster]]
+  if {$faster ne ""} {
+    puts "eco: clock slew at $name, $slack ps from the limit, [$inst getName] to [$faster getName]"
+    dict set clock_drivers $inst $faster
+  }
+}
+puts "eco: [swap_all $clock_drivers] clock drivers swapped for slew"
+
 set swapped 0
 for {set pass 1} {$pass <= 6} {incr pass} {
   set path_ends [find_timing_paths -path_delay max -scenes slow -group_path_count 400 \
