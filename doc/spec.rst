@@ -552,11 +552,19 @@ register mean plus half a period, and both slacks for each pass. ``4_clock_tree.
 gives the insertion delay and skew of each clock, and the arrival of the port registers and
 of the macros against that mean.
 
-The tree builder can leave a sink far from its leaf buffer, whose wire alone then breaks
-the 60 ps clock slew limit at TT (a head cache flop 56 um from its leaf in route-6). The
-ECO stage has an optional clock step (``ECO_CLOCK=1``) that gives such a sink a BUFx6f of
-its own and routes the changed nets again incrementally. On route-6 it stopped in
-detailed routing (DRT-1231), so it is not part of ``make signoff``, and the miss is open.
+The global router keeps only the upper clock nets on M5 to M7, because a net that reaches
+a register is routed as a signal. A leaf whose sinks lie far from its buffer, or one with
+many sinks, therefore reaches them on M2 to M4, and its wire alone can break the 60 ps
+clock slew limit at TT (a head cache flop 56 um from its leaf reached 114.7 ps in
+route-6). The flow splits such leaves right after global routing, on the router's own
+estimate (``flow/post_grt.tcl``). Any leaf with a register clock pin over 40 ps at SS, or
+with a sink more than 45 um from its buffer, is split. Its sinks more than 25 um from the
+buffer are grouped within 20 um, and each group gets a copy of the buffer at its centroid,
+fed from the same upper net, so no buffer level is added. A buffer with no sink near it is
+moved to its sinks, and a leaf that is heavy rather than long gives its farther half to a
+copy. The trigger lies well under the limit because route-6's routed slews read up to 1.3
+times the global route's estimate. The step runs up to three passes, and the changed nets
+are routed again incrementally before detailed routing starts.
 
 Resets
 ======
