@@ -159,17 +159,29 @@ before routing have no overflow or DRC count yet.
      - 0 (router and DRC)
      - 12,693
      - 51.1%
+   * - route-7
+     - flow of 4d0ce5c (one ``make signoff``)
+     - final (GDS), sign-off FAIL (hold, data slew)
+     - +5.2
+     - 0
+     - -18.6
+     - 0
+     - 0 (router and DRC)
+     - 12,715
+     - 51.1%
 
 The records are place-1.rst (trial placement), place-2.rst (place-2 and place-3, the
 fill loop and the bank inputs), place-4.rst (BANDS = 3), place-5.rst (bank inputs from registers, repair after
 placement), route-1.rst (first clock tree and global route), route-2.rst (first full
 pass), route-3.rst (the frozen RTL on the fixed outline, with the ECO), route-4.rst (macro
 clocks on the register tree, scan chains by clock net), route-5.rst (read select copied
-to each record register) and route-6.rst (one ``make signoff`` from an empty build
-folder). place-1 and place-4 ran in
+to each record register), route-6.rst (``make signoff`` from an empty build folder, stopped
+before the ECO stage) and route-7.rst (clock leaves split after global route, the first
+whole ``make signoff``). place-1 and place-4 ran in
 build/flow, place-2 in build/core2/flow and place-3 in build/core3/flow, each with
 ``make place`` and the same flow settings. route-1 ran in the variant ``base``, place-5
 and route-2 in the variant ``b`` of build/flow, and route-3 in ``base`` with its ECO in
 ``eco``. route-4 ran in ``base`` of build/flow, and route-5 from its resized placement in a
 work folder of its own that then became build/flow, with its ECO in ``eco``. route-6 ran
-in ``base`` and ``eco`` of build/flow.
+in ``base`` and ``eco`` of build/flow, and route-7 in a fresh clone with its own build
+folder.
