@@ -564,7 +564,9 @@ fed from the same upper net, so no buffer level is added. A buffer with no sink 
 moved to its sinks, and a leaf that is heavy rather than long gives its farther half to a
 copy. The trigger lies well under the limit because route-6's routed slews read up to 1.3
 times the global route's estimate. The step runs up to three passes, and the changed nets
-are routed again incrementally before detailed routing starts.
+are routed again incrementally. A copy lengthens its upper net and clocks its registers
+later, by up to about 20 ps, so the step ends with a hold repair on the split tree before
+detailed routing starts.
 
 Resets
 ======

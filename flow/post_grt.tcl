@@ -195,8 +195,15 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
 }
 
-write_guides $::env(RESULTS_DIR)/route.guide
+# A copy lengthens its upper clock net, so its registers are clocked later than the hold
+# repair before this step assumed (-18.6 ps at FF in route-7), and hold is repaired again on
+# the split tree. The placement estimate comes first, because after the edits above
+# repair_timing stops with EST-0104 on the global route's estimate alone.
+estimate_parasitics -placement
 estimate_parasitics -global_routing
+repair_timing_helper -hold
+estimate_parasitics -global_routing
+write_guides $::env(RESULTS_DIR)/route.guide
 puts "post_grt: $index driver copies"
 report_slews [clock_sink_slews] "after"
 
