@@ -219,158 +219,44 @@ foreach inst [$block getInsts] {
 }
 puts [format "post_grt: worst copy input slew %.1f ps" $copy_slew]
 
-# data net split
-# A long select net of the books reads up to 1.33 times the global route's estimate once
-# routed (route-7: u_sell_book/net15922, 49 loads behind a BUFx10, 250.6 ps on the
-# estimate and 332.2 ps at FF at sign-off against 320), which the repair above, with its
-# 20% slew margin, cannot see. A net of at least data_split_loads loads whose farthest
-# load reads more than data_split_slew on the estimate is cut in two by location, and the
-# half farther from the driver gets a copy of the driver at its centroid, fed from the
-# driver's own inputs, so no logic level is added. Registers are never copied.
-set ::data_split_slew 200.0
-set ::data_split_loads 8
-
-# every load pin over the trigger, by net; pins are taken from the timer and mapped to the
-# database, since instance names with brackets do not survive a lookup by name
-proc data_split_candidates {} {
-  set worst {}
-  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
-    set slew [get_property $pin slew_max]
-    if {![string is double -strict $slew] || $slew <= $::data_split_slew} {
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "" || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set name [[$iterm getNet] getName]
-    if {![dict exists $worst $name] || [lindex [dict get $worst $name] 0] < $slew} {
-      dict set worst $name [list $slew [get_full_name $pin]]
-    }
-  }
-  set candidates {}
-  dict for {name entry} $worst {
-    lassign $entry slew pin
-    set net [$::block findNet $name]
-    if {[$net getSigType] ne "SIGNAL" || [$net getBTermCount] > 0
-        || [$net getITermCount] <= $::data_split_loads} {
-      puts [format "post_grt: data %.1f ps at %s (%s), not a net to split" $slew $pin $name]
-      continue
-    }
-    set driver [net_driver $net]
-    if {$driver eq ""} {
-      continue
-    }
-    set master [[$driver getInst] getMaster]
-    if {[$master getType] ne "CORE" || [regexp {^(DFF|SDF|DHL|DLL|ICG|TIE)} [$master getName]]} {
-      puts [format "post_grt: data %.1f ps at %s (%s), driven by %s, left alone" $slew $pin \
-        $name [$master getName]]
-      continue
-    }
-    lappend candidates [list $slew $name $pin]
-  }
-  return [lsort -real -decreasing -index 0 $candidates]
-}
-
-# two groups by location: seeded at the load farthest from the driver and the load farthest
-# from that one, then five rounds of assignment to the nearer centroid
-proc two_groups {loads} {
-  set seed_a [lindex [lsort -integer -decreasing -index 3 $loads] 0]
-  set a [lrange $seed_a 1 2]
-  set best -1
-  foreach load $loads {
-    set distance [expr {abs([lindex $load 1] - [lindex $a 0]) + abs([lindex $load 2] - [lindex $a 1])}]
-    if {$distance > $best} {
-      set best $distance
-      set b [lrange $load 1 2]
-    }
-  }
-  for {set round 0} {$round < 5} {incr round} {
-    set group_a {}
-    set group_b {}
-    foreach load $loads {
-      lassign $load iterm x y
-      set to_a [expr {abs($x - [lindex $a 0]) + abs($y - [lindex $a 1])}]
-      set to_b [expr {abs($x - [lindex $b 0]) + abs($y - [lindex $b 1])}]
-      if {$to_a <= $to_b} {
-        lappend group_a $load
-      } else {
-        lappend group_b $load
-      }
-    }
-    if {[llength $group_a] == 0 || [llength $group_b] == 0} {
+# data slew
+# A long data net can read up to 1.33 times the global route's estimate once routed
+# (route-7: u_sell_book/net15922, 49 loads behind a BUFx10, 250.6 ps on the estimate and
+# 332.2 ps at FF at sign-off against 320), and the flow's repair with its 20% slew margin
+# does not see it. The repair is run again here with a margin of data_slew_margin percent,
+# so that every net over 208 ps on the estimate is buffered along its wire. Copying the
+# driver to the far loads instead was tried on route-7's global route and moved the long
+# wire to the driver's input net (174 copies, 406.9 ps at a copy's input).
+set data_slew_margin 35
+proc slew_and_setup {label} {
+  set setup [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_count 3
+  set report [sta::redirect_string_end]
+  set worst ""
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $line -> pin limit slew slack]} {
+      set worst [format "%.1f ps at %s" $slew $pin]
       break
     }
-    set a [centroid $group_a]
-    set b [centroid $group_b]
   }
-  return [list $group_a $group_b]
-}
-
-set candidates [data_split_candidates]
-foreach entry [lrange $candidates 0 9] {
-  lassign $entry slew net_name pin
-  puts [format "post_grt: data before %.1f ps at %s (%s)" $slew $pin $net_name]
-}
-set data_index 0
-if {[llength $candidates] > 0} {
-  global_route -start_incremental
-  set movable {}
-  foreach entry $candidates {
-    lassign $entry slew net_name
-    set net [$block findNet $net_name]
-    set driver [net_driver $net]
-    set driver_inst [$driver getInst]
-    lassign [iterm_xy $driver] driver_x driver_y
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {$iterm ne $driver && [$iterm isInputSignal]} {
-        lassign [iterm_xy $iterm] x y
-        lappend loads [list $iterm $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
-      }
-    }
-    lassign [two_groups $loads] group_a group_b
-    if {[llength $group_a] == 0 || [llength $group_b] == 0} {
-      puts "post_grt: $net_name has its loads in one place, left alone"
-      continue
-    }
-    # the group whose centroid is farther from the driver goes to the copy
-    lassign [centroid $group_a] ax ay
-    lassign [centroid $group_b] bx by
-    if {abs($ax - $driver_x) + abs($ay - $driver_y) > abs($bx - $driver_x) + abs($by - $driver_y)} {
-      set group $group_a
-    } else {
-      set group $group_b
-    }
-    set copy [odb::dbInst_create $block [$driver_inst getMaster] data_split_copy_$data_index]
-    foreach iterm [$driver_inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-      }
-    }
-    set copy_net [odb::dbNet_create $block data_split_net_$data_index]
-    $copy_net setSigType SIGNAL
-    [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
-    foreach load $group {
-      set iterm [lindex $load 0]
-      $iterm disconnect
-      $iterm connect $copy_net
-    }
-    $copy setLocation {*}[centroid $group]
-    $copy setPlacementStatus PLACED
-    lappend movable $copy
-    puts [format "post_grt: %s (%.1f ps) split, %d of %d loads to %s" $net_name $slew \
-      [llength $group] [llength $loads] [$copy getName]]
-    incr data_index
+  if {$worst eq ""} {
+    set worst "none reported"
   }
-  legalize_and_route $movable
-  estimate_parasitics -global_routing
+  puts [format "post_grt: %s setup at slow %.1f ps, worst slew %s" $label $setup $worst]
 }
-puts "post_grt: $data_index data driver copies"
-foreach entry [lrange [data_split_candidates] 0 4] {
-  lassign $entry slew net_name pin
-  puts [format "post_grt: data after %.1f ps at %s (%s)" $slew $pin $net_name]
-}
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+slew_and_setup "before the data slew repair,"
+set before_insts [llength [$block getInsts]]
+repair_design -slew_margin $data_slew_margin -cap_margin $::env(CAP_MARGIN) -verbose
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts "post_grt: [expr {[llength [$block getInsts]] - $before_insts}] cells added by the data slew repair"
+slew_and_setup "after the data slew repair,"
 
 # hold on the split tree
 # A copy lengthens its upper clock net, so its registers are clocked later than the hold
@@ -397,6 +283,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 puts "post_grt: [expr {[llength [$block getInsts]] - $before_insts}] cells added by the hold repair"
 hold_figures after
+slew_and_setup "after the hold repair,"
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getITermCount] + [$net getBTermCount] > 1
