@@ -270,19 +270,32 @@ proc hold_figures {label} {
     puts [format "post_grt: hold %s at %s %.1f ps" $label $scene $slack]
   }
 }
+proc worst_hold {} {
+  return [expr {min([sta::worst_slack_scene [sta::find_scene slow] min],
+                    [sta::worst_slack_scene [sta::find_scene fast] min]) * 1e12}]
+}
+# The repair reads its new buffers' wires before they are legalized and routed, so after
+# the incremental route hold can read worse than the repair's own last line (on route-7's
+# global route: +5.0 ps in the repair, -10.1 ps at FF after the route). The repair is
+# therefore run again, up to three rounds, while hold reads below zero.
 estimate_parasitics -global_routing
 hold_figures before
 set before_insts [llength [$block getInsts]]
-estimate_parasitics -placement
-estimate_parasitics -global_routing
-repair_timing_helper -hold
-global_route -start_incremental
-detailed_placement
-check_placement -verbose
-global_route -end_incremental
-estimate_parasitics -global_routing
-puts "post_grt: [expr {[llength [$block getInsts]] - $before_insts}] cells added by the hold repair"
-hold_figures after
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  repair_timing_helper -hold
+  global_route -start_incremental
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  puts "post_grt: [expr {[llength [$block getInsts]] - $before_insts}] cells added by the hold repair after round $round"
+  hold_figures "after round $round"
+  if {[worst_hold] >= 0.0} {
+    break
+  }
+}
 slew_and_setup "after the hold repair,"
 set unrouted 0
 foreach net [$block getNets] {
