@@ -565,8 +565,12 @@ moved to its sinks, and a leaf that is heavy rather than long gives its farther 
 copy. The trigger lies well under the limit because route-6's routed slews read up to 1.3
 times the global route's estimate. The step runs up to three passes, and the changed nets
 are routed again incrementally. A copy lengthens its upper net and clocks its registers
-later, by up to about 20 ps, so the step ends with a hold repair on the split tree before
-detailed routing starts.
+later, by up to about 20 ps. The same step then repairs data slew again at a 35% margin
+(every net over 208 ps on the estimate is buffered along its wire), because a long select
+net of the books read 250.6 ps on the estimate and 332.2 ps at FF once routed in route-7,
+under the reach of the flow's repair at its 20% margin. It ends with a hold repair on the
+split tree, in up to three rounds, each legalized and routed incrementally, while hold
+reads below zero on the estimate, before detailed routing starts.
 
 Resets
 ======
