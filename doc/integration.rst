@@ -100,8 +100,8 @@ Timing
 
 The block is timed in both modes, ``func`` and ``shift``, at the SS, TT and FF corners on
 extracted parasitics with 5% on-chip variation. The figures in this section are those of
-the last sign-off run of route-6 (final database of the variant ``eco``, flow of commit
-e9fa283), in which setup and hold were met in both modes at every corner. The run document Timing of route-6 gives the worst paths of every
+route-8 (final database of the variant ``eco``, flow of commit 41c4420), in which setup and
+hold were met in both modes at every corner. The run document Timing of route-8 gives the worst paths of every
 mode and corner, the port budgets and the clock at the port registers. ``make timing-excerpt TIMING_RUN=NAME`` writes such a document from a
 sign-off run's output folder (``TIMING_SIGNOFF``, by default that of ``make signoff``).
 
@@ -118,7 +118,7 @@ path out of the block and from the hold margin of every path into it. One clocke
 loses it from its share of every path into the block and from the hold margin of every
 path out of it.
 
-.. list-table:: Clock latency in route-6, pin to the mean register arrival (ps)
+.. list-table:: Clock latency in route-8, pin to the mean register arrival (ps)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -128,19 +128,19 @@ path out of it.
      - ``cfg_clk`` mean arrival
      - ``cfg_clk`` port registers, farthest from the mean
    * - SS
-     - 332.4
-     - 27.0
-     - 77.3
-     - 1.8
+     - 337.4
+     - 37.8
+     - 77.2
+     - 1.6
    * - TT
-     - 247.7
-     - 20.6
-     - 57.7
+     - 251.7
+     - 32.9
+     - 57.6
      - 1.5
    * - FF
-     - 200.3
-     - 19.9
-     - 46.3
+     - 203.8
+     - 29.6
+     - 46.2
      - 1.6
 
 The figures are the same in both modes. Sign-off holds the registers on the order, report
@@ -198,9 +198,11 @@ Every output of the block comes straight from a register. Of the inputs, ``rpt_r
 passes through logic before its registers, because it steers the report buffer and enables
 its clock gates, and ``mid_valid`` enables the price register.
 
-In route-6 at SS every output keeps at least 153.7 ps of setup slack inside the block, and
-``rpt_ready`` reaches the report buffer's clock gates with 13.5 ps. Hold is met at every
-port at every corner.
+In route-8 at SS every output keeps at least 136.3 ps of setup slack inside the block
+(``rpt_data[13]``). Every input path is within the block's worst setup slack of +0.019 ps
+at SS; the slack of ``rpt_ready`` to the report buffer's clock gates alone was not read in
+this run (13.5 ps in route-6). Hold is met at every port at every corner, with at least
+42.7 ps at the outputs (FF).
 
 Register port timing
 --------------------
@@ -294,9 +296,9 @@ point is the chip's own and adds to the block's.
 sign-off run's output folder (``IR_SIGNOFF``), with the bump feed points and the worst
 point marked, as ``ir_vdd.png`` and ``ir_vss.png`` beside the hand-off views. Sign-off
 analyses the drop at the typical supply of 0.7 V, and the percentages are of that supply.
-In route-6 the storm drew 34.87 mW at TT, and at 1.25 times that the worst drop is 20.2 mV
-(2.89%) on VDD and 16.4 mV (2.34%) on VSS, both at the north edge near x = 152 um. Against
-the slow corner's 0.63 V the same drops are 3.21% and 2.60%.
+In route-8 the storm drew 34.97 mW at TT, and at 1.25 times that the worst drop is 20.3 mV
+(2.91%) on VDD and 16.5 mV (2.36%) on VSS, both at the north edge near x = 152 um. Against
+the slow corner's 0.63 V the same drops are 3.23% and 2.62%.
 
 Order port pin order
 ====================
@@ -311,8 +313,8 @@ the floorplan's pin script defines, so the two cannot drift apart.
 
 ``make pin-order`` writes the table below from a final database (``PIN_ORDER_ODB``, by
 default the hand-off database) as ``order_port_pins.rst`` beside the hand-off views. The
-table here was written by scripts/pin_order.tcl from the final database of route-6
-(variant ``eco``). It lists the pins from south to north, with the centre of each pin.
+table here was written by scripts/pin_order.tcl from the final database of route-8
+(variant ``eco``), and is the same as that of route-6. It lists the pins from south to north, with the centre of each pin.
 
 .. table:: Order and report port pins on the west edge, from south to north
 

@@ -15,16 +15,16 @@ mce,bench_storm_fills,960
 mce,bench_storm_migrations,960
 mce,bench_storm_start_ns,5830.62
 mce,bench_wrap_stamps,33771
-mce,cell_area_um2,12715.2
+mce,cell_area_um2,12811.4
 mce,core_area_um2,41673.1
 mce,die_area_um2,43492.7
 mce,excepted_endpoints,6400
 mce,exceptions,18
-mce,hold_slack_ns,-0.018599
+mce,hold_slack_ns,0.000186
 mce,max_delays_ns,17.25
 mce,period_ns,1.25
-mce,power_mw,34.9555
-mce,setup_slack_ns,0.005234
+mce,power_mw,34.9691
+mce,setup_slack_ns,1.9e-05
 mce,synth_cells,90360
 mce,timed_endpoints,52997
-mce,wire_length_um,843482
+mce,wire_length_um,843806
