@@ -1,0 +1,94 @@
+Release 1.0
+===========
+
+Release 1.0 is the final database of route-8 (runs/route-8.rst), judged by ``signoff run
+signoff/mce.toml`` and by the same command with ``--release``, at commit a1e6988 of the
+repository, whose flow inputs are those of 41c4420.
+
+The run
+-------
+
+``make signoff NUM_CORES=10`` ran in a fresh clone with build/ linked to an empty folder.
+It started at 10:26 UTC and ended at 14:19 UTC (3 h 53 min). The split step after global
+routing was brought to its final form during the run, before the stage that reads it, as
+runs/route-8.rst describes; no earlier stage reads that file.
+
+.. list-table:: Stage times, 10 threads
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - Synthesis
+     - 2 min
+   * - Floorplan, macros, taps, grid
+     - 3 min
+   * - Placement (global, resize, detailed)
+     - 15 min
+   * - Clock tree
+     - 11 min
+   * - Global route with the split step (about 3 min of it held)
+     - 36 min
+   * - Detailed route
+     - 2 h 03 min (peak 37.6 GB)
+   * - ECO stage
+     - 3 min
+   * - Finishing and GDS
+     - 8 min
+   * - Sign-off run
+     - 29 min
+   * - Own checks (floorplan and scan, Vt mix, routed utilization, scan shift)
+     - 4 min
+
+Its sign-off run gave SIGNOFF FAIL with 26 checks passed. Every item of the design passed;
+the two failing checks, slack and electrical, failed only on rows of signoff/pending that
+no longer matched a failure (``nothing fails under the pending row mce:slack: remove the
+row``, and the same for ``mce:electrical``). The own checks passed, so the step line read
+"5 passed, 1 failed".
+
+Judgement and release run
+-------------------------
+
+With both rows removed (commit a1e6988), the same build was judged again:
+
+.. code-block:: text
+
+   signoff run signoff/mce.toml -j 7 --record --out build/signoff/mce
+   SIGNOFF PASS mce: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+It took 47 minutes, with the first release run, the CI run and ``make handoff`` beside it.
+That first release run stopped with ``ERROR routing``: the kernel's out-of-memory killer
+ended one tile of the routing check (``openroad exited with -9``) while all four ran
+together. It was stopped and started again after the routing check of the judgement had
+finished:
+
+.. code-block:: text
+
+   signoff run signoff/mce.toml -j 6 --release --out build/signoff/release
+   PASS  record       31 of 31 items passed, 0 s
+   SIGNOFF PASS mce: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+The release run took 53 minutes (15:08 to 16:01 UTC), with the judgement's last checks
+and a CI run beside it. Its record check compared the run's figures with
+runs/signoff.csv, which the judgement had written, and all 31 matched.
+
+Open items
+----------
+
+- ``order_rate_full_book``: on a nearly full book with deep cancels, 1,610.9 cycles a
+  request against 4 (bench ``full`` with ``+book_stream=100``), a listed limitation of the
+  singly linked record. It is the only row left in signoff/pending; no check of sign-off
+  judges it.
+- Setup at SS (+0.019 ps) and hold at FF (+0.186 ps) are met with almost no margin.
+- The release was judged on route-8's build, not on a further ``make signoff`` from a clean
+  checkout of a1e6988. Such a repeat is expected to give the same database, since a1e6988
+  changes no file that the flow reads, but it has not been run.
+
+Hand-off views
+--------------
+
+``make handoff`` on route-8's final database (12 minutes, 4 threads) built the GDS, the LEF,
+Liberty at SS, TT and FF (each corner in a session of its own), SPEF at each corner, the
+netlist with and without supplies and the SDC of each mode (doc/integration.rst, Views).
+``make ir-maps`` drew the drop maps (runs/route-8-ir-vdd.png and runs/route-8-ir-vss.png),
+``make timing-excerpt TIMING_RUN=route-8`` wrote runs/route-8-timing.rst and ``make
+pin-order`` wrote the order port table, which matches the one in doc/integration.rst.
