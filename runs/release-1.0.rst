@@ -81,7 +81,8 @@ Open items
 - Setup at SS (+0.019 ps) and hold at FF (+0.186 ps) are met with almost no margin.
 - The release was judged on route-8's build, not on a further ``make signoff`` from a clean
   checkout of a1e6988. Such a repeat is expected to give the same database, since a1e6988
-  changes no file that the flow reads, but it has not been run.
+  changes no file that the flow reads. The repeat below (route-9) has reproduced route-8
+  through the second pass of detailed routing; its end is not recorded at this commit.
 
 Hand-off views
 --------------
@@ -92,3 +93,20 @@ netlist with and without supplies and the SDC of each mode (doc/integration.rst,
 ``make ir-maps`` drew the drop maps (runs/route-8-ir-vdd.png and runs/route-8-ir-vss.png),
 ``make timing-excerpt TIMING_RUN=route-8`` wrote runs/route-8-timing.rst and ``make
 pin-order`` wrote the order port table, which matches the one in doc/integration.rst.
+
+The repeat from a clean checkout (route-9)
+------------------------------------------
+
+``make signoff NUM_CORES=10`` started at 19:15 UTC on 2026-12-24 in a fresh clone of commit
+e818a79 with build/ linked to an empty folder, on a machine with slower cores than
+route-8's (Intel Xeon at 2.0 GHz, 15 cores, 47 GB). What it has shown so far, read from
+its logs:
+
+- The flow's own repairs at global route gave 219 slew buffers on 95 nets and 278 hold
+  buffers, and the split step printed the same lines as route-8 (runs/route-8.rst, Global
+  route of route-8): 97 driver copies, worst copy input slew 329.9 ps, setup at SS on the
+  estimate -13.4 ps before and -8.8 ps after 388 slew buffers, hold at FF -66.1 ps, -10.1
+  ps after round 1 and +5.0 ps after round 2 (445 buffers).
+- Detailed routing's first passes left 44,623 and 7,701 violations, as in route-8. They
+  took 1 h 18 min and 1 h 33 min here, against 2 h 03 min for the whole detailed route in
+  route-8, so the run takes far longer than route-8's 3 h 53 min.
