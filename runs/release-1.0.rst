@@ -81,8 +81,9 @@ Open items
 - Setup at SS (+0.019 ps) and hold at FF (+0.186 ps) are met with almost no margin.
 - The release was judged on route-8's build, not on a further ``make signoff`` from a clean
   checkout of a1e6988. Such a repeat is expected to give the same database, since a1e6988
-  changes no file that the flow reads. The repeat below (route-9) has reproduced route-8
-  through the second pass of detailed routing; its end is not recorded at this commit.
+  changes no file that the flow reads. The repeat below (route-9) reproduced route-8
+  through the third pass of detailed routing and then ran out of the time that the
+  machine was held for, so the repeat is still to be run to its end.
 
 Hand-off views
 --------------
@@ -99,14 +100,38 @@ The repeat from a clean checkout (route-9)
 
 ``make signoff NUM_CORES=10`` started at 19:15 UTC on 2026-12-24 in a fresh clone of commit
 e818a79 with build/ linked to an empty folder, on a machine with slower cores than
-route-8's (Intel Xeon at 2.0 GHz, 15 cores, 47 GB). What it has shown so far, read from
-its logs:
+route-8's (Intel Xeon at 2.0 GHz, 15 cores, 47 GB), with a CI run beside it for its first
+54 minutes. No file was changed during the run. It did not end: the machine was released
+during detailed routing, about 6 h 30 min after the start. What it showed, read from its
+logs:
 
 - The flow's own repairs at global route gave 219 slew buffers on 95 nets and 278 hold
   buffers, and the split step printed the same lines as route-8 (runs/route-8.rst, Global
   route of route-8): 97 driver copies, worst copy input slew 329.9 ps, setup at SS on the
   estimate -13.4 ps before and -8.8 ps after 388 slew buffers, hold at FF -66.1 ps, -10.1
   ps after round 1 and +5.0 ps after round 2 (445 buffers).
-- Detailed routing's first passes left 44,623 and 7,701 violations, as in route-8. They
-  took 1 h 18 min and 1 h 33 min here, against 2 h 03 min for the whole detailed route in
-  route-8, so the run takes far longer than route-8's 3 h 53 min.
+- Detailed routing's first three passes left 44,623, 7,701 and 5,942 violations, as in
+  route-8, with 843,564 um of wire after the third.
+
+.. list-table:: Stage times of route-9, 10 threads
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - Synthesis
+     - 3 min
+   * - Floorplan, macros, taps, grid
+     - 5 min
+   * - Placement (global, resize, detailed), with the CI run beside it
+     - 27 min
+   * - Clock tree
+     - 18 min
+   * - Global route with the split step
+     - 62 min
+   * - Detailed route, passes 0, 1 and 2
+     - 1 h 18 min, 1 h 33 min and 1 h 12 min (peak 37.3 GB); pass 3 not finished
+
+Route-8 took 2 h 03 min for its whole detailed route, so this machine takes about twice as
+long, and the whole ``make signoff`` about 7 to 7.5 hours. A repeat on such a machine has to
+start at the beginning of the machine's time with nothing beside it, at the same 10
+threads, since the flow's results are repeatable only at a fixed thread count.
