@@ -82,8 +82,8 @@ Open items
 - The release was judged on route-8's build, not on a further ``make signoff`` from a clean
   checkout of a1e6988. Such a repeat is expected to give the same database, since a1e6988
   changes no file that the flow reads. The repeat below (route-9) reproduced route-8
-  through the third pass of detailed routing and then ran out of the time that the
-  machine was held for, so the repeat is still to be run to its end.
+  through the third pass of detailed routing and was then stopped, since it could not end
+  within the time left on its machine, so the repeat is still to be run to its end.
 
 Hand-off views
 --------------
@@ -101,8 +101,9 @@ The repeat from a clean checkout (route-9)
 ``make signoff NUM_CORES=10`` started at 19:15 UTC on 2026-12-24 in a fresh clone of commit
 e818a79 with build/ linked to an empty folder, on a machine with slower cores than
 route-8's (Intel Xeon at 2.0 GHz, 15 cores, 47 GB), with a CI run beside it for its first
-54 minutes. No file was changed during the run. It did not end: the machine was released
-during detailed routing, about 6 h 30 min after the start. What it showed, read from its
+54 minutes. No file was changed during the run. It did not end: it was stopped in the fourth
+pass of detailed routing at 01:39 UTC, 6 h 23 min after the start, because it could not end
+within the time left on the machine, and a CI run of the final commit took its place. What it showed, read from its
 logs:
 
 - The flow's own repairs at global route gave 219 slew buffers on 95 nets and 278 hold

@@ -181,7 +181,7 @@ before routing have no overflow or DRC count yet.
      - 51.4%
    * - route-9
      - e818a79 (one ``make signoff``, a repeat of route-8)
-     - detailed routing, pass 3; stopped unfinished when the machine was released
+     - detailed routing, pass 3; stopped unfinished for lack of time on the machine
      - n/a
      - n/a
      - n/a
