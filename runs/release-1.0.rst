@@ -83,7 +83,9 @@ Open items
   checkout of a1e6988. Such a repeat is expected to give the same database, since a1e6988
   changes no file that the flow reads. The repeat below (route-9) reproduced route-8
   through the third pass of detailed routing and was then stopped, since it could not end
-  within the time left on its machine, so the repeat is still to be run to its end.
+  within the time left on its machine. A second repeat (route-10, below) from a clean
+  checkout of 06ac613 was running when this record was written; its end is not recorded at
+  this commit.
 
 Hand-off views
 --------------
@@ -136,3 +138,38 @@ Route-8 took 2 h 03 min for its whole detailed route, so this machine takes abou
 long, and the whole ``make signoff`` about 7 to 7.5 hours. A repeat on such a machine has to
 start at the beginning of the machine's time with nothing beside it, at the same 10
 threads, since the flow's results are repeatable only at a fixed thread count.
+
+The repeat to its end (route-10)
+--------------------------------
+
+``make signoff NUM_CORES=10`` started at 03:18 UTC on 2026-12-25 in a fresh clone of commit
+06ac613 with build/ linked to an empty folder, on a machine of route-9's kind (Intel Xeon
+at 2.0 GHz, 15 cores, 47 GB), with nothing else running beside it. Commit 06ac613 changes
+no file that the flow reads since 41c4420, the flow of route-8. No file was changed during
+the run. Read from its log at 07:50 UTC, while it was still running:
+
+- Its log, with run times, memory figures and the stage summary's file hashes left out
+  and the clone's path written alike, is line for line that of route-9 (13,468 lines)
+  through global routing and the first two passes of detailed routing: the flow's own repairs at global route (219 slew
+  buffers on 95 nets), the split step's 97 driver copies, setup at SS on the estimate
+  -13.4 ps before and -8.8 ps after 388 slew buffers on 222 nets, and hold at FF -10.1 ps
+  after round 1 (443 buffers) and +5.0 ps after round 2 (445 buffers).
+- Detailed routing left 44,623 violations after its first pass and 7,701 after its second, as in route-8.
+
+.. list-table:: Stage times of route-10 so far, 10 threads
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - Synthesis
+     - 3 min
+   * - Floorplan, macros, taps, grid
+     - 4 min
+   * - Placement (global, resize, detailed)
+     - 21 min
+   * - Clock tree
+     - 16 min
+   * - Global route with the split step
+     - 49 min
+   * - Detailed route
+     - passes 0 and 1 in 1 h 10 min and 1 h 36 min (peak 37.7 GB so far); pass 2 running

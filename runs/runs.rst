@@ -189,6 +189,16 @@ before routing have no overflow or DRC count yet.
      - 5,942 after pass 2, as in route-8
      - n/a
      - n/a
+   * - route-10
+     - 06ac613 (one ``make signoff``, a repeat of route-8)
+     - detailed routing, pass 2; end not recorded at this commit
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 7,701 after pass 1, as in route-8
+     - n/a
+     - n/a
 
 The records are place-1.rst (trial placement), place-2.rst (place-2 and place-3, the
 fill loop and the bank inputs), place-4.rst (BANDS = 3), place-5.rst (bank inputs from registers, repair after
@@ -198,12 +208,12 @@ clocks on the register tree, scan chains by clock net), route-5.rst (read select
 to each record register), route-6.rst (``make signoff`` from an empty build folder, stopped
 before the ECO stage) and route-7.rst (clock leaves split after global route, the first
 whole ``make signoff``) and route-8.rst (data slew and hold repaired on the split tree,
-every design item met), and release-1.0.rst holds route-9 (the repeat of route-8 from a
-clean checkout, unfinished). place-1 and place-4 ran in
+every design item met), and release-1.0.rst holds route-9 and route-10 (the repeats of
+route-8 from a clean checkout). place-1 and place-4 ran in
 build/flow, place-2 in build/core2/flow and place-3 in build/core3/flow, each with
 ``make place`` and the same flow settings. route-1 ran in the variant ``base``, place-5
 and route-2 in the variant ``b`` of build/flow, and route-3 in ``base`` with its ECO in
 ``eco``. route-4 ran in ``base`` of build/flow, and route-5 from its resized placement in a
 work folder of its own that then became build/flow, with its ECO in ``eco``. route-6 ran
-in ``base`` and ``eco`` of build/flow, and route-7, route-8 and route-9 each in a fresh clone with its own build
+in ``base`` and ``eco`` of build/flow, and route-7 to route-10 each in a fresh clone with its own build
 folder.
