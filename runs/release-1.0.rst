@@ -84,8 +84,9 @@ Open items
   changes no file that the flow reads. The repeat below (route-9) reproduced route-8
   through the third pass of detailed routing and was then stopped, since it could not end
   within the time left on its machine. A second repeat (route-10, below) from a clean
-  checkout of 06ac613 was running when this record was written; its end is not recorded at
-  this commit.
+  checkout of 06ac613 ran its flow to GDS with route-8's figures, but its sign-off run had
+  not ended when this record was written, so the repeat's verdict is still open, and so is
+  ``signoff run --release`` on its database.
 
 Hand-off views
 --------------
@@ -146,15 +147,31 @@ The repeat to its end (route-10)
 06ac613 with build/ linked to an empty folder, on a machine of route-9's kind (Intel Xeon
 at 2.0 GHz, 15 cores, 47 GB), with nothing else running beside it. Commit 06ac613 changes
 no file that the flow reads since 41c4420, the flow of route-8. No file was changed during
-the run. Read from its log at 07:50 UTC, while it was still running:
+the run. Read from its log at 10:20 UTC, while its sign-off run was still running:
 
 - Its log, with run times, memory figures and the stage summary's file hashes left out
   and the clone's path written alike, is line for line that of route-9 (13,468 lines)
-  through global routing and the first two passes of detailed routing: the flow's own repairs at global route (219 slew
-  buffers on 95 nets), the split step's 97 driver copies, setup at SS on the estimate
-  -13.4 ps before and -8.8 ps after 388 slew buffers on 222 nets, and hold at FF -10.1 ps
-  after round 1 (443 buffers) and +5.0 ps after round 2 (445 buffers).
-- Detailed routing left 44,623 violations after its first pass and 7,701 after its second, as in route-8.
+  through global routing and the first two passes of detailed routing, the last that
+  route-9 finished: the flow's own repairs at global route (219 slew buffers on 95 nets),
+  the split step's 97 driver copies, setup at SS on the estimate -13.4 ps before and
+  -8.8 ps after 388 slew buffers on 222 nets, and hold at FF -10.1 ps after round 1 (443
+  buffers) and +5.0 ps after round 2 (445 buffers).
+- Detailed routing left 44,623, 7,701, 5,942, 225, 3 and 0 violations after its six passes, as in route-8, and
+  the ECO stage printed the lines of route-8 (runs/route-8.rst):
+
+  .. code-block:: text
+
+     eco: before setup -27.1 ps, tns -1723.5 ps, hold at fast -1.1 ps
+     eco: 0 clock drivers swapped for slew
+     eco: pass 1, 583 swaps, setup 0.0 ps, tns 0.0 ps, hold at fast -1.1 ps
+     eco: 583 cells swapped to a faster threshold voltage
+     eco: hold pass 1, 1 swaps, setup 0.0 ps, tns 0.0 ps, hold at fast 0.2 ps
+     eco: 1 cells swapped to a slower threshold voltage
+     eco: 0 drivers swapped for slew
+     eco: after setup 0.0 ps, tns 0.0 ps, hold at fast 0.2 ps
+
+- The step "flow to GDS" of ``make signoff`` passed at 10:15 UTC, and the step
+  "sign-off" started.
 
 .. list-table:: Stage times of route-10 so far, 10 threads
    :header-rows: 1
@@ -172,4 +189,10 @@ the run. Read from its log at 07:50 UTC, while it was still running:
    * - Global route with the split step
      - 49 min
    * - Detailed route
-     - passes 0 and 1 in 1 h 10 min and 1 h 36 min (peak 37.7 GB so far); pass 2 running
+     - 5 h 06 min, pin access and fill cells included (peak 37.7 GB)
+   * - ECO stage
+     - 4 min
+   * - Finishing and GDS
+     - 12 min
+   * - Sign-off run
+     - not ended at 10:20 UTC

@@ -191,12 +191,12 @@ before routing have no overflow or DRC count yet.
      - n/a
    * - route-10
      - 06ac613 (one ``make signoff``, a repeat of route-8)
-     - detailed routing, pass 2; end not recorded at this commit
+     - final (GDS); sign-off run not ended at this commit
      - n/a
      - n/a
      - n/a
      - 0
-     - 7,701 after pass 1, as in route-8
+     - 0 (router)
      - n/a
      - n/a
 
