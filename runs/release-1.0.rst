@@ -147,7 +147,7 @@ The repeat to its end (route-10)
 06ac613 with build/ linked to an empty folder, on a machine of route-9's kind (Intel Xeon
 at 2.0 GHz, 15 cores, 47 GB), with nothing else running beside it. Commit 06ac613 changes
 no file that the flow reads since 41c4420, the flow of route-8. No file was changed during
-the run. Read from its log at 10:20 UTC, while its sign-off run was still running:
+the run. Read from its log at 11:03 UTC, while its sign-off run was still running:
 
 - Its log, with run times, memory figures and the stage summary's file hashes left out
   and the clone's path written alike, is line for line that of route-9 (13,468 lines)
@@ -172,6 +172,10 @@ the run. Read from its log at 10:20 UTC, while its sign-off run was still runnin
 
 - The step "flow to GDS" of ``make signoff`` passed at 10:15 UTC, and the step
   "sign-off" started.
+- By 11:03 UTC the sign-off run had printed 25 checks as passed (placement, size, design, structure, crossings, equiv, grid, coverage, lvs, electrical, parasitics, slack, corners, bench, macros, exceptions, constrained, clocks, sdc, gatesim, power, routing, drc, ir, mutants), and none had failed;
+  frozen, lock, rebuilt, antenna were not applicable (the clone has no copy of the locked limits beside it, so lock
+  compared nothing, as in route-8's run). The other checks, the verdict and the own checks
+  after it had not ended.
 
 .. list-table:: Stage times of route-10 so far, 10 threads
    :header-rows: 1
@@ -195,4 +199,4 @@ the run. Read from its log at 10:20 UTC, while its sign-off run was still runnin
    * - Finishing and GDS
      - 12 min
    * - Sign-off run
-     - not ended at 10:20 UTC
+     - not ended at 11:03 UTC
