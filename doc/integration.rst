@@ -101,7 +101,8 @@ Timing
 The block is timed in both modes, ``func`` and ``shift``, at the SS, TT and FF corners on
 extracted parasitics with 5% on-chip variation. The figures in this section are those of
 route-8 (final database of the variant ``eco``, flow of commit 41c4420), in which setup and
-hold were met in both modes at every corner. The run document Timing of route-8 gives the worst paths of every
+hold were met in both modes at every corner. Route-10, the database of release 1.0, gave the
+same figures (runs/release-1.0.rst). The run document Timing of route-8 gives the worst paths of every
 mode and corner, the port budgets and the clock at the port registers. ``make timing-excerpt TIMING_RUN=NAME`` writes such a document from a
 sign-off run's output folder (``TIMING_SIGNOFF``, by default that of ``make signoff``).
 
@@ -314,7 +315,8 @@ the floorplan's pin script defines, so the two cannot drift apart.
 ``make pin-order`` writes the table below from a final database (``PIN_ORDER_ODB``, by
 default the hand-off database) as ``order_port_pins.rst`` beside the hand-off views. The
 table here was written by scripts/pin_order.tcl from the final database of route-8
-(variant ``eco``), and is the same as that of route-6. It lists the pins from south to north, with the centre of each pin.
+(variant ``eco``), and is the same as that of route-6 and of route-10, the database of
+release 1.0. It lists the pins from south to north, with the centre of each pin.
 
 .. table:: Order and report port pins on the west edge, from south to north
 

@@ -190,15 +190,15 @@ before routing have no overflow or DRC count yet.
      - n/a
      - n/a
    * - route-10
-     - 06ac613 (one ``make signoff``, a repeat of route-8)
-     - final (GDS); sign-off run not ended at this commit
-     - n/a
-     - n/a
-     - n/a
+     - 06ac613 (one ``make signoff``, a repeat of route-8), release 1.0
+     - final (GDS), SIGNOFF PASS and release run PASS (sign-off step in a second call of the recipe)
+     - +0.019
      - 0
-     - 0 (router)
-     - n/a
-     - n/a
+     - +0.186
+     - 0
+     - 0 (router and DRC)
+     - 12,811
+     - 51.4%
 
 The records are place-1.rst (trial placement), place-2.rst (place-2 and place-3, the
 fill loop and the bank inputs), place-4.rst (BANDS = 3), place-5.rst (bank inputs from registers, repair after
@@ -208,8 +208,8 @@ clocks on the register tree, scan chains by clock net), route-5.rst (read select
 to each record register), route-6.rst (``make signoff`` from an empty build folder, stopped
 before the ECO stage) and route-7.rst (clock leaves split after global route, the first
 whole ``make signoff``) and route-8.rst (data slew and hold repaired on the split tree,
-every design item met), and release-1.0.rst holds route-9 and route-10 (the repeats of
-route-8 from a clean checkout). place-1 and place-4 ran in
+every design item met), and release-1.0.rst holds route-10 (release 1.0, the repeat of
+route-8 from a clean checkout) and route-9 (a repeat stopped unfinished). place-1 and place-4 ran in
 build/flow, place-2 in build/core2/flow and place-3 in build/core3/flow, each with
 ``make place`` and the same flow settings. route-1 ran in the variant ``base``, place-5
 and route-2 in the variant ``b`` of build/flow, and route-3 in ``base`` with its ECO in
