@@ -90,6 +90,60 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 
 eco-finish: $(ECO_RESULTS)/6_final.gds
 
+# leakage recovery on the ECO stage's routed database: swaps to slower flavours only, in a
+# variant of its own (RECOVER_VARIANT) with its own finishing stages and GDS. The ECO
+# database is checked for, not made, so that a build whose ECO stage is done is not
+# rebuilt for the dates of a fresh checkout.
+RECOVER_VARIANT ?= recover
+RECOVER_RESULTS = $(FLOW_WORK)/results/asap7/mce/$(RECOVER_VARIANT)
+RECOVER_REPORTS = $(FLOW_WORK)/reports/asap7/mce/$(RECOVER_VARIANT)
+ORFS_RECOVER = $(call orfs_in,$(RECOVER_VARIANT)) RECOVER_INPUT=$(ECO_RESULTS)/5_route
+
+.PHONY: recover recover-finish leakage
+recover: $(RECOVER_RESULTS)/5_route.odb
+
+$(RECOVER_RESULTS)/5_route.odb: $(ROOT)/flow/recover_extract.tcl $(ROOT)/flow/recover.tcl $(ROOT)/flow/recover_load.tcl
+	test -s $(ECO_RESULTS)/5_route.odb && test -s $(ECO_RESULTS)/5_route.sdc
+	rm -rf $(RECOVER_RESULTS) $(RECOVER_REPORTS)
+	mkdir -p $(RECOVER_RESULTS)
+	$(ORFS_RECOVER) run RUN_SCRIPT=$(ROOT)/flow/recover_extract.tcl RUN_LOG_NAME_STEM=5_6_recover_extract
+	test -s $(RECOVER_RESULTS)/5_6_recover_before.spef
+	$(ORFS_RECOVER) run RUN_SCRIPT=$(ROOT)/flow/recover.tcl RUN_LOG_NAME_STEM=5_6_recover
+	cp $(ECO_RESULTS)/5_route.sdc $(RECOVER_RESULTS)/5_route.sdc
+	cp $(ECO_RESULTS)/scan_chains.txt $(RECOVER_RESULTS)/scan_chains.txt
+	test -s $@
+
+$(RECOVER_RESULTS)/6_final.odb: $(RECOVER_RESULTS)/5_route.odb
+	$(ORFS_RECOVER) do-finish
+	test -s $@
+
+$(RECOVER_RESULTS)/6_final.gds: $(RECOVER_RESULTS)/6_final.odb
+	$(ORFS_RECOVER) do-gds
+	test -s $@
+
+# leakage of the stage's start and of its final database, in one build
+LEAKAGE_START = $(RECOVER_REPORTS)/leakage_start.tsv
+LEAKAGE_FINAL = $(RECOVER_REPORTS)/leakage_final.tsv
+
+$(LEAKAGE_START): $(RECOVER_RESULTS)/5_route.odb $(ROOT)/flow/leakage_report.tcl
+	@mkdir -p $(@D)
+	$(ORFS_RECOVER) run RUN_SCRIPT=$(ROOT)/flow/leakage_report.tcl RUN_LOG_NAME_STEM=leakage_start \
+	  LEAKAGE_ODB=$(ECO_RESULTS)/5_route.odb LEAKAGE_SDC=$(ECO_RESULTS)/5_route.sdc \
+	  LEAKAGE_SPEF=$(RECOVER_RESULTS)/5_6_recover_before.spef LEAKAGE_REPORT=$@ LEAKAGE_SLACK=$(RECOVER_REPORTS)/slack_start.tsv
+	test -s $@
+
+$(LEAKAGE_FINAL): $(RECOVER_RESULTS)/6_final.odb $(ROOT)/flow/leakage_report.tcl
+	@mkdir -p $(@D)
+	$(ORFS_RECOVER) run RUN_SCRIPT=$(ROOT)/flow/leakage_report.tcl RUN_LOG_NAME_STEM=leakage_final \
+	  LEAKAGE_ODB=$(RECOVER_RESULTS)/6_final.odb LEAKAGE_SDC=$(RECOVER_RESULTS)/6_final.sdc \
+	  LEAKAGE_SPEF=$(RECOVER_RESULTS)/5_6_recover_before.spef LEAKAGE_REPORT=$@ LEAKAGE_SLACK=$(RECOVER_REPORTS)/slack_final.tsv
+	test -s $@
+
+leakage: $(LEAKAGE_START) $(LEAKAGE_FINAL)
+	tclsh $(ROOT)/scripts/check_leakage.tcl $(LEAKAGE_START) $(LEAKAGE_FINAL)
+
+recover-finish: $(RECOVER_RESULTS)/6_final.gds $(LEAKAGE_START) $(LEAKAGE_FINAL)
+
 # any stage of the flow by its own name, for a restart from the saved database
 # (make orfs-do-3_5_place_dp, make orfs-clean_place)
 orfs-%:
@@ -104,7 +158,7 @@ long:
 	sh tests/long/run.sh
 
 # scan shift through every chain of the final netlist (a .odb is accepted)
-SCAN_NETLIST ?= $(ECO_RESULTS)/6_final.v
+SCAN_NETLIST ?= $(RECOVER_RESULTS)/6_final.v
 
 scan-sim:
 	sh tests/scan/run.sh $(SCAN_NETLIST)
@@ -121,7 +175,7 @@ picture:
 # layout picture of the final database with its signal and clock wires
 .PHONY: picture-final
 picture-final:
-	PICTURE_ODB=$(ECO_RESULTS)/6_final.odb PICTURE_WIRES=true PICTURE_POWER=false PICTURE_WIDTH=1200 PICTURE_FILE=$(FLOW_WORK)/final.png xvfb-run -a openroad -exit flow/picture.tcl
+	PICTURE_ODB=$(RECOVER_RESULTS)/6_final.odb PICTURE_WIRES=true PICTURE_POWER=false PICTURE_WIDTH=1200 PICTURE_FILE=$(FLOW_WORK)/final.png xvfb-run -a openroad -exit flow/picture.tcl
 
 # the CI sequence
 include ci.mk

@@ -572,6 +572,53 @@ under the reach of the flow's repair at its 20% margin. It ends with a hold repa
 split tree, in up to three rounds, each legalized and routed incrementally, while hold
 reads below zero on the estimate, before detailed routing starts.
 
+The 60 ps clock slew limit is judged at the register clock pins. Inside the tree the
+transitions are larger, because the upper nets are long and the leaf copies hang on them.
+On route-10's final database (release 1.0) the worst clock-net pin is the input of the
+leaf copy ``clock_split_buffer_18/A``, at 239.0 ps at SS and 232.4 ps at TT, where the
+split step had read 329.9 ps on the global route's estimate. Its upper net has four loads
+within 96.1 um but 379.8 um of wire, most of it on M5, because its global route runs north
+to the buy bank row and back. Of the 2,075 inputs of tree buffers, inverters, clock gates,
+delay buffers and leaf copies, 145 are over 60 ps at TT, and all stay under the kit's
+320 ps limit. The clock item of sign-off counts the 12,697 register clock pins only (35.96
+ps at worst at TT, the same pin and figure as below), without the tree's own pins or the
+macros' clock pins. ``scripts/clock_transition.tcl`` measures the table below from the
+final database, its SDC and the extraction of its wires.
+
+.. list-table:: Clock pin transitions of route-10, final database
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - SS (ps)
+     - TT (ps)
+     - Worst pin
+     - Over 60 ps at TT
+   * - Inputs of tree buffers, inverters, clock gates, delay buffers and leaf copies
+     - 2,075
+     - 239.0
+     - 232.4
+     - ``clock_split_buffer_18/A``
+     - 145
+   * - Dummy loads of the tree (``clkload*``)
+     - 931
+     - 70.3
+     - 63.9
+     - ``clkload21/A``
+     - 1
+   * - Register clock pins
+     - 12,697
+     - 42.6
+     - 36.0
+     - ``u_sell_book/entry[23].id_q[10]$_DFFE_PP_/CLK`` at TT
+     - 0
+   * - Macro clock pins (estimate, typical view only)
+     - 10
+     - 61.9
+     - 50.8
+     - ``u_buy_book/bank[3].u_bank/u_ram/clk``
+     - 0
+
 Resets
 ======
 
@@ -1098,3 +1145,87 @@ Changes after the freeze are listed in the table below with their reasons.
      - The sign-off equivalence check of route-3 left one compare point to random
        simulation, the queue macro's write data bit 105, which differed from the netlist
        in the first cycle because the register started at an unknown value.
+
+Leakage recovery
+================
+
+Release 1.0 ends with the ECO stage, which swaps cells to faster flavours until the worst
+setup path reaches zero. Nothing in that flow takes a cell back to a slower flavour where
+its paths have slack, and the synthesis maps with LVT, RVT and SLVT alike. At SS the kit's
+Liberty gives an SLVT inverter about 6 times the leakage of an LVT one, and an LVT one
+about 7 times an RVT one. The recovery stage (``flow/recover.tcl``) therefore runs after
+the ECO stage, on its routed database, as a variant of its own (``recover``) with its own
+finishing stages and GDS. It swaps cells to the slower flavour of the same footprint, SLVT
+to LVT and LVT to RVT. No cell moves and no wire changes, so no routing is needed. Release
+1.0's RTL and scripts are unchanged, and release 1.0 is built from commit 06ac613.
+
+The stage reads the ECO database with the extraction of its wires (one extraction, read at
+SS, TT and FF) and the flow's routed SDC, in which ``scan_en`` and ``test_mode`` are free.
+Hold is timed with that SDC, so the functional paths and the scan paths behind the clock
+gates are timed together. A constant on a mux select or a scan enable only removes arcs,
+so this covers the hold paths of ``func`` and gives no larger slack. Sign-off then times
+both modes.
+
+Each batch takes every candidate, ranks them by the leakage saved at SS for each ps of
+setup slack used, and swaps those that fit. A candidate is a cell off the clock network
+with a slower flavour of the same width. The clock network keeps its flavours: tree
+buffers and inverters, clock gates, the macros' clock inverters, the leaf split's copies
+and the tree's dummy loads, which are all the cells with a pin on a clock net except the
+registers that it clocks. Lockup latches and clock gates are never swapped.
+
+.. list-table:: Guards of the recovery
+   :header-rows: 1
+
+   * - Guard
+     - Rule
+   * - Setup at SS
+     - Each path's slack above 10 ps is shared by the candidates on it. A swap adds 35%
+       (SLVT to LVT) or 45% (LVT to RVT) of the cell's delay, or 40% of a flop's clock to
+       output, which are the 90th percentiles of 300 sampled swaps of each kind on this
+       design. A swap is charged to every listed path that it lies on, its worst path
+       among them, and goes ahead only while each keeps its budget.
+   * - Hold at FF
+     - No cell is swapped whose input net, or whose clock leaf for a flop, reaches a hold
+       endpoint within 2 ps at any corner, because a slower cell has smaller input pins and
+       so speeds up the net that drives it.
+   * - Data slew
+     - A swapped driver keeps its loads within 256 ps at SS and FF (the flow's repair
+       margin, 20% under the 320 ps limit), and a pin already above that gets no worse.
+
+The listed paths are the worst path to every endpoint under 430 ps, and for each
+candidate that is on none of them with its own slack, its own worst path, traced back
+through each cell's input of least slack and on through the load and output of least
+slack. A cell of ``clk`` with 430 ps or more needs no budget, because its path's data delay
+is at most the period plus 100 ps of skew less the slack, and 45% of that (414 ps) stays
+under the 420 ps that the guard leaves.
+
+After each batch the design is timed again. On every path under 10 ps at SS the
+lowest-ranked swaps of the batch are undone until their estimated delay covers the
+shortfall. Every hold endpoint below zero at SS, TT or FF has the batch's swaps on its
+path, on its nets' loads, on its clock leaves and in its fan-in undone. A swapped driver
+whose loads broke the slew guard is undone, and so are the swaps that drive a pin that got
+worse above 256 ps. Undone cells are not tried again. The batches stop after eight, or
+when one makes fewer than 100 swaps, and the ECO stage's hold pass ends the stage. The log
+(``5_6_recover.log``) gives for each batch the swaps by flavour, the undone swaps by guard,
+the leakage at SS, setup at SS, hold at SS, TT and FF, and the worst data slew.
+
+The leakage report (``flow/leakage_report.tcl``) gives the leakage of a database at SS, TT
+and FF by class and flavour. Classes are flops, the clock network, buffers and delay cells
+off the clock network, which only repair, port buffering and hold repair add (the
+synthesized netlist's buffers are dropped at placement), and other logic. Macros are
+given apart, and fill, decap and tap cells are left out. The leakage states are weighted by
+the timer's default activity, so the figures compare databases of one netlist. Sign-off's
+power check gives ``leakage_power_mw`` at TT on the storm's activity. The report runs on the
+stage's start and on its final database in the same build, and ``scripts/check_leakage.tcl``
+holds the target: standard-cell leakage at SS at least 40% below the start, with a lower
+SLVT share of the instances. It also writes the endpoints by setup slack at SS.
+
+The recovery has its own sign-off configuration, ``signoff/mce_recover.toml``, with the
+locked limits and a ``[frozen]`` table whose start is the ECO stage's routed database:
+placement, clock tree, pins, pin order, outline and logic, and the wires and vias of every
+layer. The logic kind admits resizes and buffers too, so ``scripts/check_flavour.tcl``
+compares the start and the final database cell by cell. Every cell must keep its name,
+place, orientation and connections, and may change its master only to a slower flavour of
+the same cell and size, and no cell of the clock network may change. The finishing stage's
+global connect ties supply pins that the ECO database leaves open, so an open supply pin
+may join a supply net of its own kind.

@@ -1,5 +1,5 @@
-HANDOFF_ODB ?= $(ECO_RESULTS)/6_final.odb
-HANDOFF_GDS ?= $(ECO_RESULTS)/6_final.gds
+HANDOFF_ODB ?= $(RECOVER_RESULTS)/6_final.odb
+HANDOFF_GDS ?= $(RECOVER_RESULTS)/6_final.gds
 HANDOFF_DIR ?= $(ROOT)/build/handoff
 HANDOFF_CORES ?= 4
 HANDOFF_MODEL_SDC ?= $(ROOT)/constraints/func.sdc
@@ -78,14 +78,17 @@ $(HANDOFF_DIR)/%.sdc: $(ROOT)/constraints/%.sdc
 	$(call handoff_check,$@)
 
 # sign-off from a clean checkout
-# signoff/mce.toml reads the synthesized netlist of FLOW_VARIANT and the final database of
-# ECO_VARIANT under build/flow, so FLOW_WORK and both variants keep their defaults here.
-# Both variants are cleared first, because the hook scripts are no prerequisites of the
-# flow's stages and a changed hook would otherwise not rebuild.
-SIGNOFF_OUT ?= build/signoff/mce
+# signoff/mce_recover.toml reads the synthesized netlist of FLOW_VARIANT, the ECO stage's
+# routed database as the frozen start and the recovery's final database under build/flow,
+# so FLOW_WORK and the variants keep their defaults here. Every variant is cleared first,
+# because the hook scripts are no prerequisites of the flow's stages and a changed hook
+# would otherwise not rebuild. signoff/mce.toml judges release 1.0's database, the ECO
+# stage's own final one, and is not run here.
+SIGNOFF_CONFIG ?= signoff/mce_recover.toml
+SIGNOFF_OUT ?= build/signoff/mce-recover
 # the release run adds --release, under which an open item fails
 SIGNOFF_ARGS ?=
-SIGNOFF_ODB = $(ECO_RESULTS)/6_final.odb
+SIGNOFF_ODB = $(RECOVER_RESULTS)/6_final.odb
 
 # the specification's 52% target, with the floorplan check's 54% ceiling after routing,
 # leaves standard cells at most 43% of this outline's core outside the macros
@@ -93,11 +96,13 @@ SIGNOFF_ODB = $(ECO_RESULTS)/6_final.odb
 UTILIZATION_MAX_PCT ?= 43
 
 # make runs any recipe that names the make variable itself even under -n, and would then
-# run every check below, so the flow is called through this variable. The ECO stage
-# stands between routing and the finishing stages.
+# run every check below, so the flow is called through these variables. The ECO stage
+# stands between routing and the recovery, and the recovery ahead of the finishing stages.
 SIGNOFF_FLOW = $(MAKE) --no-print-directory flow-clean && \
   $(MAKE) --no-print-directory flow-clean FLOW_VARIANT=$(ECO_VARIANT) && \
-  $(ORFS) $(RESULTS)/5_route.odb && $(MAKE) --no-print-directory eco-finish
+  $(MAKE) --no-print-directory flow-clean FLOW_VARIANT=$(RECOVER_VARIANT) && \
+  $(ORFS) $(RESULTS)/5_route.odb && $(MAKE) --no-print-directory eco
+SIGNOFF_RECOVER = $(MAKE) --no-print-directory recover-finish
 
 .PHONY: signoff
 signoff:
@@ -113,19 +118,26 @@ signoff:
 	  test -n "$(FLOW_SDC)" || { echo "no flow SDC under constraints/"; return 1; }; \
 	  $(SIGNOFF_FLOW); \
 	}; \
+	recover() { \
+	  $(SIGNOFF_RECOVER); \
+	}; \
 	judged() { \
-	  signoff run signoff/mce.toml -j $(NUM_CORES) --record $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; status=$$?; \
+	  signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; status=$$?; \
 	  cat $(SIGNOFF_OUT).log; \
 	  [ $$status -eq 0 ] && tail -n 1 $(SIGNOFF_OUT).log | grep -q '^SIGNOFF PASS'; \
 	}; \
-	step "flow to GDS" flow; \
+	step "flow to the ECO stage" flow; \
+	step "leakage recovery to GDS" recover; \
 	step "sign-off" judged; \
 	step "floorplan and scan targets" env ODB=$(SIGNOFF_ODB) FLOW_CONFIG=flow/config.mk \
 	  openroad -no_init -exit scripts/check_floorplan.tcl; \
 	step "Vt mix" env VT_INPUT=$(SIGNOFF_ODB) openroad -no_init -exit scripts/check_vt.tcl; \
 	step "routed utilization" env ODB=$(SIGNOFF_ODB) UTILIZATION_MAX_PCT=$(UTILIZATION_MAX_PCT) \
 	  openroad -no_init -exit scripts/check_utilization.tcl; \
-	step "scan shift simulation" sh tests/scan/run.sh; \
+	step "scan shift simulation" sh tests/scan/run.sh $(SCAN_NETLIST); \
+	step "flavour only" env START_ODB=$(ECO_RESULTS)/5_route.odb FINAL_ODB=$(SIGNOFF_ODB) \
+	  openroad -no_init -exit scripts/check_flavour.tcl; \
+	step "leakage target" tclsh scripts/check_leakage.tcl $(LEAKAGE_START) $(LEAKAGE_FINAL); \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
@@ -150,8 +162,8 @@ IR_PYTHON ?= $(or $(PYTHON_EXE),python3)
 .PHONY: ir-maps
 ir-maps:
 	@mkdir -p $(HANDOFF_DIR)
-	$(IR_PYTHON) $(ROOT)/scripts/ir_map.py $(IR_SIGNOFF) VDD $(HANDOFF_DIR)/ir_vdd.png --factor $(IR_FACTOR) --config $(ROOT)/signoff/mce.toml
-	$(IR_PYTHON) $(ROOT)/scripts/ir_map.py $(IR_SIGNOFF) VSS $(HANDOFF_DIR)/ir_vss.png --factor $(IR_FACTOR) --config $(ROOT)/signoff/mce.toml
+	$(IR_PYTHON) $(ROOT)/scripts/ir_map.py $(IR_SIGNOFF) VDD $(HANDOFF_DIR)/ir_vdd.png --factor $(IR_FACTOR) --config $(ROOT)/$(SIGNOFF_CONFIG)
+	$(IR_PYTHON) $(ROOT)/scripts/ir_map.py $(IR_SIGNOFF) VSS $(HANDOFF_DIR)/ir_vss.png --factor $(IR_FACTOR) --config $(ROOT)/$(SIGNOFF_CONFIG)
 
 # timing excerpt of a sign-off run, in both modes at every corner, as runs/NAME-timing.rst
 TIMING_SIGNOFF ?= $(SIGNOFF_OUT)

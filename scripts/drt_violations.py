@@ -1,0 +1,228 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import os
+import re
+import sys
+
+
+def read_passes(log_path):
+    passes = []
+    current = None
+    table_layers = None
+    with open(log_path) as log:
+        for line in log:
+            start = re.search(r"DRT-0195\] Start (\d+)\w* (.*) iteration", line)
+            if start:
+                current = {
+                    "pass": int(start.group(1)),
+                    "kind": start.group(2),
+                    "progress": [],
+                    "total": None,
+                    "table": {},
+                    "wire_um": None,
+                    "vias": None,
+                    "elapsed": None,
+                }
+                passes.append(current)
+                table_layers = None
+                continue
+            if current is None:
+                continue
+            progress = re.match(r"\s+Completing (\d+)% with (\d+) violations", line)
+            if progress:
+                current["progress"].append((int(progress.group(1)), int(progress.group(2))))
+                continue
+            total = re.search(r"DRT-0199\]\s+Number of violations = (\d+)", line)
+            if total:
+                current["total"] = int(total.group(1))
+                continue
+            if line.startswith("Viol/Layer"):
+                table_layers = line.split()[1:]
+                continue
+            if table_layers is not None:
+                fields = line.rstrip("\n").rsplit(None, len(table_layers))
+                if len(fields) == len(table_layers) + 1 and all(f.isdigit() for f in fields[1:]):
+                    current["table"][fields[0].strip()] = dict(zip(table_layers, map(int, fields[1:])))
+                    continue
+                table_layers = None
+            elapsed = re.search(r"DRT-0267\] cpu time = \S+, elapsed time = (\S+),", line)
+            if elapsed and current["elapsed"] is None:
+                current["elapsed"] = elapsed.group(1)
+                continue
+            wire = re.match(r"Total wire length = (\d+) um", line)
+            if wire and current["wire_um"] is None:
+                current["wire_um"] = int(wire.group(1))
+                continue
+            vias = re.match(r"Total number of vias = (\d+)", line)
+            if vias and current["vias"] is None:
+                current["vias"] = int(vias.group(1))
+    return passes
+
+
+def read_report(path):
+    violations = []
+    entry = None
+    with open(path) as report:
+        for line in report:
+            kind = re.match(r"violation type: (.*)", line)
+            if kind:
+                entry = {"type": kind.group(1).strip(), "sources": ""}
+                continue
+            if entry is None:
+                continue
+            sources = re.match(r"\s+srcs: (.*)", line)
+            if sources:
+                entry["sources"] = sources.group(1)
+                continue
+            box = re.match(r"\s+bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)", line)
+            if box:
+                x_low, y_low, x_high, y_high = map(float, box.group(1, 2, 3, 4))
+                entry.update(x=(x_low + x_high) / 2, y=(y_low + y_high) / 2, layer=box.group(5))
+                violations.append(entry)
+                entry = None
+    return violations
+
+
+def read_macros(def_path, lef_paths):
+    sizes = {}
+    for lef_path in lef_paths:
+        master = None
+        with open(lef_path) as lef:
+            for line in lef:
+                found = re.match(r"\s*MACRO (\S+)", line)
+                if found:
+                    master = found.group(1)
+                size = re.match(r"\s*SIZE ([\d.]+) BY ([\d.]+)", line)
+                if size and master:
+                    sizes[master] = (float(size.group(1)), float(size.group(2)))
+    macros = []
+    units = 1000.0
+    in_components = False
+    with open(def_path) as design:
+        for line in design:
+            found = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+            if found:
+                units = float(found.group(1))
+            if line.startswith("COMPONENTS"):
+                in_components = True
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            if not in_components:
+                continue
+            placed = re.match(r"\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", line)
+            if placed and placed.group(2) in sizes:
+                width, height = sizes[placed.group(2)]
+                if placed.group(5) in ("E", "W", "FE", "FW"):
+                    width, height = height, width
+                x = int(placed.group(3)) / units
+                y = int(placed.group(4)) / units
+                name = placed.group(1).replace("\\", "")
+                macros.append((name, x, y, x + width, y + height))
+    return macros
+
+
+def describe_tile(x_low, y_low, x_high, y_high, macros, reach):
+    names = []
+    for name, left, bottom, right, top in macros:
+        if left - reach < x_high and right + reach > x_low and bottom - reach < y_high and top + reach > y_low:
+            inside = left <= x_low and right >= x_high and bottom <= y_low and top >= y_high
+            names.append(("over " if inside else "beside ") + name)
+    return ", ".join(names) if names else "no macro"
+
+
+def print_table(title, rows, columns):
+    print(title)
+    width = max(len(row) for row in rows) if rows else 10
+    print(" " * width + "".join(f"{column:>8}" for column in columns) + f"{'total':>8}")
+    for row, counts in rows.items():
+        print(f"{row:<{width}}" + "".join(f"{counts.get(column, 0):>8}" for column in columns)
+              + f"{sum(counts.values()):>8}")
+    totals = {column: sum(counts.get(column, 0) for counts in rows.values()) for column in columns}
+    print(f"{'total':<{width}}" + "".join(f"{totals[column]:>8}" for column in columns)
+          + f"{sum(totals.values()):>8}")
+    print()
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--log", required=True, help="detailed routing log (5_2_route.log)")
+    parser.add_argument("--reports", nargs="*", default=[], help="router violation reports")
+    parser.add_argument("--def", dest="def_path", help="placed DEF, for the macros")
+    parser.add_argument("--lef", nargs="*", default=[], help="macro LEFs")
+    parser.add_argument("--die", nargs=2, type=float, default=(254.88, 170.64))
+    parser.add_argument("--tile", type=float, default=25.0)
+    parser.add_argument("--top", type=int, default=12)
+    args = parser.parse_args()
+
+    passes = read_passes(args.log)
+    if not passes:
+        sys.exit(f"no detailed routing pass in {args.log}")
+
+    print(f"passes in {args.log}")
+    print(f"{'pass':>4}  {'kind':<18} {'at 100%':>8} {'total':>8} {'wire um':>9} {'vias':>9}  elapsed")
+    for entry in passes:
+        last = entry["progress"][-1][1] if entry["progress"] else ""
+        print(f"{entry['pass']:>4}  {entry['kind']:<18} {last:>8} {entry['total']:>8} "
+              f"{entry['wire_um'] or '':>9} {entry['vias'] or '':>9}  {entry['elapsed']}")
+    print()
+
+    first = passes[0]
+    layers = []
+    for counts in first["table"].values():
+        layers += [layer for layer in counts if layer not in layers]
+    print_table(f"pass {first['pass']} by type and layer (router's table, {first['total']} violations)",
+                first["table"], layers)
+    by_layer = collections.Counter()
+    for counts in first["table"].values():
+        by_layer.update(counts)
+    print("pass 0 share by layer: " + ", ".join(
+        f"{layer} {100.0 * count / first['total']:.1f}%" for layer, count in by_layer.most_common() if count))
+    print("pass 0 share by type: " + ", ".join(
+        f"{kind} {100.0 * sum(counts.values()) / first['total']:.1f}%"
+        for kind, counts in sorted(first["table"].items(), key=lambda item: -sum(item[1].values()))))
+    print()
+
+    reported = {entry["pass"] for entry in passes}
+    for path in args.reports:
+        step = re.search(r"-(\d+)\.rpt$", path)
+        label = f"pass {step.group(1)}" if step else "the last pass"
+        if not os.path.exists(path):
+            print(f"{path}: missing")
+            continue
+        violations = read_report(path)
+        print(f"{path}: {os.path.getsize(path)} bytes, {len(violations)} violations, written after {label}")
+        if not violations:
+            continue
+        table = collections.defaultdict(collections.Counter)
+        for violation in violations:
+            table[violation["type"]][violation["layer"]] += 1
+        report_layers = sorted({violation["layer"] for violation in violations},
+                               key=lambda name: (int(re.sub(r"\D", "", name) or 0), name))
+        print_table(f"{path} by type and layer", table, report_layers)
+
+        macros = read_macros(args.def_path, args.lef) if args.def_path else []
+        tiles = collections.Counter()
+        tile_types = collections.defaultdict(collections.Counter)
+        for violation in violations:
+            column = min(int(violation["x"] // args.tile), int(args.die[0] // args.tile))
+            row = min(int(violation["y"] // args.tile), int(args.die[1] // args.tile))
+            tiles[(column, row)] += 1
+            tile_types[(column, row)][violation["type"]] += 1
+        print(f"top {args.top} of {len(tiles)} tiles of {args.tile:g} um")
+        for (column, row), count in tiles.most_common(args.top):
+            x_low, y_low = column * args.tile, row * args.tile
+            x_high, y_high = min(x_low + args.tile, args.die[0]), min(y_low + args.tile, args.die[1])
+            place = describe_tile(x_low, y_low, x_high, y_high, macros, 2.0) if macros else ""
+            kinds = ", ".join(f"{kind} {number}" for kind, number in tile_types[(column, row)].most_common(3))
+            print(f"  x {x_low:5.0f}-{x_high:5.0f} y {y_low:5.0f}-{y_high:5.0f}  {count:6}  "
+                  f"{100.0 * count / len(violations):5.1f}%  {kinds}  [{place}]")
+        print()
+
+    missing = sorted(reported - {int(s.group(1)) for s in (re.search(r"-(\d+)\.rpt$", p) for p in args.reports) if s})
+    print("passes without a report of their own: " + ", ".join(str(number) for number in missing))
+
+
+if __name__ == "__main__":
+    main()
