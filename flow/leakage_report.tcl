@@ -6,8 +6,9 @@ recover_load $::env(LEAKAGE_ODB) $::env(LEAKAGE_SDC) $::env(LEAKAGE_SPEF)
 
 set scenes [lmap corner {slow typical fast} {sta::find_scene $corner}]
 
-# sums by class and flavour
-set sums [dict create]
+# classes first, then one corner at a time: the timer keeps the power of one corner, so a
+# call for another corner computes every instance again
+set keys [dict create]
 foreach sta_inst [get_cells *] {
   set inst [sta::sta_to_db_inst $sta_inst]
   set class [cell_class $inst]
@@ -22,18 +23,25 @@ foreach sta_inst [get_cells *] {
       exit 1
     }
   }
-  set key [list $class $flavour]
+  dict set keys $sta_inst [list $class $flavour]
+}
+
+# sums by class and flavour
+set sums [dict create]
+dict for {sta_inst key} $keys {
   if {![dict exists $sums $key]} {
     dict set sums $key {0 0.0 0.0 0.0}
   }
-  set row [dict get $sums $key]
-  lset row 0 [expr {[lindex $row 0] + 1}]
-  set column 1
-  foreach scene $scenes {
+  dict set sums $key [lreplace [dict get $sums $key] 0 0 [expr {[lindex [dict get $sums $key] 0] + 1}]]
+}
+set column 1
+foreach scene $scenes {
+  dict for {sta_inst key} $keys {
+    set row [dict get $sums $key]
     lset row $column [expr {[lindex $row $column] + [lindex [sta::instance_power $sta_inst $scene] 2]}]
-    incr column
+    dict set sums $key $row
   }
-  dict set sums $key $row
+  incr column
 }
 
 # one row a class and flavour, in uW, then the totals
