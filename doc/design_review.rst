@@ -195,3 +195,69 @@ Second review
        setup uncertainty to every half-cycle path.
      - route-3 sign-off timing at SS, with 100.5 ps of setup uncertainty between opposite
        edges of ``clk``. Open, reads of sell bank 2 miss by up to 10.2 ps on 19 endpoints.
+
+Leakage recovery review
+=======================
+
+The plan of the leakage recovery after release 1.0 was reviewed before the work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 29 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A path at +50 ps at SS through eight LVT gates passes a 10 ps guard for each gate
+       alone, and all eight land in one batch. LVT to RVT adds about a quarter to each
+       gate, so together they leave the path near -10 ps.
+     - Serious
+     - Each path's slack above 10 ps is shared by the candidates on it, each swap is
+       charged to the worst path through it, and after each batch the lowest-ranked swaps
+       on any path under 10 ps are undone.
+     - The stage's batch lines in route-11 (``5_6_recover.log``), and sign-off setup at SS
+       in route-11
+   * - L2
+     - Hold at FF is +0.2 ps into the scan input of ``u_fill/core_busy``. Slowing the
+       other loads of its launching net shrinks their input pins, the net speeds up by
+       about 1 ps, and hold fails. Slowed flops also lighten their clock leaves, and the
+       dummy loads are not on the clock list.
+     - Serious
+     - No swap on a net or a clock leaf that reaches a hold endpoint within 2 ps at FF,
+       dummy loads kept with the clock network, hold timed at SS, TT and FF after each
+       batch with swaps undone in the fan-in of a failing endpoint, and the ECO stage's
+       hold pass last.
+     - Sign-off hold in both modes at SS, TT and FF in route-11
+   * - L3
+     - A ``[frozen]`` table in signoff/mce.toml judges the wrong database, and the logic
+       kind alone does not show a change of flavour only.
+     - Serious
+     - signoff/mce_recover.toml with the locked limits, the variant ``recover`` and
+       ``[frozen]`` from the ECO stage's routed database, and scripts/check_flavour.tcl
+       comparing the two databases cell by cell.
+     - Sign-off's frozen check in route-11, the flavour check in ``make signoff``, and
+       the fault ``moved_and_faster`` of sign-off's faults check
+   * - L4
+     - Data slew is already 264.1 ps at SS against the flow's 256 ps margin, and an RVT
+       driver adds about 20% of transition.
+     - Minor
+     - A swapped driver keeps its loads within 256 ps at SS and FF, and a pin already
+       above it gets no worse.
+     - Sign-off's electrical check in route-11
+   * - L5
+     - With ``scan_en`` held at 1 a clock gate passes no rising edge in the timer, so the
+       stage would not time shift-mode hold of the gated registers.
+     - Minor
+     - The stage times hold with the flow's SDC, where ``scan_en`` is free, and sign-off
+       times the mode itself.
+     - Sign-off hold in ``shift`` in route-11
+   * - L6
+     - The route repeats only at a fixed thread count, so a baseline and a result from two
+       builds could differ by more than the recovery.
+     - Minor
+     - The leakage report runs on the stage's start and on its result in the same build,
+       with 10 threads in the release recipe.
+     - The before-and-after table of runs/release-1.1.rst

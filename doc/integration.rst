@@ -219,7 +219,8 @@ Views
 =====
 
 ``make handoff`` builds the views below from the final database and GDS (``HANDOFF_ODB``
-and ``HANDOFF_GDS``, by default the variant ``eco`` of build/flow) into build/handoff.
+and ``HANDOFF_GDS``, by default the variant ``recover`` of build/flow, release 1.1's) into
+build/handoff.
 They are build results and are not kept in the repository. Each Liberty model and each
 SPEF is written in an OpenROAD session with only its own corner loaded, because with
 several corners loaded the fast model takes the slow clock to output, which would hide

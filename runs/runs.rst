@@ -199,6 +199,16 @@ before routing have no overflow or DRC count yet.
      - 0 (router and DRC)
      - 12,811
      - 51.4%
+   * - route-11
+     - c1edcae
+     - leakage recovery, final database (release 1.1)
+     - +1.165
+     - 0
+     - +0.186
+     - 0
+     - 0 (router and DRC)
+     - 12,811
+     - 51.4%
 
 The records are place-1.rst (trial placement), place-2.rst (place-2 and place-3, the
 fill loop and the bank inputs), place-4.rst (BANDS = 3), place-5.rst (bank inputs from registers, repair after
@@ -208,12 +218,15 @@ clocks on the register tree, scan chains by clock net), route-5.rst (read select
 to each record register), route-6.rst (``make signoff`` from an empty build folder, stopped
 before the ECO stage) and route-7.rst (clock leaves split after global route, the first
 whole ``make signoff``) and route-8.rst (data slew and hold repaired on the split tree,
-every design item met), and release-1.0.rst holds route-10 (release 1.0, the repeat of
-route-8 from a clean checkout) and route-9 (a repeat stopped unfinished). place-1 and place-4 ran in
+every design item met), release-1.0.rst holds route-10 (release 1.0, the repeat of
+route-8 from a clean checkout) and route-9 (a repeat stopped unfinished), recover-1.rst the
+first trial of the leakage recovery on route-10's ECO database (34.5%, not judged), and
+release-1.1.rst route-11 (release 1.1, the recovery on route-10's ECO database). place-1 and place-4 ran in
 build/flow, place-2 in build/core2/flow and place-3 in build/core3/flow, each with
 ``make place`` and the same flow settings. route-1 ran in the variant ``base``, place-5
 and route-2 in the variant ``b`` of build/flow, and route-3 in ``base`` with its ECO in
 ``eco``. route-4 ran in ``base`` of build/flow, and route-5 from its resized placement in a
 work folder of its own that then became build/flow, with its ECO in ``eco``. route-6 ran
 in ``base`` and ``eco`` of build/flow, and route-7 to route-10 each in a fresh clone with its own build
-folder.
+folder. Route-11 ran in a fresh clone whose build folder held a copy of route-10's flow
+results, with the recovery in ``recover``.

@@ -165,7 +165,12 @@ set modes [dict get $options --modes]
 set corners [dict get $options --corners]
 
 set report [json::json2dict [slurp [file join $folder report.json]]]
-set database [lsearch -inline -glob [dict keys [need $report inputs]] *.odb]
+# the judged database is the final one; a frozen check also lists its start
+set databases [lsearch -all -inline -glob [dict keys [need $report inputs]] *.odb]
+set database [lsearch -inline -glob $databases */6_final.odb]
+if {$database eq ""} {
+    set database [lindex $databases 0]
+}
 if {$database eq ""} {
     fail "report.json names no database among its inputs"
 }
