@@ -41,6 +41,63 @@ design again. Commit c1edcae sums one corner at a time, the clone took that comm
 redid only the two leakage reports, because the recovery's scripts and database were
 unchanged, and the reports took 7 minutes each.
 
+The clean build of the release commit (route-12)
+------------------------------------------------
+
+Route-12 is the ``make signoff NUM_CORES=10`` of commit 2f7d83b, whose flow, recovery
+and checks are those of c1edcae, in a fresh clone with build/ linked to an empty folder.
+The recipe takes about 10 hours on this machine and a session ends at 8, with the last
+landing due by 6, so it runs in three calls in the same clone and build folder:
+
+1. ``make signoff NUM_CORES=10`` from the empty folder: synthesis, floorplan, placement,
+   the clock tree and global routing. Detailed routing, about 5 hours here, would not end
+   in the same session, so the call was stopped by hand at its start.
+2. Detailed routing, the fill cells and the ECO stage, from the saved global route:
+   ``make signoff NUM_CORES=10 SIGNOFF_FLOW='$(ORFS) $(RESULTS)/5_route.odb && $(MAKE)
+   --no-print-directory eco'``, the recipe's flow step without its clearing of the
+   variants, which would throw the saved stages away.
+3. ``make signoff NUM_CORES=10 SIGNOFF_FLOW=true``: the recovery, its finishing stages and
+   GDS, the leakage reports, the sign-off run and the own checks, then the release run.
+
+The first call ran on 2026-12-26 from 04:18:35 to 05:54:54 UTC. Calls 2 and 3 have not run.
+
+.. list-table:: Stage times of route-12's first call, 10 threads
+   :header-rows: 1
+
+   * - Stage
+     - Ended (UTC)
+     - Time
+   * - Synthesis
+     - 04:21:41
+     - 3 min
+   * - Floorplan, macros, taps and grid
+     - 04:26:37
+     - 5 min
+   * - Placement (global, resizing, detailed, scan stitching)
+     - 04:47:30
+     - 21 min
+   * - Clock tree
+     - 05:02:17
+     - 15 min
+   * - Global routing (with the clock leaf split and its repairs)
+     - 05:54:38
+     - 52 min
+   * - Detailed routing
+     - stopped at 05:54:54
+     - started, not run
+
+What the first call repeated of route-10, compared with route-10's build of 06ac613:
+
+- The synthesized netlist (``1_2_yosys.v``) is route-10's line for line once the clone's
+  folder is taken out of the source attributes.
+- The global-route database is route-10's instance by instance: scripts/check_flavour.tcl,
+  with route-10's ``5_1_grt.odb`` as start and route-12's as final, compared 96,854
+  instances and found none swapped, moved, added or removed and no pin connected
+  otherwise (PASS).
+- The route guides (``route.guide``) are route-10's byte for byte, and the global route's
+  figures are route-10's: setup -2.237 ps and hold +5.027 ps at its estimate, no overflow,
+  1,024,146 um of wire and 904,434 vias.
+
 The recovery stage
 ------------------
 
@@ -412,10 +469,11 @@ Open items
 
 - ``order_rate_full_book``, as in release 1.0: 1,610.9 cycles a request on a nearly full
   book with deep cancels, a listed limitation of the singly linked record.
-- No single ``make signoff`` of the release commit from an empty build folder was run.
-  The stages up to the ECO stage come from route-10's clean build of 06ac613, whose inputs
-  are unchanged, and the rest from the second call described above. On this machine one
-  call would take about 10 hours.
+- No ``make signoff`` of the release commit from an empty build folder has ended. The
+  stages up to the ECO stage of route-11 come from route-10's clean build of 06ac613,
+  whose inputs are unchanged, and the rest from the second call described above. Route-12,
+  the clean build of 2f7d83b in three calls, has run its first call to global routing
+  (above); detailed routing, the ECO stage, the recovery and the sign-off are still to run.
 - Setup at SS (+1.2 ps) and hold at FF (+0.186 ps) keep little margin. After the recovery
   1,474 endpoints lie between 0 and 25 ps at SS, against 187 at the start.
 - The clock network keeps its flavours by rule and now carries 28.6% of the standard

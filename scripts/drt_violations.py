@@ -132,6 +132,47 @@ def describe_tile(x_low, y_low, x_high, y_high, macros, reach):
     return ", ".join(names) if names else "no macro"
 
 
+def draw_map(path, violations, macros, die, bin_um, pixels, title):
+    """Violation density over the die: one box a bin, coloured by the square root of its
+    count over the largest bin's, macros framed. The drawing class is the drop maps'."""
+    sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+    from ir_map import Picture, colour
+
+    columns = int(die[0] // bin_um) + 1
+    rows = int(die[1] // bin_um) + 1
+    counts = collections.Counter()
+    for violation in violations:
+        counts[(min(int(violation["x"] // bin_um), columns - 1),
+                min(int(violation["y"] // bin_um), rows - 1))] += 1
+    largest = max(counts.values())
+    margin = 10
+    header = 50
+    width = columns * pixels + 2 * margin
+    height = rows * pixels + 2 * margin + header
+    picture = Picture(width, height)
+    bottom = height - margin
+
+    def place(x_um, y_um):
+        return margin + int(x_um / bin_um * pixels), bottom - int(y_um / bin_um * pixels)
+
+    for (column, row), count in counts.items():
+        x0 = margin + column * pixels
+        y1 = bottom - row * pixels
+        picture.box(x0, y1 - pixels, x0 + pixels, y1, colour((count / largest) ** 0.5))
+    for name, left, low, right, top in macros:
+        x0, y1 = place(left, low)
+        x1, y0 = place(right, top)
+        picture.frame(x0, y0, x1, y1, (0, 0, 0))
+    x0, y1 = place(0.0, 0.0)
+    x1, y0 = place(die[0], die[1])
+    picture.frame(x0 - 1, y0 - 1, x1 + 1, y1 + 1, (90, 90, 90))
+    picture.text(margin, 4, title)
+    picture.text(margin, 18, f"{bin_um:g} um bins, colour sqrt(count / {largest})")
+    picture.text(margin, 32, f"{len(violations)} violations, macros framed")
+    picture.write(path)
+    return largest
+
+
 def print_table(title, rows, columns):
     print(title)
     width = max(len(row) for row in rows) if rows else 10
@@ -154,6 +195,10 @@ def main():
     parser.add_argument("--die", nargs=2, type=float, default=(254.88, 170.64))
     parser.add_argument("--tile", type=float, default=25.0)
     parser.add_argument("--top", type=int, default=12)
+    parser.add_argument("--map", help="PNG of the violation density of the first report given")
+    parser.add_argument("--map-title", default="detailed routing violations")
+    parser.add_argument("--bin", type=float, default=2.0, help="bin of the map, um")
+    parser.add_argument("--pixels", type=int, default=4, help="pixels a bin of the map")
     args = parser.parse_args()
 
     passes = read_passes(args.log)
@@ -185,12 +230,12 @@ def main():
     print()
 
     reported = {entry["pass"] for entry in passes}
+    mapped = False
     for path in args.reports:
         step = re.search(r"-(\d+)\.rpt$", path)
         label = f"pass {step.group(1)}" if step else "the last pass"
         if not os.path.exists(path):
-            print(f"{path}: missing")
-            continue
+            sys.exit(f"{path}: missing")
         violations = read_report(path)
         print(f"{path}: {os.path.getsize(path)} bytes, {len(violations)} violations, written after {label}")
         if not violations:
@@ -219,6 +264,15 @@ def main():
             print(f"  x {x_low:5.0f}-{x_high:5.0f} y {y_low:5.0f}-{y_high:5.0f}  {count:6}  "
                   f"{100.0 * count / len(violations):5.1f}%  {kinds}  [{place}]")
         print()
+
+        if args.map and not mapped:
+            largest = draw_map(args.map, violations, macros, args.die, args.bin, args.pixels, args.map_title)
+            mapped = True
+            print(f"map of {path}: {args.map}, largest {args.bin:g} um bin {largest} violations")
+            print()
+
+    if args.map and not mapped:
+        sys.exit(f"no violation in the reports given, so no map was drawn ({args.map})")
 
     missing = sorted(reported - {int(s.group(1)) for s in (re.search(r"-(\d+)\.rpt$", p) for p in args.reports) if s})
     print("passes without a report of their own: " + ", ".join(str(number) for number in missing))
