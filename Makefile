@@ -150,7 +150,7 @@ recover-finish: $(RECOVER_RESULTS)/6_final.gds $(LEAKAGE_START) $(LEAKAGE_FINAL)
 # DRT_PASS_SOURCE and never writes into the flow's own folders. The step itself ends in
 # an error, since a routing with violations is left; the report is what it is run for.
 # Antenna repair after it is skipped, since a repair would route again and overwrite the
-# report.
+# report. The router's end iteration names the last pass it runs, counting from 0.
 DRT_PASS_SOURCE ?= $(RESULTS)
 DRT_PASS_WORK ?= $(ROOT)/build/drt-pass
 DRT_PASS_RESULTS = $(DRT_PASS_WORK)/results/asap7/mce/base
@@ -160,7 +160,7 @@ drt-first-pass:
 	rm -rf $(DRT_PASS_WORK)
 	mkdir -p $(DRT_PASS_RESULTS)
 	cp $(DRT_PASS_SOURCE)/5_1_grt.odb $(DRT_PASS_SOURCE)/5_1_grt.sdc $(DRT_PASS_RESULTS)/
-	-$(call orfs_in,base) WORK_HOME=$(DRT_PASS_WORK) SKIP_ANTENNA_REPAIR_POST_DRT=1 DETAILED_ROUTE_ARGS="-droute_end_iter 1 -verbose 1" do-5_2_route
+	-$(call orfs_in,base) WORK_HOME=$(DRT_PASS_WORK) SKIP_ANTENNA_REPAIR_POST_DRT=1 DETAILED_ROUTE_ARGS="-droute_end_iter 0 -verbose 1" do-5_2_route
 	test -s $(DRT_PASS_WORK)/reports/asap7/mce/base/5_route_drc.rpt
 	grep -q "Start 0th optimization iteration" $(DRT_PASS_WORK)/logs/asap7/mce/base/5_2_route.log
 	! grep -q "Start 1st optimization iteration" $(DRT_PASS_WORK)/logs/asap7/mce/base/5_2_route.log

@@ -3,7 +3,8 @@ Route-10: the first pass of detailed routing
 
 Detailed routing of route-10 (the base variant, on 10 threads) started from a global route
 with no overflow and ended with no violation after six passes. Its first pass left 44,623
-violations. This record gives their classes and layers as the router reported them, as
+violations. This record gives their classes and layers as the router reported them, and
+their places from a run of the first pass alone on route-12's identical global route, as
 the starting point for work on routability. The figures come from the router's log
 (``5_2_route.log`` of the base variant) and its violation reports (``5_route_drc.rpt`` and
 ``5_route_drc.rpt-5.rpt``), read by ``scripts/drt_violations.py``. The router was run with
@@ -159,20 +160,66 @@ spacing violations lie on V3 to V6 only.
 Places
 ------
 
-The places of the first pass's violations were not measured, because no report of them
-exists. The router writes a report after a pass only when the pass number is a nonzero
-multiple of ``-drc_report_iter_step``. With a step of 5 it wrote one after pass 5, besides
-the final report named by ``-output_drc``, and both files are empty because the routing
-ended clean. The log gives
-counts only, so the 25 um tile grid over the 254.88 x 170.64 um die could not be filled.
-The script bins a report into that grid and names the macros in and beside each tile once
-a report with violations is given to it (``--reports``, with ``--def`` and the macro
-LEFs).
+Route-10 left no report of its first pass: the router writes one after a pass only when
+the pass number is a nonzero multiple of ``-drc_report_iter_step``, and the final report
+named by ``-output_drc`` came after the last pass, clean. The first pass was therefore run
+again alone, on route-12's global-route database, which is route-10's instance by instance
+with the same route guides (runs/release-1.1.rst, route-12), on 10 threads:
 
-The global route gives one place. Its last congestion report (``congestion.rpt``) holds a
-single gcell over capacity by one track, at (178.41, 46.74) um, just north of the west
-corner of sell bank 2 (top edge at 44.16 um), where the channel between banks 1 and 2
-opens into the middle band.
+.. code-block:: text
+
+   make drt-first-pass NUM_CORES=10 DRT_PASS_SOURCE=<route-12's build>/flow/results/asap7/mce/base DRT_PASS_WORK=<folder>
+   detailed_route -output_drc .../5_route_drc.rpt -output_maze .../maze.log -droute_end_iter 0 -verbose 1
+
+It ran on 2026-12-26 from 07:22 to 08:47 UTC (the pass 1 h 17 min), and the pass ended with
+44,623 violations, the same count and the same table by class and layer as route-10's
+first pass, with the same wire length (847,140 um) and vias (1,223,906). A first attempt
+with ``-droute_end_iter 1`` was stopped by hand when it began a second pass: the end
+iteration names the last pass that runs, counting from 0.
+
+The report holds 35,030 of the 44,623 violations. It lists at most 10,000 of one type, so
+eolKeepOut (18,938 in the log's table) and Recheck (10,655) appear with 10,000 each; the
+other classes are complete (the report names the log's CutSpcTbl Lef58CutSpacingTable and
+EOL Lef58SpacingEndOfLine, and splits Short into Short on metal and Cut Short on vias). The
+places below are those of the 35,030; which eolKeepOut and Recheck markers the router left
+out is not known. ``scripts/drt_violations.py`` binned them into 25 um tiles with the
+components of the global-route database's DEF (``--def``, ``--lef`` with the two memory
+LEFs) and drew the 2 um density map, runs/route-12-drt-pass0.png.
+
+.. code-block:: text
+
+   top 15 of 67 tiles of 25 um
+     x   150-  175 y    25-   50    1368    3.9%   2717 cells,  50.3 per 100  Lef58EolKeepOut 337, Recheck 329, Short 261  [beside u_sell_book/bank[1].u_bank/u_ram]
+     x   150-  175 y   100-  125    1289    3.7%   2564 cells,  50.3 per 100  Lef58EolKeepOut 396, Recheck 252, Short 251  [beside u_buy_book/bank[1].u_bank/u_ram]
+     x   225-  250 y    50-   75    1160    3.3%   2362 cells,  49.1 per 100  Lef58EolKeepOut 534, Recheck 238, Lef58SpacingEndOfLine 136  [no macro]
+     x    25-   50 y    25-   50    1146    3.3%   2098 cells,  54.6 per 100  Recheck 414, Lef58EolKeepOut 322, Short 169  [no macro]
+     x   175-  200 y    50-   75    1138    3.2%   2616 cells,  43.5 per 100  Lef58EolKeepOut 306, Recheck 251, Short 234  [no macro]
+     x   175-  200 y   100-  125    1120    3.2%   2352 cells,  47.6 per 100  Lef58EolKeepOut 337, Recheck 312, Short 196  [beside u_buy_book/bank[2].u_bank/u_ram]
+     x   150-  175 y    50-   75    1112    3.2%   2678 cells,  41.5 per 100  Lef58EolKeepOut 305, Short 246, Metal Spacing 187  [no macro]
+     x   200-  225 y    50-   75    1075    3.1%   2548 cells,  42.2 per 100  Lef58EolKeepOut 371, Recheck 290, Short 173  [no macro]
+     x   175-  200 y    75-  100    1017    2.9%   2610 cells,  39.0 per 100  Lef58EolKeepOut 247, Short 242, Recheck 221  [no macro]
+     x   200-  225 y   100-  125    1004    2.9%   2008 cells,  50.0 per 100  Lef58EolKeepOut 372, Recheck 284, Lef58SpacingEndOfLine 133  [beside u_buy_book/bank[3].u_bank/u_ram]
+     x   150-  175 y   125-  150     993    2.8%   2377 cells,  41.8 per 100  Lef58EolKeepOut 338, Recheck 280, Lef58SpacingEndOfLine 133  [beside u_buy_book/bank[1].u_bank/u_ram]
+     x    75-  100 y   100-  125     965    2.8%   2407 cells,  40.1 per 100  Recheck 294, Lef58EolKeepOut 222, Short 197  [no macro]
+     x   125-  150 y    50-   75     955    2.7%   2501 cells,  38.2 per 100  Recheck 224, Lef58EolKeepOut 202, Short 195  [no macro]
+     x   150-  175 y    75-  100     942    2.7%   2665 cells,  35.3 per 100  Lef58EolKeepOut 268, Recheck 220, Short 175  [no macro]
+     x   125-  150 y    75-  100     936    2.7%   2823 cells,  33.2 per 100  Lef58EolKeepOut 313, Short 185, Recheck 157  [no macro]
+
+   96844 placed components other than macros in 71 tiles; correlation of violations with components over 73 tiles: 0.94
+   violations per 100 components in the 48 tiles of 500 or more: least 16.9, median 36.5, most 54.6
+
+"cells" counts the placed components of a tile other than the memories (standard cells,
+taps and the clock tree's cells) by their origin. The violations lie wherever there are
+cells: no tile holds more than 3.9% of them, and their count per tile follows the count
+of cells with a correlation of 0.94. Per 100 cells the rate runs from 16.9 to 54.6 over the
+48 tiles of 500 cells or more, with a median of 36.5. The highest rates lie at the mouths
+of the channels between memory banks 1 and 2 of both books (x 150 to 175 um, just north of
+the sell banks' top edge at 44.16 um and just south of the buy banks' bottom edge at
+126.48 um; the global route's one gcell over capacity lies at the first), in the east
+band beside the last sell bank (x 225 to 250 um, y 50 to 75 um), and in the west band
+south of the intake memory (x 25 to 50 um, y 25 to 50 um).
+
+.. image:: route-12-drt-pass0.png
 
 What the figures suggest
 ------------------------
@@ -181,12 +228,19 @@ Two thirds of the first pass's violations are on M2, and end-of-line keep-out, s
 end-of-line spacing on M2 and M3 make up most of them. These are local conflicts at the
 standard cells' pins and the short wires between them, which the global route does not
 model, and not a shortage of M5 to M7 tracks under the straps, where fewer than 1,400
-violations lie. The global route had no overflow and M2 at 42.65% usage, so the cell
-density and pin access of the densest regions are the likely cause, and the tile grid of a
-first-pass report would show which regions those are.
+violations lie. The global route had no overflow and M2 at 42.65% usage. The tile grid
+above shows no region that holds a large share: the first pass's violations follow the
+number of placed cells over the whole block (correlation 0.94), at 17 to 55 per 100 cells,
+so the conflicts come with pin access and local wiring wherever cells stand, and the rate
+rises by about half over the median at the mouths of the bank channels and in the two
+edge bands named above. A change that lowers the count at the first pass would have to
+act on the whole placement (pin access on M2, or the global route's view of M2 and M3
+capacity), not on one region; no such change was tried here.
 
 Not checked
 -----------
 
-The places of the first pass's violations, as above. Nothing was rerun. The figures are
-read from route-10's files as they stand.
+The 9,593 eolKeepOut and Recheck markers that the report leaves out, and so whether the
+places of those two classes are spread as those shown. The sources of each violation (the
+report names nets, and instances for 1,038 of them) were not traced to cell types or
+pins. Nothing of route-10 was rerun besides the first pass above.

@@ -84,7 +84,8 @@ def read_report(path):
     return violations
 
 
-def read_macros(def_path, lef_paths):
+def read_macros(def_path, lef_paths, cells=None):
+    """Placed macros of the DEF; the origins of the other components go to cells."""
     sizes = {}
     for lef_path in lef_paths:
         master = None
@@ -112,6 +113,8 @@ def read_macros(def_path, lef_paths):
             if not in_components:
                 continue
             placed = re.match(r"\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", line)
+            if placed and placed.group(2) not in sizes and cells is not None:
+                cells.append((int(placed.group(3)) / units, int(placed.group(4)) / units))
             if placed and placed.group(2) in sizes:
                 width, height = sizes[placed.group(2)]
                 if placed.group(5) in ("E", "W", "FE", "FW"):
@@ -195,7 +198,7 @@ def main():
     parser.add_argument("--die", nargs=2, type=float, default=(254.88, 170.64))
     parser.add_argument("--tile", type=float, default=25.0)
     parser.add_argument("--top", type=int, default=12)
-    parser.add_argument("--map", help="PNG of the violation density of the first report given")
+    parser.add_argument("--map", help="PNG of the violation density of the first report with violations")
     parser.add_argument("--map-title", default="detailed routing violations")
     parser.add_argument("--bin", type=float, default=2.0, help="bin of the map, um")
     parser.add_argument("--pixels", type=int, default=4, help="pixels a bin of the map")
@@ -247,7 +250,12 @@ def main():
                                key=lambda name: (int(re.sub(r"\D", "", name) or 0), name))
         print_table(f"{path} by type and layer", table, report_layers)
 
-        macros = read_macros(args.def_path, args.lef) if args.def_path else []
+        cells = []
+        macros = read_macros(args.def_path, args.lef, cells) if args.def_path else []
+        cell_tiles = collections.Counter()
+        for x, y in cells:
+            cell_tiles[(min(int(x // args.tile), int(args.die[0] // args.tile)),
+                        min(int(y // args.tile), int(args.die[1] // args.tile)))] += 1
         tiles = collections.Counter()
         tile_types = collections.defaultdict(collections.Counter)
         for violation in violations:
@@ -261,9 +269,28 @@ def main():
             x_high, y_high = min(x_low + args.tile, args.die[0]), min(y_low + args.tile, args.die[1])
             place = describe_tile(x_low, y_low, x_high, y_high, macros, 2.0) if macros else ""
             kinds = ", ".join(f"{kind} {number}" for kind, number in tile_types[(column, row)].most_common(3))
+            density = (f"  {cell_tiles[(column, row)]:5} cells, "
+                       f"{100.0 * count / cell_tiles[(column, row)]:5.1f} per 100"
+                       if cell_tiles[(column, row)] else "")
             print(f"  x {x_low:5.0f}-{x_high:5.0f} y {y_low:5.0f}-{y_high:5.0f}  {count:6}  "
-                  f"{100.0 * count / len(violations):5.1f}%  {kinds}  [{place}]")
+                  f"{100.0 * count / len(violations):5.1f}%{density}  {kinds}  [{place}]")
         print()
+        if cell_tiles:
+            # violations against the placed cells of each tile that holds either
+            keys = sorted(set(cell_tiles) | set(tiles))
+            xs = [cell_tiles[key] for key in keys]
+            ys = [tiles[key] for key in keys]
+            mean_x, mean_y = sum(xs) / len(xs), sum(ys) / len(ys)
+            cov = sum((x - mean_x) * (y - mean_y) for x, y in zip(xs, ys))
+            spread = (sum((x - mean_x) ** 2 for x in xs) * sum((y - mean_y) ** 2 for y in ys)) ** 0.5
+            rates = sorted(100.0 * tiles[key] / cell_tiles[key] for key in keys if cell_tiles[key] >= 500)
+            print(f"{len(cells)} placed components other than macros in {len(cell_tiles)} tiles; "
+                  f"correlation of violations with components over {len(keys)} tiles: "
+                  + (f"{cov / spread:.2f}" if spread else "undefined"))
+            if rates:
+                print(f"violations per 100 components in the {len(rates)} tiles of 500 or more: "
+                      f"least {rates[0]:.1f}, median {rates[len(rates) // 2]:.1f}, most {rates[-1]:.1f}")
+            print()
 
         if args.map and not mapped:
             largest = draw_map(args.map, violations, macros, args.die, args.bin, args.pixels, args.map_title)
