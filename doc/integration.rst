@@ -15,7 +15,7 @@ Clocks
 ``clk`` runs at 800 MHz (1.25 ns) in functional mode. ``cfg_clk`` runs at 100 MHz (10 ns)
 and has no phase relation to ``clk``. The block synchronizes everything that crosses
 between the two, so the chip needs no relation between them and no synchronizer of its own
-at the register port.
+at the register port. ``cfg_clk`` may be stopped while no register request is under way.
 
 In scan shift both clocks come from the tester at 10 ns.
 

@@ -206,6 +206,7 @@ A word is transferred on a rising edge of ``clk`` where ``ord_valid`` and ``ord_
 are both 1. The engine does not require ``ord_valid`` or ``ord_data`` to be held while
 ``ord_ready`` is 0. ``ord_ready`` is 0 while the core is in reset, until the core has
 initialized after a reset and taken a midpoint price, and while the ingress queue is full.
+It can also be 0 for one cycle at a time while words wait in the ingress queue.
 The order of transfers on this port is the acceptance order, which decides the outcome
 wherever two operations meet.
 
@@ -260,8 +261,10 @@ and ``rpt_data`` hold their values. A core reset is the only exception. It drops
 
 The gateway may hold ``rpt_ready`` at 0 for any time, and no report is lost. The fill rate
 of 2 cycles a fill is kept when every stall of ``rpt_ready`` lasts at most 32 cycles and is
-followed by at least as many cycles with ``rpt_ready`` at 1. Longer stalls slow the
-engine, and ``ord_ready`` falls once the ingress queue is full.
+followed by at least as many cycles with ``rpt_ready`` at 1. Kept means that the last FILL
+of a sweep of n fills is transferred at most 2(n - 1) cycles plus one stall after the
+first. Longer stalls slow the engine, and ``ord_ready`` falls once the ingress queue is
+full.
 
 .. list-table:: Report word (``rpt_data``)
    :header-rows: 1
@@ -290,7 +293,8 @@ engine, and ``ord_ready`` falls once the ingress queue is full.
      - 0
    * - 114:96
      - order ID
-     - FILL: the aggressor's ID, otherwise the ID of the order or cancel
+     - FILL: the aggressor's ID, otherwise bits 114:96 of the word as received, also for
+       an unknown opcode
    * - 95:80
      - quantity
      - See the table below
@@ -499,7 +503,8 @@ or unused address is acknowledged and changes nothing.
 
 STATUS bit 0 is 1 once a price has been taken since the last core reset. STATUS bit 1 is 1
 while an accepted operation has not finished executing, and it is 0 when the ingress queue
-is empty and no operation is in progress.
+is empty and no operation is in progress. Reclaim of cancelled records, the scrubber and
+the renumbering pass do not set bit 1.
 
 ``LIVE_BUY`` and ``LIVE_SELL`` count the orders resting. A cancelled record that is not a
 bucket head stays linked until the engine reclaims it, so ``DEAD_BUY`` and ``DEAD_SELL``
@@ -509,7 +514,8 @@ records that the engine is still reclaiming behind a removed head. When an opera
 removes a head, the cancelled records directly behind it are reclaimed at one a cycle, and
 this can go on after the operation's last report. If k cancelled records of a side
 reached a head in an operation, that side's count may exceed the first term by at most
-k - n in the n-th cycle after the operation's last report. Live plus dead never exceeds
+k - n in the n-th cycle after the operation's last report is first valid on ``rpt_data``.
+Live plus dead never exceeds
 1,024 on a side, and the dead counts fall to 0 while the engine is idle.
 
 Handshake
@@ -582,12 +588,14 @@ The testbench prints four figures. Each is measured in ``clk`` cycles.
    The testbench runs a stream of single-fill aggressors that each leave the resting order
    with a residual in a lower band, and the same stream leaving the residual in its band.
    The figure is the difference of the mean cycles per operation in steady state. The
+   aggressors are of one side, and the target holds with alternating sides too. The
    target is 2 at most.
 
 ``first_report_cycles``
    With empty queues and ``rpt_ready`` at 1, the figure is the number of cycles from the
-   edge at which an order is accepted on the order port to the first edge at which its
-   first report (FILL or REST) is valid on ``rpt_data``. The target is 12 at most.
+   edge at which an order is accepted on the order port to the first rising edge that
+   samples ``rpt_valid`` at 1 with its first report (FILL or REST). The target is 12 at
+   most.
 
 Where requests meet
 ===================
