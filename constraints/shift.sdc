@@ -3,11 +3,11 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 38 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# the interface lets the high time of clk move between 45% and 55% of the period. The
-# tester's clock is held to the same rule, so half-cycle paths (the banks on the falling
-# edge) keep the added 62.5 ps of setup uncertainty.
-set_clock_uncertainty -rise_from [get_clocks clk] -fall_to [get_clocks clk] -setup 100.5
-set_clock_uncertainty -fall_from [get_clocks clk] -rise_to [get_clocks clk] -setup 100.5
+# the tester's clock keeps its high time between 45% and 55% of the period, which at 10 ns
+# takes up to 500 ps from one phase. Half-cycle paths (the banks on the falling edge) get
+# that on top of the 38 ps, 538 ps in all.
+set_clock_uncertainty -rise_from [get_clocks clk] -fall_to [get_clocks clk] -setup 538
+set_clock_uncertainty -fall_from [get_clocks clk] -rise_to [get_clocks clk] -setup 538
 
 # register port clock, from the tester
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]

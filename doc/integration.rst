@@ -158,7 +158,9 @@ phase of ``clk``. Either extreme takes 62.5 ps from one of the two phases, and t
 functional constraints add exactly that to the setup uncertainty of every path between
 opposite edges of ``clk`` (100.5 ps in place of 38 ps), so the block is closed for a phase
 of 562.5 ps. A clock outside this range can make the banks read wrong records while every
-other path still meets timing. The tester's clock in ``shift`` is held to the same range.
+other path still meets timing. The tester's clock in ``shift`` is held to the same range,
+which at 10 ns is 500 ps off a half cycle, so the shift constraints use 538 ps of setup
+uncertainty between opposite edges of ``clk``.
 
 Port budgets
 ------------

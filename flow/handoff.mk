@@ -126,6 +126,7 @@ signoff:
 	  cat $(SIGNOFF_OUT).log; \
 	  [ $$status -eq 0 ] && tail -n 1 $(SIGNOFF_OUT).log | grep -q '^SIGNOFF PASS'; \
 	}; \
+	step "four-state simulation" sh tests/fourstate/run.sh; \
 	step "flow to the ECO stage" flow; \
 	step "leakage recovery to GDS" recover; \
 	step "sign-off" judged; \
