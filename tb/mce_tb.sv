@@ -1499,6 +1499,7 @@ module mce_tb;
     bit [18:0] ids [1000];
     real order_cycles;
     real cancel_cycles;
+    real part;
 
     // resting stream, one side, every class
     accept_log.delete();
@@ -1507,7 +1508,7 @@ module mce_tb;
     wait_quiet();
     log_accepts = 0;
     order_cycles = real'(accept_log[900] - accept_log[400]) / 500.0;
-    print_target("order_cycles", order_cycles, 4);
+    print_target("rest_order_cycles", order_cycles, 4);
     check_counts();
 
     // cancel stream in random order, heads and deep records
@@ -1534,6 +1535,182 @@ module mce_tb;
     wait_quiet();
     log_accepts = 0;
     print_figure("cross_order_cycles", real'(accept_log[500] - accept_log[100]) / 400.0);
+    check_counts();
+
+    // orders that rest alternating with cancels of the same side, then the same with the
+    // cancelled records reclaimed under the stream
+    cancel_all(SELL);
+    cancel_all(BUY);
+    wait_scrubbed();
+    test_order_mix(part);
+    if (part > order_cycles) order_cycles = part;
+    cancel_all(BUY);
+    wait_scrubbed();
+    test_reclaim(part);
+    if (part > order_cycles) order_cycles = part;
+    print_target("order_cycles", order_cycles, 4);
+  endtask
+
+  // Every threshold at 65,535, so that a resting order meets only a contra order of exactly
+  // its quantity, and buys of odd quantity only, so nothing crosses. Then 300 buys of classes
+  // 1 and 2 rest in two buckets.
+  task automatic rate_setup();
+    for (int c = 0; c < 8; c++) set_threshold(c, 16'hffff);
+    price_interval = 100;
+    price_random = 1;
+    for (int i = 0; i < 300; i++) begin
+      void'(send_order(BUY, 2 * range(0, 4000) + 1, 1 + i % 2));
+      while (send_queue.size() > 16) @(posedge clk);
+    end
+    wait_quiet();
+    wait_scrubbed();
+    check_counts();
+  endtask
+
+  // live buys of one bucket in queue order
+  mce_order bucket_list [$];
+
+  function automatic void bucket_orders(int index);
+    bucket_list.delete();
+    for (mce_order order = model.head[BUY][index]; order != null; order = order.next)
+      if (order.live) bucket_list.push_back(order);
+  endfunction
+
+  // cycles a word over accepted words first to last of the accept log
+  function automatic real accept_rate(int first, int last);
+    return real'(accept_log[last] - accept_log[first]) / (last - first);
+  endfunction
+
+  // Pairs of a buy that rests and a cancel of a resting buy, with ord_valid held and the
+  // ingress queue full, measured over transfers 600 to 1,100. Each cancel names an order
+  // whose REST report is back. The first part cancels deep records, the second bucket heads,
+  // the two buckets in turn, each cancel naming the order that is the head at its turn.
+  task automatic mixed_stream(bit heads, output real rate);
+    bit [18:0] order_queue [2][$];
+    int top = model.bands - 1;
+    int pairs = 600;
+
+    for (int c = 1; c <= 2; c++) begin
+      bucket_orders(model.bucket_index(c, top));
+      foreach (bucket_list[i]) order_queue[c - 1].push_back(bucket_list[i].id);
+    end
+    accept_log.delete();
+    log_accepts = 1;
+    for (int i = 0; i < pairs; i++) begin
+      int pick;
+      int lane = i % 2;
+      order_queue[lane].push_back(send_order(BUY, 2 * range(0, 4000) + 1, 1 + lane));
+      forever begin
+        if (heads) begin
+          pick = 0;
+          if (handle_of(BUY, order_queue[lane][0]) >= 0) break;
+        end else begin
+          int known = 1;
+          while (known < order_queue[lane].size() && handle_of(BUY, order_queue[lane][known]) >= 0) known++;
+          if (known > 1) begin
+            pick = range(1, known - 1);
+            break;
+          end
+        end
+        @(posedge clk);
+      end
+      send_cancel(BUY, order_queue[lane][pick], 11'(handle_of(BUY, order_queue[lane][pick])));
+      order_queue[lane].delete(pick);
+      while (send_queue.size() > 8) @(posedge clk);
+    end
+    wait_quiet();
+    log_accepts = 0;
+    rate = accept_rate(600, 1100);
+  endtask
+
+  task automatic test_order_mix(output real worst);
+    real deep_rate;
+    real head_rate;
+    longint missed;
+
+    rate_setup();
+    missed = model.not_found;
+    mixed_stream(0, deep_rate);
+    print_figure("deep_cancel_order_cycles", deep_rate);
+    check_counts();
+    wait_scrubbed();
+    mixed_stream(1, head_rate);
+    print_figure("head_cancel_order_cycles", head_rate);
+    check_counts();
+    if (model.not_found != missed) fail("a cancel of the mixed streams found no order");
+    worst = (deep_rate > head_rate) ? deep_rate : head_rate;
+  endtask
+
+  // The stream opens with 150 buys that rest, so that every cancel can name a buy of the
+  // stream whose REST report is back while the ingress queue stays full. Then 2,400 pairs of
+  // a buy that rests and a cancel of a resting buy of the stream that is not a head, with
+  // LIVE_BUY and DEAD_BUY read every 1,500 cycles.
+  task automatic test_reclaim(output real worst);
+    bit [18:0] stream [$];
+    bit streaming;
+    int preamble = 150;
+    int pairs = 2400;
+    int reads = 0;
+    int peak = 0;
+    bit reading = 0;
+    longint start_cycle;
+    longint missed;
+    real early;
+    real late;
+
+    rate_setup();
+    missed = model.not_found;
+    accept_log.delete();
+    log_accepts = 1;
+    for (int i = 0; i < preamble; i++) stream.push_back(send_order(BUY, 2 * range(0, 4000) + 1, 1 + i % 2));
+    streaming = 1;
+    start_cycle = cycle;
+    fork
+      while (streaming) begin
+        bit [15:0] live;
+        bit [15:0] dead;
+        reads++;
+        while (cycle < start_cycle + 1500 * reads && streaming) @(posedge clk);
+        if (streaming) begin
+          reading = 1;
+          cfg_get(ADDR_LIVE_BUY, live);
+          cfg_get(ADDR_DEAD_BUY, dead);
+          reading = 0;
+          if (live + dead > peak) peak = live + dead;
+          $display("reclaim: cycle %0d LIVE_BUY %0d DEAD_BUY %0d", cycle - start_cycle, live, dead);
+        end
+      end
+    join_none
+    for (int i = 0; i < pairs; i++) begin
+      int known = 0;
+      int pick;
+      mce_order target;
+      stream.push_back(send_order(BUY, 2 * range(0, 4000) + 1, 1 + i % 2));
+      forever begin
+        known = 0;
+        while (known < stream.size() && handle_of(BUY, stream[known]) >= 0) known++;
+        if (known > 0) begin
+          pick = range(0, known - 1);
+          target = model.find_live(BUY, stream[pick]);
+          if (target != model.head[BUY][model.bucket_index(target.min_class, target.band)]) break;
+        end
+        @(posedge clk);
+      end
+      send_cancel(BUY, stream[pick], 11'(handle_of(BUY, stream[pick])));
+      stream.delete(pick);
+      while (send_queue.size() > 8) @(posedge clk);
+    end
+    wait_quiet();
+    streaming = 0;
+    while (reading) @(posedge clk);
+    log_accepts = 0;
+    early = accept_rate(preamble + 400, preamble + 900);
+    late = accept_rate(preamble + 2 * pairs - 500, preamble + 2 * pairs - 1);
+    $display("reclaim: %0d pairs in %0d cycles, LIVE_BUY + DEAD_BUY at most %0d", pairs, last_report_cycle - start_cycle, peak);
+    print_figure("reclaim_early_order_cycles", early);
+    print_figure("reclaim_late_order_cycles", late);
+    if (model.not_found != missed) fail("a cancel of the reclaim stream found no order");
+    worst = (early > late) ? early : late;
     check_counts();
   endtask
 
@@ -2028,6 +2205,16 @@ module mce_tb;
       "throughput": test_throughput();
       "workload": test_workload();
       "random": test_random();
+      "order_mix": begin
+        real worst;
+        test_order_mix(worst);
+        print_target("order_cycles", worst, 4);
+      end
+      "reclaim": begin
+        real worst;
+        test_reclaim(worst);
+        print_target("order_cycles", worst, 4);
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
