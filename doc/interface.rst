@@ -568,10 +568,11 @@ The testbench prints four figures. Each is measured in ``clk`` cycles.
 
 ``order_cycles``
    ``ord_valid`` is held at 1 with a stream of new orders that all rest without any fill,
-   for example buys below every sell's class minimum, or orders of one side only. The
-   figure is the mean number of cycles between successive transfers on the order port in
-   steady state, once the ingress queue is full (for example transfers 400 to 900). The
-   target is 4 at most.
+   for example buys below every sell's class minimum, or orders of one side only, or with
+   such orders alternating with cancels of resting orders of the same side. The figure is
+   the mean number of cycles between successive transfers on the order port in steady
+   state, once the ingress queue is full (for example transfers 400 to 900), and the
+   testbench gives the worst of its streams. The target is 4 at most.
 
 ``fill_cycles``
    One aggressor sweeps at least 64 resting orders of the contra side, each consumed

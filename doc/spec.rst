@@ -292,6 +292,15 @@ queues frees slots slowly. An order stream that alternates deep cancels and new 
 such a side cannot be served at one operation every 4 cycles. This is a known limitation
 of the singly linked record.
 
+The scrubber also gets no bank cycles while operations keep arriving, because it runs only
+when the core is idle. A sustained stream of rests and deep cancels on one side therefore
+leaves every cancelled record linked until no slot is free, whatever the number of live
+records, and from then on each order that rests waits at issue as above. With about 450
+live buys and 4 cycles an operation the side runs out of slots after about 4,600 cycles.
+The three bank cycles that each pair leaves free would be enough only for a scrubber that
+runs beside the operations and walks a live record in one read (see `Throughput and
+latency`_), which this design does not have.
+
 Fill loop
 =========
 
@@ -367,6 +376,58 @@ first while an order waits for a slot, and a pass step is forced after every 16 
 Bank address, enables and write data come from registers, because the banks take them
 on the falling edge.
 
+One command may overlap another. A cancel can be taken while an append of its side reads
+its old tail, so that a rest and a cancel of the same side take 8 cycles together. A deep
+cancel then reads its record before the old tail is written, and the tail write follows in
+the cancel's evaluate cycle. The tail word is held in the write overlay meanwhile, because
+the cancel's record takes the record register. When the cancel names the old tail itself,
+its record was read before the tail write, so its write takes the new next pointer from the
+overlay together with quantity 0. A head cancel waits for the tail write, because its refill
+reads the record behind the head, which may be the old tail. A cancel of the record being
+appended reads it after its write.
+
+.. list-table:: A rest followed by a deep cancel of the same side
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Cycle
+     - Fill unit
+     - Bank of the side
+   * - n
+     - Order starts
+     -
+   * - n+1
+     - Pick, nothing eligible
+     -
+   * - n+2
+     - Rest, append command
+     -
+   * - n+3
+     -
+     - Record write
+   * - n+4
+     - Cancel starts, cancel command
+     - Old tail read
+   * - n+5
+     - Waits for the cancel
+     - Cancel read
+   * - n+6
+     - Waits for the cancel
+     - Old tail write, ID compare
+   * - n+7
+     - CANCELLED report
+     - Quantity 0 write
+   * - n+8
+     - Next order starts
+     -
+
+A head cancel reads the record behind the head in n+6, after the tail write in n+5, and its
+report is made in n+7 as well. The next rest of the side reaches the engine in n+10, after
+the cancel's write, so a rest never waits for a cancel in such a stream. Five of the eight
+bank cycles of a pair are used, and the three left (n+8 to n+10) fall while operations are
+waiting, so the scrubber, which needs an idle core, gets none of them (see `Waiting for a
+slot`_).
+
 Free slots
 ----------
 
@@ -403,8 +464,18 @@ figures, together with the bench measurement of each. Their targets follow.
      - Acceptance to first report, uncontended
      - 12 at most
 
-The order rate is not met on a nearly full side while deep cancels wait to be reclaimed
-(see `Waiting for a slot`_).
+The order rate is not met on a nearly full side while deep cancels wait to be reclaimed,
+nor under a sustained stream of rests and deep cancels on one side, which fills the side
+with cancelled records (see `Waiting for a slot`_). The testbench's reclaim stream (about
+450 live buys, 2,400 pairs) measures 4.0 cycles an operation until the side is full and
+about 7 afterwards.
+
+A scrubber that kept up with such a stream would have to reclaim one record a pair in the
+three free bank cycles of the pair. With a walk from the head that reads each live record
+once and spends a read and a write on each cancelled one, a full round over ``L`` live and
+``D`` cancelled records takes ``L + 2D`` bank cycles, in which ``(L + 2D) / 3`` records are
+cancelled. The cancelled count then settles where ``D = L``, so 450 live records need 900
+slots, which fits the 1,024 of a side with little margin.
 
 Fill storm
 ==========

@@ -204,6 +204,7 @@ module mce #(
   wire [18:0]                 buy_select_id;
   wire [15:0]                 buy_select_qty;
   wire                        buy_engine_idle;
+  wire                        buy_cancel_ready;
   wire                        buy_settled;
   wire                        buy_allocate_ok;
   wire [9:0]                  buy_allocate_slot;
@@ -221,6 +222,7 @@ module mce #(
   wire [18:0]                 sell_select_id;
   wire [15:0]                 sell_select_qty;
   wire                        sell_engine_idle;
+  wire                        sell_cancel_ready;
   wire                        sell_settled;
   wire                        sell_allocate_ok;
   wire [9:0]                  sell_allocate_slot;
@@ -294,6 +296,7 @@ module mce #(
     .buy_select_id         (buy_select_id),
     .buy_select_qty        (buy_select_qty),
     .buy_engine_idle       (buy_engine_idle),
+    .buy_cancel_ready      (buy_cancel_ready),
     .buy_settled           (buy_settled),
     .buy_allocate_ok       (buy_allocate_ok),
     .buy_allocate_slot     (buy_allocate_slot),
@@ -311,6 +314,7 @@ module mce #(
     .sell_select_id        (sell_select_id),
     .sell_select_qty       (sell_select_qty),
     .sell_engine_idle      (sell_engine_idle),
+    .sell_cancel_ready     (sell_cancel_ready),
     .sell_settled          (sell_settled),
     .sell_allocate_ok      (sell_allocate_ok),
     .sell_allocate_slot    (sell_allocate_slot),
@@ -384,6 +388,7 @@ module mce #(
     .command_qty      (command_qty),
     .command_class    (command_class),
     .engine_idle      (buy_engine_idle),
+    .cancel_ready     (buy_cancel_ready),
     .settled          (buy_settled),
     .allocate_ok      (buy_allocate_ok),
     .allocate_slot    (buy_allocate_slot),
@@ -427,6 +432,7 @@ module mce #(
     .command_qty      (command_qty),
     .command_class    (command_class),
     .engine_idle      (sell_engine_idle),
+    .cancel_ready     (sell_cancel_ready),
     .settled          (sell_settled),
     .allocate_ok      (sell_allocate_ok),
     .allocate_slot    (sell_allocate_slot),

@@ -36,6 +36,7 @@ module mce_bucket_manager #(
   input  wire [15:0]                  command_qty,
   input  wire [2:0]                   command_class,
   output wire                         engine_idle,
+  output wire                         cancel_ready,
   output wire                         settled,
   output wire                         allocate_ok,
   output wire [9:0]                   allocate_slot,
@@ -145,6 +146,8 @@ module mce_bucket_manager #(
   reg                    append_deep;
   reg                    cancel_head_hit;
   reg                    cancel_allocated;
+  reg                    cancel_queued;
+  reg                    tail_pending;
   wire [63:0]            write_data;
 
   // head cache, tails and cursors, flattened
@@ -254,6 +257,10 @@ module mce_bucket_manager #(
   wire        update_read = update_valid;
   wire        resolve_read = refill_drop & ~refill_at_tail;
   wire        engine_granted = ~update_read & ~resolve_read;
+  wire        cancel_deep_queued = cancel_queued & ~cancel_head_hit;
+  wire        tail_hold = (state == APPEND_WRITE_TAIL) & cancel_deep_queued;
+  wire        evaluate_done = (state == CANCEL_EVALUATE) & (~tail_pending | engine_granted);
+  wire        tail_cancelled = tail_pending & (engine_slot == append_tail);
   reg         engine_access;
   reg         engine_write;
   reg         engine_refill;
@@ -384,15 +391,21 @@ module mce_bucket_manager #(
         engine_access = 1'b1;
         engine_address = append_tail;
       end
+      // a deep cancel taken during the append reads its record ahead of the tail write
       APPEND_WRITE_TAIL: begin
         engine_access = 1'b1;
-        engine_write = 1'b1;
-        engine_address = append_tail;
+        engine_write = ~cancel_deep_queued;
+        engine_address = cancel_deep_queued ? engine_slot : append_tail;
       end
       CANCEL_CHECK: begin
         engine_access = 1'b1;
         engine_refill = cancel_head_hit & cancel_head_match;
         engine_address = engine_slot;
+      end
+      CANCEL_EVALUATE: begin
+        engine_access = tail_pending;
+        engine_write = 1'b1;
+        engine_address = append_tail;
       end
       // the record of a deep cancel is written a cycle after its check, because the
       // 19-bit ID compare does not fit in the half cycle before the bank edge
@@ -456,7 +469,7 @@ module mce_bucket_manager #(
   // waits for the read data
   reg  [4:0]  write_keep;
   reg  [63:0] write_overlay;
-  wire        write_prepare = (command_valid & ~command_cancel) | (state == APPEND_READ_TAIL) | (state == CANCEL_CHECK) | (state == SCRUB_READ_CURRENT) | (state == PASS_READ);
+  wire        write_prepare = (command_valid & ~command_cancel) | (state == APPEND_READ_TAIL) | tail_hold | evaluate_done | (state == SCRUB_READ_CURRENT) | (state == PASS_READ);
   wire        write_clk;
 
   mce_clock_gate u_write_gate (
@@ -472,9 +485,15 @@ module mce_bucket_manager #(
         write_keep <= 5'b11110;
         write_overlay <= {54'd0, engine_slot};
       end
-      CANCEL_CHECK: begin
-        write_keep <= 5'b10111;
-        write_overlay <= 64'd0;
+      // the tail word is frozen in the overlay while the cancel's record takes the record register
+      APPEND_WRITE_TAIL: begin
+        write_keep <= 5'b00000;
+        write_overlay <= write_data;
+      end
+      // a cancelled old tail keeps the next pointer that the deferred tail write gave it
+      CANCEL_EVALUATE: begin
+        write_keep <= {4'b1011, ~tail_cancelled};
+        write_overlay <= {54'd0, write_overlay[9:0] & {10{tail_cancelled}}};
       end
       SCRUB_READ_CURRENT: begin
         write_keep <= 5'b00001;
@@ -562,6 +581,7 @@ module mce_bucket_manager #(
 
   assign background_busy = (state >= SCRUB_BEGIN);
   assign engine_idle = (state == IDLE);
+  assign cancel_ready = (state == IDLE) | (state == APPEND_READ_TAIL);
   assign pass_due = pass_due_q;
 
   // engine sequencing
@@ -571,7 +591,7 @@ module mce_bucket_manager #(
   wire       append_start = (state == APPEND_START);
   wire       append_new_head = append_start & ~append_valid_now;
   wire       append_single = append_start & append_valid_now & append_single_now;
-  wire       cancel_deep_found = (state == CANCEL_EVALUATE) & cancel_match;
+  wire       cancel_deep_found = evaluate_done & cancel_match;
   wire       scrub_unlink = (state == SCRUB_EVALUATE) & scrub_dead;
   wire       scrub_cursor_hit = select_cursor_valid & (select_cursor_slot == scrub_current);
   wire       pass_head = (select_cursor_slot == select_slot);
@@ -604,8 +624,14 @@ module mce_bucket_manager #(
             state <= APPEND_WRITE_TAIL;
         end
         APPEND_WRITE_TAIL: begin
-          if (engine_granted)
-            state <= IDLE;
+          if (engine_granted) begin
+            if (cancel_deep_queued)
+              state <= CANCEL_EVALUATE;
+            else if (cancel_queued)
+              state <= CANCEL_CHECK;
+            else
+              state <= IDLE;
+          end
         end
         CANCEL_CHECK: begin
           if (engine_access & ~engine_granted)
@@ -616,7 +642,8 @@ module mce_bucket_manager #(
             state <= CANCEL_EVALUATE;
         end
         CANCEL_EVALUATE: begin
-          state <= cancel_match ? CANCEL_WRITE : IDLE;
+          if (evaluate_done)
+            state <= cancel_match ? CANCEL_WRITE : IDLE;
         end
         CANCEL_WRITE: begin
           if (engine_granted)
@@ -702,6 +729,25 @@ module mce_bucket_manager #(
     if (append_start) begin
       append_tail <= append_tail_now;
       append_deep <= append_valid_now & ~append_single_now;
+    end
+  end
+
+  // A cancel taken while an append reads its old tail waits in cancel_queued. A head cancel
+  // runs after the tail write, so that a refill never reads the old tail before it. A deep
+  // cancel reads its record first and the tail write follows in its evaluate cycle.
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      cancel_queued <= 1'b0;
+      tail_pending <= 1'b0;
+    end else begin
+      if (command_valid & command_cancel & (state != IDLE))
+        cancel_queued <= 1'b1;
+      else if ((state == APPEND_WRITE_TAIL) & engine_granted)
+        cancel_queued <= 1'b0;
+      if (tail_hold & engine_granted)
+        tail_pending <= 1'b1;
+      else if ((state == CANCEL_EVALUATE) & engine_granted)
+        tail_pending <= 1'b0;
     end
   end
 

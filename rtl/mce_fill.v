@@ -74,6 +74,7 @@ module mce_fill #(
   input  wire [18:0]                 buy_select_id,
   input  wire [15:0]                 buy_select_qty,
   input  wire                        buy_engine_idle,
+  input  wire                        buy_cancel_ready,
   input  wire                        buy_settled,
   input  wire                        buy_allocate_ok,
   input  wire [9:0]                  buy_allocate_slot,
@@ -93,6 +94,7 @@ module mce_fill #(
   input  wire [18:0]                 sell_select_id,
   input  wire [15:0]                 sell_select_qty,
   input  wire                        sell_engine_idle,
+  input  wire                        sell_cancel_ready,
   input  wire                        sell_settled,
   input  wire                        sell_allocate_ok,
   input  wire [9:0]                  sell_allocate_slot,
@@ -167,7 +169,7 @@ module mce_fill #(
   wire incoming_zero = (incoming_qty == 16'd0);
   wire incoming_foreign = (incoming_handle[10] != incoming_side);
   wire incoming_lookup = incoming_cancel & ~incoming_foreign;
-  wire incoming_book_ready = incoming_side ? (sell_settled & sell_engine_idle) : (buy_settled & buy_engine_idle);
+  wire incoming_book_ready = incoming_side ? (sell_settled & sell_cancel_ready) : (buy_settled & buy_cancel_ready);
   wire start = (state == IDLE) & incoming_valid & ~update_request & ~background_hold & (~incoming_lookup | incoming_book_ready);
 
   always @(posedge clk) begin

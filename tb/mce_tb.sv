@@ -1050,6 +1050,37 @@ module mce_tb;
     void'(send_order(SELL, 65535, 0));
     wait_quiet();
     check_counts();
+
+    // A cancel that follows an order of its side by one issue slot runs while the order's
+    // append reads its old tail. It names the old tail, the record being appended (its slot
+    // guessed as the lowest free one in the bank of the last rest) or the head in front of
+    // the old tail. A sweep then reports the bucket in queue order.
+    for (int round = 0; round < 9; round++) begin
+      bit [18:0] queue_ids [$];
+      bit [18:0] appended;
+      int guess = -1;
+      int last_bank;
+      cancel_all(BUY);
+      cancel_all(SELL);
+      wait_scrubbed();
+      for (int i = 0; i < ((round % 3 == 2) ? 2 : 3); i++) queue_ids.push_back(send_order(BUY, 101, 5));
+      wait_quiet();
+      last_bank = handle_of(BUY, queue_ids[$]) >> 8;
+      for (int slot = 256 * (last_bank % 4); slot < 256 * (last_bank % 4 + 1) && guess < 0; slot++)
+        if (model.slot_owner[BUY][slot] == null) guess = slot;
+      appended = send_order(BUY, 101, 5);
+      case (round % 3)
+        0: send_cancel(BUY, queue_ids[$], 11'(handle_of(BUY, queue_ids[$])));
+        1: send_cancel(BUY, appended, {1'b0, 10'(guess)});
+        default: send_cancel(BUY, queue_ids[0], 11'(handle_of(BUY, queue_ids[0])));
+      endcase
+      wait_quiet();
+      if (round % 3 == 1) $display("cancel of the record being appended at slot %0d: %s", guess,
+                                   (handle_of(BUY, appended) < 0) ? "CANCELLED" : "NOT_FOUND");
+      void'(send_order(SELL, 1000, 0));
+      wait_quiet();
+      check_counts();
+    end
   endtask
 
   task automatic test_full();
