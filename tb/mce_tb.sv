@@ -1206,6 +1206,11 @@ module mce_tb;
     bit [18:0] sell_oldest [2];
     bit [18:0] buy_head = 0;
     bit buy_cancelled = 0;
+    bit [18:0] pass_buys [$];
+    bit [18:0] probe_sells [$];
+    bit [15:0] saved_threshold [8];
+    int pass_longest;
+    string counts;
 
     if (!$value$plusargs("wraps=%d", wraps)) wraps = 4;
     set_threshold(2, 10000);
@@ -1242,13 +1247,18 @@ module mce_tb;
     void'(send_order(SELL, 9400, 5));
     wait_quiet();
 
+    // A long class 4 queue of buys, which the buy side's pass is still renumbering in idle steps
+    // when the rounds end. Between 1,400 and 2,100 they are out of reach of every sell of the rounds.
+    for (int i = 0; i < 600; i++) pass_buys.push_back(send_order(BUY, 2 * range(701, 1049) - 1, 4));
+    wait_quiet();
+
     // Each round rests one buy and migrates it down every band, one stamp an operation. The class 3
     // sells cannot reach the residuals of 1, which a class 0 sell sweeps up every 300 rounds. Around
     // the first flip of the phase, one class 2 buy goes in just before it, behind the oldest class 2
     // order of its bucket, and two more just after it, one in that bucket and one in another. The
-    // three class 2 buys above count as stamps already taken.
+    // three class 2 buys and the class 4 queue above count as stamps already taken.
     target = 32768 + longint'(wraps - 1) * 31744 + 1000;
-    burned = 3;
+    burned = 3 + pass_buys.size();
     next_mark = 32768 - 400;
     start_cycle = cycle;
     while (burned < target) begin
@@ -1342,6 +1352,20 @@ module mce_tb;
     print_figure("wrap_stamps", model.stamp[BUY]);
     check_counts();
 
+    // first report of single sells on a quiet engine while the buy pass runs, then the class 4
+    // buys and the sells go, so that the sweeps below meet the book of the rounds
+    for (int c = 0; c < 8; c++) begin
+      saved_threshold[c] = cfg_now.threshold[c];
+      set_threshold(c, 16'hffff);
+    end
+    probe_first_report(SELL, 240, 1, probe_sells, pass_longest, counts);
+    $display("first report of a single sell while the buy pass renumbers:%s", counts);
+    foreach (pass_buys[i]) send_cancel(BUY, pass_buys[i], 11'(handle_of(BUY, pass_buys[i])));
+    foreach (probe_sells[i]) send_cancel(SELL, probe_sells[i], 11'(handle_of(SELL, probe_sells[i])));
+    wait_quiet();
+    for (int c = 0; c < 8; c++) set_threshold(c, saved_threshold[c]);
+    check_counts();
+
     // the oldest order fills first, then the younger ones in their order, on both sides
     void'(send_order(BUY, 65535, 0));
     void'(send_order(SELL, 65535, 0));
@@ -1349,6 +1373,7 @@ module mce_tb;
     void'(send_order(SELL, 65535, 0));
     wait_quiet();
     check_counts();
+    print_target("first_report_cycles", pass_longest, 12);
   endtask
 
   task automatic test_backpressure();
@@ -1495,6 +1520,64 @@ module mce_tb;
     check_counts();
   endtask
 
+  // Single orders on empty queues, each offered 21 to 27 cycles after the last report, while
+  // background work runs between them. Gives the longest first report and a count of each length.
+  task automatic probe_first_report(bit side, int count, int min_class, ref bit [18:0] ids [$],
+                                    output int longest, output string counts);
+    int seen [int];
+    bit price_was_random = price_random;
+    longest = 0;
+    counts = "";
+    price_random = 1;
+    log_first = 1;
+    for (int i = 0; i < count; i++) begin
+      int gap = range(21, 27);
+      wait_quiet();
+      while (cycle < last_report_cycle + gap) @(posedge clk);
+      first_report_log.delete();
+      ids.push_back(send_order(side, 2 * range(1, 30000) - ((side == BUY) ? 1 : 0), min_class));
+      wait_quiet();
+      if (first_report_log.size() != 1) fail("single order gave no first report");
+      if (!seen.exists(int'(first_report_log[0]))) seen[int'(first_report_log[0])] = 0;
+      seen[int'(first_report_log[0])]++;
+      if (first_report_log[0] > longest) longest = int'(first_report_log[0]);
+    end
+    log_first = 0;
+    price_random = price_was_random;
+    foreach (seen[length]) counts = $sformatf("%s %0d cycles x %0d,", counts, length, seen[length]);
+  endtask
+
+  // Thresholds at 65,535 with odd buys and even sells, so nothing crosses. Deep cancels on the
+  // sell side leave the scrubber walking its two long queues between the single buys.
+  task automatic first_report_while_scrubbing();
+    bit [18:0] sells [$];
+    bit [18:0] buys [$];
+    int order [$];
+    int longest;
+    string counts;
+    bit [15:0] dead;
+
+    for (int c = 0; c < 8; c++) set_threshold(c, 16'hffff);
+    for (int i = 0; i < 600; i++) sells.push_back(send_order(SELL, 2 * range(1, 30000), 1 + i % 2));
+    wait_quiet();
+    for (int i = 2; i < 600; i++) order.push_back(i);
+    for (int i = order.size() - 1; i > 0; i--) begin
+      int j = range(0, i);
+      int swap = order[i];
+      order[i] = order[j];
+      order[j] = swap;
+    end
+    for (int i = 0; i < 30; i++) send_cancel(SELL, sells[order[i]], 11'(handle_of(SELL, sells[order[i]])));
+    wait_quiet();
+
+    probe_first_report(BUY, 240, 1, buys, longest, counts);
+    $display("first report of a single buy while the sell scrubber walks:%s", counts);
+    check_dead(SELL, dead);
+    $display("DEAD_SELL reads %0d after the last buy", dead);
+    check_counts();
+    print_target("first_report_cycles", longest, 12);
+  endtask
+
   task automatic test_throughput();
     bit [18:0] ids [1000];
     real order_cycles;
@@ -1535,6 +1618,9 @@ module mce_tb;
     log_accepts = 0;
     print_figure("cross_order_cycles", real'(accept_log[500] - accept_log[100]) / 400.0);
     check_counts();
+
+    // first report on a quiet engine while the scrubber walks
+    first_report_while_scrubbing();
   endtask
 
   // Resting orders go in while their classes have a threshold of 65,535, under which an order
