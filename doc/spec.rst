@@ -361,9 +361,13 @@ Bank schedule
 Each side makes one bank access a cycle, on one of its four banks. The refill read of
 Update comes first, then the successor read after a dead refill, then the command engine,
 which serves appends (rests and migrations), cancels, the scrubber and the renumbering pass
-one command at a time. The scrubber and the pass run only between operations, each step
-whole, so no operation sees half a step. They run when the core is idle, the scrubber
-first while an order waits for a slot, and a pass step is forced after every 16 stamps.
+one command at a time. The scrubber and the pass run only between operations, so no
+operation sees half a step. They run when the core is idle, the scrubber first while an
+order waits for a slot, and a pass step is forced after every 16 stamps. The core counts as
+idle only while the fill unit is idle and no word waits in the issue register or the fill
+unit's incoming register. A scrub step whose grant is withdrawn in its check cycle (its
+second) and a pass step whose grant is withdrawn in its first cycle end there, before any
+bank access or change to a queue. A step that has passed that point runs to its end.
 Bank address, enables and write data come from registers, because the banks take them
 on the falling edge.
 
@@ -405,6 +409,38 @@ figures, together with the bench measurement of each. Their targets follow.
 
 The order rate is not met on a nearly full side while deep cancels wait to be reclaimed
 (see `Waiting for a slot`_).
+
+Cycles are counted here from the edge at which an order is accepted, cycle 1 being the one
+that follows it. With empty queues the order is in the issue register in cycle 2, starts
+in the fill unit in cycle 3, and its first report is transferred at edge 8. Only a
+background step of either side can delay the start (see `Bank schedule`_). No idle step
+is granted from cycle 2 on, so a pass step that begins in cycle 2 and a scrub step whose
+check cycle falls in cycle 2 or later end without a bank access. The steps that can still
+hold the start are a pass step that begins in cycle 1 or earlier and a scrub step that
+begins in cycle 0 or earlier. The table gives the longest hold of each.
+
+.. list-table:: Longest hold of the start by one background step
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step that holds the start
+     - Cycles held
+     - First report
+   * - None
+     - 0
+     - 8
+   * - Scrub step (5 cycles)
+     - 2
+     - 10
+   * - Pass step (5 cycles)
+     - 3
+     - 11
+   * - Scrub step that unlinks a pass cursor and reads its successor (7 cycles)
+     - 4
+     - 12
+
+A pass step forced after 16 stamps and an order that waits for a slot are contention and
+are not bounded by this table.
 
 Fill storm
 ==========

@@ -625,8 +625,12 @@ module mce_bucket_manager #(
         SCRUB_BEGIN: begin
           state <= SCRUB_CHECK;
         end
+        // a step that has lost its grant ends before its first bank access, so that an
+        // operation arriving at an idle engine does not wait for a whole step
         SCRUB_CHECK: begin
           if (~select_valid | (scrub_predecessor == scrub_tail))
+            state <= IDLE;
+          else if (~background_grant)
             state <= IDLE;
           else if (scrub_predecessor_head)
             state <= SCRUB_READ_CURRENT;
@@ -653,6 +657,8 @@ module mce_bucket_manager #(
         end
         PASS_BEGIN: begin
           if (pass_pending | ~minimum_valid)
+            state <= IDLE;
+          else if (~background_grant)
             state <= IDLE;
           else if (pass_head)
             state <= PASS_HEAD;

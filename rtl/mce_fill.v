@@ -347,7 +347,9 @@ module mce_fill #(
   reg buy_residual_q;
   reg sell_residual_q;
 
-  wire idle_grant = (state == IDLE) & (~incoming_valid | pass_due_any);
+  // an idle step never begins once a word is on its way to the fill unit, because the word
+  // would then wait for the whole step to start
+  wire idle_grant = (state == IDLE) & (~(incoming_valid | issue_valid) | pass_due_any);
 
   assign buy_pick_valid = (state == PICK) & aggressor_side;
   assign sell_pick_valid = (state == PICK) & ~aggressor_side;
