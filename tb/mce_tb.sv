@@ -13,6 +13,13 @@ module mce_tb;
   localparam bit [7:0] ADDR_PARAM = 8'h84;
   localparam bit [7:0] ADDR_STATUS = 8'h85;
 
+  // the specification's minimum low time of rst_n
+  localparam int CORE_RESET_CYCLES = 4;
+
+  // reports that the engine holds while rpt_ready is 0: the report queue, its flop buffer and
+  // a few registers
+  localparam int REPORT_PATH_SLOTS = 300;
+
   real period_ns;
   string test_name;
   longint unsigned seed;
@@ -252,7 +259,8 @@ module mce_tb;
       reset_edges <= 0;
       if (mid_valid) price_taken <= 1;
     end
-    if (ord_ready && ((!rst_n && reset_edges >= 1) || (rst_n && !price_taken)))
+    // the first edge of the run comes before the power-on reset has reached the flops
+    if (ord_ready && ((!rst_n && cycle > 0) || (rst_n && !price_taken)))
       fail($sformatf("ord_ready is 1 %s", rst_n ? "before a price was taken after reset" : "during core reset"));
     if (!rst_n && reset_edges >= 1 && rpt_valid)
       fail("rpt_valid is 1 during core reset");
@@ -414,12 +422,19 @@ module mce_tb;
   realtime last_release_time;
   bit ack_seen;
 
+  bit request_seen;
+  bit watch_handshake;
+
   always @(negedge rst_n) core_reset_fall = $realtime;
 
   always @(posedge cfg_clk) begin
     if (cfg_ack && !ack_seen && !rst_n && $realtime - core_reset_fall > 60.0)
       fail("cfg_ack rose while the core was in reset");
+    // four-phase order: cfg_ack rises only after cfg_req was seen at 1, and falls only after 0
+    if (watch_handshake && cfg_rst_n && cfg_ack != ack_seen && request_seen != cfg_ack)
+      fail($sformatf("cfg_ack %s while cfg_req was %0d", cfg_ack ? "rose" : "fell", request_seen));
     ack_seen <= cfg_ack;
+    request_seen <= cfg_req;
   end
 
   // waiting
@@ -557,9 +572,11 @@ module mce_tb;
   endtask
 
   // resets
-  task automatic clear_bench_state();
-    queue_generation++;
-    send_queue.delete();
+  task automatic clear_bench_state(bit keep_offers = 0);
+    if (!keep_offers) begin
+      queue_generation++;
+      send_queue.delete();
+    end
     accepted.delete();
     expected.delete();
     current_operation = null;
@@ -1932,6 +1949,144 @@ module mce_tb;
     check_registers("at the end");
   endtask
 
+  // STATUS while operations wait behind a stalled report port
+  task automatic test_status_busy();
+    bit [15:0] value;
+    bit [18:0] buys [$];
+    longint request_cycle;
+    longint waiting;
+    int busy_reads = 0;
+    int scrub_reads = 0;
+
+    // thresholds at 65,535 and buys odd, sells even, so that every order rests
+    for (int c = 0; c < 8; c++) set_threshold(c, 16'hffff);
+    wait_quiet();
+    ready_mode = 3;
+    clocks(2);
+    for (int i = 0; i < 700; i++) begin
+      if (i % 2 == 0) buys.push_back(send_order(BUY, 2 * range(1, 30000) + 1, range(0, 7)));
+      else void'(send_order(SELL, 2 * range(1, 30000), range(0, 7)));
+    end
+
+    // An operation accepted beyond what the report path holds has not finished. The fill unit
+    // issues every 4 cycles, in step with cfg_clk, so each round lets a few reports out from
+    // another clk cycle against cfg_clk, and the reads that follow see another phase of it.
+    for (int round = 0; round < 6; round++) begin
+      for (int r = 0; r < 6; r++) begin
+        waiting = accepted_count - operations_done - REPORT_PATH_SLOTS;
+        request_cycle = cycle;
+        cfg_get(ADDR_STATUS, value);
+        if (value[0] != 1) fail($sformatf("STATUS reads 0x%04h with a price taken", value));
+        if (waiting > 0) begin
+          busy_reads++;
+          if (value[1] != 1)
+            fail($sformatf("STATUS reads 0x%04h, requested at cycle %0d and acknowledged at cycle %0d with %0d operations accepted and not reported, so at least %0d waiting",
+                           value, request_cycle, cycle, accepted_count - operations_done, waiting));
+        end
+      end
+      clocks(round % 4);
+      ready_mode = 0;
+      clocks(48);
+      ready_mode = 3;
+    end
+    $display("STATUS read %0d times with operations waiting", busy_reads);
+    if (busy_reads < 20) fail($sformatf("only %0d STATUS reads saw operations waiting", busy_reads));
+    ready_mode = 0;
+    wait_quiet();
+    check_counts();
+
+    // cancelled records behind the heads keep the scrubber at work, which is not an operation
+    for (int i = 1; i < buys.size(); i += 3) send_cancel(BUY, buys[i], 11'(handle_of(BUY, buys[i])));
+    wait_quiet();
+    do begin
+      cfg_get(ADDR_STATUS, value);
+      if (value != 1) fail($sformatf("STATUS reads 0x%04h with no operation outstanding", value));
+      check_dead(BUY, value);
+      if (value != 0) scrub_reads++;
+    end while (value != 0);
+    $display("STATUS read %0d times while cancelled records were reclaimed", scrub_reads);
+    for (int c = 0; c < 8; c++) set_threshold(c, 0);
+  endtask
+
+  // an order offered as rst_n falls is taken only after the core has left reset
+  task automatic test_reset_ready();
+    real offsets [3] = '{0.3, 0.7, 1.1};
+    foreach (offsets[i]) begin
+      bit [18:0] id;
+      wait_quiet();
+      wait_ready();
+      #(0.1);
+      hold_orders = 1;
+      id = send_order(BUY, 100, 0);
+      @(posedge clk);
+      #(0.1);
+      hold_orders = 0;
+      @(posedge clk);
+      #(offsets[i]);
+      rst_n = 0;
+      checking = 0;
+      clear_bench_state(1);
+      #(period_ns * CORE_RESET_CYCLES + 0.1);
+      rst_n = 1;
+      core_reset_rise = $realtime;
+      checking = 1;
+      wait_ready();
+      wait_quiet();
+      if (model.find_live(BUY, id) == null)
+        fail($sformatf("order %0d, offered while rst_n fell %0.1f ns after an edge, was transferred and never reported",
+                       id, offsets[i]));
+    end
+  endtask
+
+  // a core reset in each clk cycle of a register read and its acknowledge
+  task automatic test_reset_read();
+    bit [15:0] value;
+    realtime span;
+    realtime repeat_ack;
+    int points;
+    int old_data = 0;
+    int new_data = 0;
+
+    cfg_set(8'h00, 16'ha5a5);
+    cfg_get(8'h00, value);
+    span = last_ack_time - last_request_time;
+    points = int'((span + 20.0) / period_ns);
+    watch_handshake = 1;
+    for (int point = 0; point < points; point++) begin
+      fork
+        cfg_access(0, 8'h00, 16'h0, value, 5000);
+        begin
+          @(posedge cfg_req);
+          #(period_ns * point);
+          @(posedge clk);
+          core_reset(CORE_RESET_CYCLES, 0.3);
+        end
+      join
+
+      // The read holding register is not visible at the ports. A read carried out again after
+      // the reset is acknowledged only after the reset synchronizer, the request synchronizer,
+      // the read itself and the acknowledge synchronizer, and the bench sees cfg_ack a cfg_clk
+      // cycle later. An earlier acknowledge is the one raised before the reset, and its data
+      // must be the value read then, or read_hold changed while the acknowledge crossed.
+      repeat_ack = core_reset_rise + 5 * period_ns + 30.0;
+      if (last_ack_time < repeat_ack) begin
+        old_data++;
+        if (value != 16'ha5a5)
+          fail($sformatf("read of THRESHOLD[0] cut by a core reset %0.2f ns after its request returns 0x%04h with the acknowledge raised before the reset (seen %0.2f ns after the request), expected 0xa5a5",
+                         core_reset_fall - last_request_time, value, last_ack_time - last_request_time));
+      end else begin
+        new_data++;
+        if (value != 16'h0000)
+          fail($sformatf("read of THRESHOLD[0] carried out after a core reset returns 0x%04h, expected 0x0000", value));
+      end
+      wait_ready();
+      cfg_set(8'h00, 16'ha5a5);
+    end
+    watch_handshake = 0;
+    $display("core reset across a read at %0d points: %0d reads answered from before the reset, %0d after it",
+             points, old_data, new_data);
+  endtask
+
   // main
   initial begin
     rst_n = 0;
@@ -1964,6 +2119,8 @@ module mce_tb;
     last_request_time = 0;
     last_release_time = 0;
     ack_seen = 0;
+    request_seen = 0;
+    watch_handshake = 0;
     gap_percent = 0;
     drop_valid_percent = 0;
     next_id = 0;
@@ -2023,8 +2180,18 @@ module mce_tb;
       "full": test_full();
       "wrap": test_wrap();
       "backpressure": test_backpressure();
-      "reset": test_reset();
-      "config": test_config();
+      "reset": begin
+        test_reset();
+        test_reset_ready();
+        test_reset_read();
+      end
+      "reset_ready": test_reset_ready();
+      "reset_read": test_reset_read();
+      "config": begin
+        test_config();
+        test_status_busy();
+      end
+      "status_busy": test_status_busy();
       "throughput": test_throughput();
       "workload": test_workload();
       "random": test_random();
