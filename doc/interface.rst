@@ -498,8 +498,10 @@ only. Unused bits read 0.
 or unused address is acknowledged and changes nothing.
 
 STATUS bit 0 is 1 once a price has been taken since the last core reset. STATUS bit 1 is 1
-while an accepted operation has not finished executing, and it is 0 when the ingress queue
-is empty and no operation is in progress.
+while an operation transferred on the order port has not finished executing, whether it
+waits in the ingress queue or is in progress, and it is 0 when no such operation is left.
+The background work of the bucket managers (reclaiming cancelled records, the scrubber and
+the renumbering pass) does not set it.
 
 ``LIVE_BUY`` and ``LIVE_SELL`` count the orders resting. A cancelled record that is not a
 bucket head stays linked until the engine reclaims it, so ``DEAD_BUY`` and ``DEAD_SELL``

@@ -65,6 +65,7 @@ module mce #(
   wire                update_request;
   wire                core_quiet;
   wire                core_busy;
+  wire                status_busy;
   wire                price_valid;
   wire [10:0]         buy_live_count;
   wire [10:0]         sell_live_count;
@@ -94,7 +95,7 @@ module mce #(
     .dead_buy       (buy_dead_count),
     .dead_sell      (sell_dead_count),
     .price_valid    (price_valid),
-    .core_busy      (core_busy)
+    .core_busy      (status_busy)
   );
 
   // ingress
@@ -106,6 +107,7 @@ module mce #(
   wire [15:0] issue_qty;
   wire [2:0]  issue_class;
   wire [10:0] issue_handle;
+  wire        ingress_waiting;
 
   mce_ingress u_ingress (
     .clk          (clk),
@@ -122,7 +124,8 @@ module mce #(
     .issue_id     (issue_id),
     .issue_qty    (issue_qty),
     .issue_class  (issue_class),
-    .issue_handle (issue_handle)
+    .issue_handle (issue_handle),
+    .waiting      (ingress_waiting)
   );
 
   // reporting
@@ -321,6 +324,10 @@ module mce #(
     .sell_pass_due         (sell_pass_due),
     .sell_full             (sell_live_count[10])
   );
+
+  // an operation is busy from its transfer until the fill unit finishes it, and background
+  // work in the bucket managers does not count
+  assign status_busy = ingress_waiting | ~issue_ready | core_busy;
 
   mce_tree #(
     .BANDS   (BANDS),

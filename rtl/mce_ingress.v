@@ -15,7 +15,8 @@ module mce_ingress (
   output wire [18:0]  issue_id,
   output wire [15:0]  issue_qty,
   output wire [2:0]   issue_class,
-  output wire [10:0]  issue_handle
+  output wire [10:0]  issue_handle,
+  output wire         waiting
 );
 
   localparam WORD_BITS = 52;
@@ -152,6 +153,7 @@ module mce_ingress (
   end
 
   assign ord_ready = ready_q;
+  assign waiting = arrival | ~queue_empty | head_full;
   assign issue_valid = issue_valid_q;
   assign issue_kind = head_word[51:50];
   assign issue_side = head_word[49];
