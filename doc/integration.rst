@@ -47,10 +47,10 @@ book, discards queued orders and undelivered reports, and returns the thresholds
 edges to 0, so the configuration master must write them again after every core reset. A
 register port reset leaves the thresholds, the edges and the book as they are.
 
-No port accepts a transfer while the logic behind it is in reset. ``ord_ready`` is 0 during
-a core reset and after it until the core has initialized and taken a midpoint price. A
-register request made during a core reset waits without an acknowledge and is carried out
-when the core leaves reset.
+No port accepts a transfer while the logic behind it is in reset. ``ord_ready`` is 0 at
+every ``clk`` edge at which ``rst_n`` is low, and after the reset until the core has
+initialized and taken a midpoint price. A register request made during a core reset waits
+without an acknowledge and is carried out when the core leaves reset.
 
 In ``test_mode`` the reset synchronizers are bypassed and the tester drives the resets
 directly.

@@ -204,8 +204,9 @@ Order port
 
 A word is transferred on a rising edge of ``clk`` where ``ord_valid`` and ``ord_ready``
 are both 1. The engine does not require ``ord_valid`` or ``ord_data`` to be held while
-``ord_ready`` is 0. ``ord_ready`` is 0 while the core is in reset, until the core has
-initialized after a reset and taken a midpoint price, and while the ingress queue is full.
+``ord_ready`` is 0. ``ord_ready`` is 0 at every rising edge of ``clk`` at which ``rst_n``
+is low, after a core reset until the core has initialized and taken a midpoint price, and
+while the ingress queue is full.
 The order of transfers on this port is the acceptance order, which decides the outcome
 wherever two operations meet.
 
@@ -551,10 +552,11 @@ Resets
      - Seen at the ports
    * - ``rst_n``
      - 4 ``clk`` cycles
-     - ``ord_ready`` and ``rpt_valid`` go to 0. Queued operations and reports not yet
-       transferred are discarded without a report. The book is emptied, every register
-       returns to its reset value and the price is invalid. After release, ``ord_ready``
-       rises when the core has initialized and a price has been taken.
+     - ``ord_ready`` is 0 at every ``clk`` edge at which ``rst_n`` is low, and
+       ``rpt_valid`` goes to 0. Queued operations and reports not yet transferred are
+       discarded without a report. The book is emptied, every register returns to its
+       reset value and the price is invalid. After release, ``ord_ready`` rises when the
+       core has initialized and a price has been taken.
    * - ``cfg_rst_n``
      - 4 ``cfg_clk`` cycles
      - ``cfg_ack`` goes to 0 and the handshake returns to idle. Thresholds, edges, the book

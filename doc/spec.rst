@@ -665,6 +665,12 @@ and a midpoint price has been taken. The midpoint feed has no ready, so a price 
 reset is lost, and the feed must send its current price after every core reset. Without
 this rule a fill could be reported with the price from before the reset.
 
+``ord_ready`` is 0 at every ``clk`` edge at which ``rst_n`` is low. Its flop clears only at
+the first edge of the reset, so the output of the core reset synchronizer also gates the
+pin, which drops with the asynchronous assertion and no word is taken at that edge. The
+gate leaves the flop a scan flop, and the raw reset still reaches only the synchronizer.
+The path from the synchronizer through the gate has the order port's output budget.
+
 In ``test_mode`` the reset synchronizers pass the raw reset to the flops, so the tester
 controls reset directly.
 

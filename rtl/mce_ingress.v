@@ -41,7 +41,7 @@ module mce_ingress (
     port_handle <= ord_data[74:64];
   end
 
-  // ord_ready is delayed alongside ord_valid so that nothing but a flop sits at the pins
+  // ready is delayed alongside ord_valid, so that ord_valid goes straight into a flop
   reg ready_q;
 
   always @(posedge clk) begin
@@ -152,7 +152,9 @@ module mce_ingress (
     end
   end
 
-  assign ord_ready = ready_q;
+  // ready_q clears only at the first edge of a core reset, so the reset gates it to keep
+  // that edge from taking a word
+  assign ord_ready = ready_q & reset_n;
   assign waiting = arrival | ~queue_empty | head_full;
   assign issue_valid = issue_valid_q;
   assign issue_kind = head_word[51:50];
