@@ -35,11 +35,14 @@ run while its reset is low.
      - Minimum low time
      - Clock that must run
    * - ``rst_n``
-     - 4 cycles
+     - 16 cycles
      - ``clk``
    * - ``cfg_rst_n``
      - 4 cycles
      - ``cfg_clk``
+
+The core reset is long enough for a register read whose acknowledge is on its way to the
+register port when the reset starts, with ``cfg_clk`` at its 10 ns period.
 
 At power-up both resets are asserted together with both clocks running, and they may be
 released in either order. Either domain may later be reset alone. A core reset empties the

@@ -551,7 +551,7 @@ Resets
      - Minimum low time
      - Seen at the ports
    * - ``rst_n``
-     - 4 ``clk`` cycles
+     - 16 ``clk`` cycles
      - ``ord_ready`` is 0 at every ``clk`` edge at which ``rst_n`` is low, and
        ``rpt_valid`` goes to 0. Queued operations and reports not yet transferred are
        discarded without a report. The book is emptied, every register returns to its
@@ -646,6 +646,9 @@ the outcome of every such meeting, or says where the order is free.
        even when ``cfg_ack`` rises after the reset has been released. ``cfg_ack`` keeps the
        four-phase order. A core reset returns every threshold and edge to 0, so software
        writes them again after it, including a write that overlapped the reset.
+   * - Core reset during a register read
+     - ``cfg_ack`` keeps the four-phase order, and ``cfg_rdata`` gives the register's value
+       from before or after the reset.
    * - Register port reset during a write
      - The write is either applied or abandoned, and the register holds the new value or
        the old one. Thresholds and edges are otherwise unchanged.

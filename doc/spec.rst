@@ -637,11 +637,11 @@ pointer or valid bit survives a core reset, and no such flop is left unknown at 
      - Minimum low time
      - Effect
    * - ``rst_n``
-     - 4 ``clk`` cycles
+     - 16 ``clk`` cycles
      - Empties the book and both queues, frees every slot, sets thresholds and edges to
        0, clears the price valid flag, the report buffer, ``rpt_valid`` and
        ``ord_ready``. Register requests wait without an acknowledge while the core is in
-       reset.
+       reset, except one whose acknowledge was already on its way.
    * - ``cfg_rst_n``
      - 4 ``cfg_clk`` cycles
      - Clears the port registers and the handshake, and ``cfg_ack``. Thresholds and
@@ -650,15 +650,28 @@ pointer or valid bit survives a core reset, and no such flop is left unknown at 
 
 The core reset reaches every flop at once through the asynchronous assertion, every clock
 gate opens in the low phase that follows, and the next rising edge clears the flops behind
-it. Two cycles therefore suffice, and the other two are margin for a reset asserted close
-to an edge. The register port reset must outlast the fall of the registered request into
-the core (at most three ``clk`` cycles, 3.75 ns) and the return of the core's acknowledge
-through its synchronizer (two ``cfg_clk`` cycles), so that no acknowledge of an abandoned
-request is still on its way when the reset ends. Four ``cfg_clk`` cycles cover both.
+it, so two cycles clear the core. The minimum is set instead by a register read whose
+acknowledge is on its way to the register port when the reset starts. The port's
+synchronizer can sample the acknowledge up to the first ``clk`` edge of the reset, and the
+port copies ``read_hold`` into ``cfg_rdata`` two ``cfg_clk`` cycles later, at most 21.25 ns
+after ``rst_n`` falls. The request stays raised until that copy. A core that saw it after
+the reset would carry the read out again and write ``read_hold`` at the sixth ``clk`` edge
+after the release at the earliest (two edges in the reset synchronizer, two in the request
+synchronizer, the start and the read), more than 6.25 ns after the release. A low time of
+16 cycles (20 ns) puts that write about 5 ns after the copy at the earliest, so
+``read_hold`` is stable while the acknowledge crosses and the read returns the value from
+before the reset. The request has also fallen by the time the core samples it again, so
+such a read is not repeated.
+
+The register port reset must outlast the fall of the registered request into the core (at
+most three ``clk`` cycles, 3.75 ns) and the return of the core's acknowledge through its
+synchronizer (two ``cfg_clk`` cycles), so that no acknowledge of an abandoned request is
+still on its way when the reset ends. Four ``cfg_clk`` cycles cover both.
 
 A reset of one domain alone leaves the other domain able to finish or abandon a handshake.
-After a core reset a pending register request is carried out once the core has left reset.
-After a register port reset a new request may start once ``cfg_ack`` is 0.
+After a core reset, a pending register request whose acknowledge had not reached the
+register port is carried out once the core has left reset. After a register port reset a
+new request may start once ``cfg_ack`` is 0.
 
 After ``rst_n`` is released, ``ord_ready`` rises only when the free slots are initialized
 and a midpoint price has been taken. The midpoint feed has no ready, so a price sent during

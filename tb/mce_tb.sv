@@ -14,7 +14,7 @@ module mce_tb;
   localparam bit [7:0] ADDR_STATUS = 8'h85;
 
   // the specification's minimum low time of rst_n
-  localparam int CORE_RESET_CYCLES = 4;
+  localparam int CORE_RESET_CYCLES = 16;
 
   // reports that the engine holds while rpt_ready is 0: the report queue, its flop buffer and
   // a few registers
@@ -1747,7 +1747,7 @@ module mce_tb;
     load_book(30);
     for (int i = 0; i < 30; i++) void'(send_order(SELL, range(10, 500), 0));
     clocks(60);
-    core_reset(4, 0.37, 1);
+    core_reset(CORE_RESET_CYCLES, 0.37, 1);
     for (int i = 0; i < 20; i++) void'(send_order(SELL, range(10, 500), i % 8));
     clocks(400);
     if (ord_ready) fail("ord_ready rose without a price");
@@ -1776,7 +1776,7 @@ module mce_tb;
     checking = 0;
     clear_bench_state();
     for (int i = 0; i < 10; i++) void'(send_order(BUY, 1000, 0));
-    #(period_ns * 4 + 0.1);
+    #(period_ns * CORE_RESET_CYCLES + 0.1);
     fork
       begin
         rst_n = 1;
@@ -1846,7 +1846,7 @@ module mce_tb;
         cfg_access(1, 8'h03, written, ignored, 5000);
         begin
           #(period_ns * (3 * point) + 0.29);
-          core_reset(4, 0.0);
+          core_reset(CORE_RESET_CYCLES, 0.0);
           @(posedge clk);
           mid_valid = 1;
         end
@@ -1905,10 +1905,10 @@ module mce_tb;
           rst_n = 0;
           checking = 0;
           clear_bench_state();
-          #(period_ns * 4 + 0.1);
+          #(period_ns * CORE_RESET_CYCLES + 0.1);
           rst_n = 1;
           checking = 1;
-          #(10.0 * 4 + 0.2 - period_ns * (point % 4 + 4));
+          #(10.0 * 4 + 0.2 - period_ns * (point % 4 + CORE_RESET_CYCLES));
           cfg_rst_n = 1;
         end
       join
