@@ -1954,6 +1954,7 @@ module mce_tb;
     bit [15:0] value;
     bit [18:0] buys [$];
     longint request_cycle;
+    longint accepted_before;
     longint waiting;
     int busy_reads = 0;
     int scrub_reads = 0;
@@ -1973,15 +1974,16 @@ module mce_tb;
     // another clk cycle against cfg_clk, and the reads that follow see another phase of it.
     for (int round = 0; round < 6; round++) begin
       for (int r = 0; r < 6; r++) begin
-        waiting = accepted_count - operations_done - REPORT_PATH_SLOTS;
+        accepted_before = accepted_count;
         request_cycle = cycle;
         cfg_get(ADDR_STATUS, value);
+        waiting = accepted_before - operations_done - REPORT_PATH_SLOTS;
         if (value[0] != 1) fail($sformatf("STATUS reads 0x%04h with a price taken", value));
         if (waiting > 0) begin
           busy_reads++;
           if (value[1] != 1)
             fail($sformatf("STATUS reads 0x%04h, requested at cycle %0d and acknowledged at cycle %0d with %0d operations accepted and not reported, so at least %0d waiting",
-                           value, request_cycle, cycle, accepted_count - operations_done, waiting));
+                           value, request_cycle, cycle, accepted_before - operations_done, waiting));
         end
       end
       clocks(round % 4);
