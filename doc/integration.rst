@@ -35,11 +35,14 @@ run while its reset is low.
      - Minimum low time
      - Clock that must run
    * - ``rst_n``
-     - 4 cycles
+     - 16 cycles
      - ``clk``
    * - ``cfg_rst_n``
      - 4 cycles
      - ``cfg_clk``
+
+The core reset is long enough for a register read whose acknowledge is on its way to the
+register port when the reset starts, with ``cfg_clk`` at its 10 ns period.
 
 At power-up both resets are asserted together with both clocks running, and they may be
 released in either order. Either domain may later be reset alone. A core reset empties the
@@ -47,10 +50,10 @@ book, discards queued orders and undelivered reports, and returns the thresholds
 edges to 0, so the configuration master must write them again after every core reset. A
 register port reset leaves the thresholds, the edges and the book as they are.
 
-No port accepts a transfer while the logic behind it is in reset. ``ord_ready`` is 0 during
-a core reset and after it until the core has initialized and taken a midpoint price. A
-register request made during a core reset waits without an acknowledge and is carried out
-when the core leaves reset.
+No port accepts a transfer while the logic behind it is in reset. ``ord_ready`` is 0 at
+every ``clk`` edge at which ``rst_n`` is low, and after the reset until the core has
+initialized and taken a midpoint price. A register request made during a core reset waits
+without an acknowledge and is carried out when the core leaves reset.
 
 In ``test_mode`` the reset synchronizers are bypassed and the tester drives the resets
 directly.

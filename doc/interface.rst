@@ -204,9 +204,10 @@ Order port
 
 A word is transferred on a rising edge of ``clk`` where ``ord_valid`` and ``ord_ready``
 are both 1. The engine does not require ``ord_valid`` or ``ord_data`` to be held while
-``ord_ready`` is 0. ``ord_ready`` is 0 while the core is in reset, until the core has
-initialized after a reset and taken a midpoint price, and while the ingress queue is full.
-It can also be 0 for one cycle at a time while words wait in the ingress queue.
+``ord_ready`` is 0. ``ord_ready`` is 0 at every rising edge of ``clk`` at which ``rst_n``
+is low, after a core reset until the core has initialized and taken a midpoint price, and
+while the ingress queue is full. It can also be 0 for one cycle at a time while words wait
+in the ingress queue.
 The order of transfers on this port is the acceptance order, which decides the outcome
 wherever two operations meet.
 
@@ -502,9 +503,9 @@ only. Unused bits read 0.
 or unused address is acknowledged and changes nothing.
 
 STATUS bit 0 is 1 once a price has been taken since the last core reset. STATUS bit 1 is 1
-while an accepted operation has not finished executing, and it is 0 when the ingress queue
-is empty and no operation is in progress. Reclaim of cancelled records, the scrubber and
-the renumbering pass do not set bit 1.
+while an operation transferred on the order port has not finished executing, whether it
+waits in the ingress queue or is in progress, and it is 0 when no such operation is left.
+Reclaim of cancelled records, the scrubber and the renumbering pass do not set bit 1.
 
 ``LIVE_BUY`` and ``LIVE_SELL`` count the orders resting. A cancelled record that is not a
 bucket head stays linked until the engine reclaims it, so ``DEAD_BUY`` and ``DEAD_SELL``
@@ -554,11 +555,12 @@ Resets
      - Minimum low time
      - Seen at the ports
    * - ``rst_n``
-     - 4 ``clk`` cycles
-     - ``ord_ready`` and ``rpt_valid`` go to 0. Queued operations and reports not yet
-       transferred are discarded without a report. The book is emptied, every register
-       returns to its reset value and the price is invalid. After release, ``ord_ready``
-       rises when the core has initialized and a price has been taken.
+     - 16 ``clk`` cycles
+     - ``ord_ready`` is 0 at every ``clk`` edge at which ``rst_n`` is low, and
+       ``rpt_valid`` goes to 0. Queued operations and reports not yet transferred are
+       discarded without a report. The book is emptied, every register returns to its
+       reset value and the price is invalid. After release, ``ord_ready`` rises when the
+       core has initialized and a price has been taken.
    * - ``cfg_rst_n``
      - 4 ``cfg_clk`` cycles
      - ``cfg_ack`` goes to 0 and the handshake returns to idle. Thresholds, edges, the book
@@ -651,6 +653,9 @@ the outcome of every such meeting, or says where the order is free.
        even when ``cfg_ack`` rises after the reset has been released. ``cfg_ack`` keeps the
        four-phase order. A core reset returns every threshold and edge to 0, so software
        writes them again after it, including a write that overlapped the reset.
+   * - Core reset during a register read
+     - ``cfg_ack`` keeps the four-phase order, and ``cfg_rdata`` gives the register's value
+       from before or after the reset.
    * - Register port reset during a write
      - The write is either applied or abandoned, and the register holds the new value or
        the old one. Thresholds and edges are otherwise unchanged.

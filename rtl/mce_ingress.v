@@ -15,7 +15,8 @@ module mce_ingress (
   output wire [18:0]  issue_id,
   output wire [15:0]  issue_qty,
   output wire [2:0]   issue_class,
-  output wire [10:0]  issue_handle
+  output wire [10:0]  issue_handle,
+  output wire         waiting
 );
 
   localparam WORD_BITS = 52;
@@ -40,7 +41,7 @@ module mce_ingress (
     port_handle <= ord_data[74:64];
   end
 
-  // ord_ready is delayed alongside ord_valid so that nothing but a flop sits at the pins
+  // ready is delayed alongside ord_valid, so that ord_valid goes straight into a flop
   reg ready_q;
 
   always @(posedge clk) begin
@@ -151,7 +152,10 @@ module mce_ingress (
     end
   end
 
-  assign ord_ready = ready_q;
+  // ready_q clears only at the first edge of a core reset, so the reset gates it to keep
+  // that edge from taking a word
+  assign ord_ready = ready_q & reset_n;
+  assign waiting = arrival | ~queue_empty | head_full;
   assign issue_valid = issue_valid_q;
   assign issue_kind = head_word[51:50];
   assign issue_side = head_word[49];
