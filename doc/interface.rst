@@ -155,8 +155,8 @@ Ports
      - East
      - Scan chain outputs, same clocks as ``scan_in``
 
-Every output comes straight from a register. ``ord_ready`` depends only on registers and
-never on ``ord_valid`` in the same cycle.
+Every output except ``ord_ready`` comes straight from a register. ``ord_ready`` is a
+register ANDed with the core reset, and never depends on ``ord_valid`` in the same cycle.
 
 Port timing
 ===========
