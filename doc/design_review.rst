@@ -261,3 +261,87 @@ The plan of the leakage recovery after release 1.0 was reviewed before the work 
      - The leakage report runs on the stage's start and on its result in the same build,
        with 10 threads in the release recipe.
      - The before-and-after table of runs/release-1.1.rst
+
+Findings after release 1.1
+==========================
+
+Each row below is a fault of release 1.1 shown by a failing run of the bench on its RTL or
+by a reading of its constraints and recipe. Each mend has a test that failed on release
+1.1's RTL and passes on the mended one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 29 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Buys that rest alternate with cancels of resting buys while ``ord_valid`` is held.
+       Each cancel waits for the whole append of the rest before it (record write, old
+       tail read, old tail write), so a pair takes 10 cycles with deep cancels and 9 with
+       head cancels.
+     - Serious
+     - The bucket manager takes a cancel during the append's old-tail read. A deep cancel
+       reads its record ahead of the deferred old-tail write, and when it cancels the old
+       tail its own write carries the new next pointer. A head cancel waits for the
+       old-tail write, so its refill never reads a stale tail.
+     - ``throughput`` (mixed streams, deep and head cancels), ``cancel`` (a cancel of the
+       old tail, of the record being appended and of the head in front of the old tail,
+       one issue slot behind its side's order)
+   * - R2
+     - A sustained stream of rests and deep cancels on a side with 300 live orders. The
+       scrubber gets bank cycles only while no operation waits, so no cancelled record is
+       reclaimed until no slot is free, and then every order that must rest waits at
+       issue (7.5 cycles an operation).
+     - Serious
+     - See the specification's Scrubber section.
+     - ``throughput`` (reclaim stream)
+   * - R3
+     - An order reaches an idle engine in the cycle in which a scrub or renumbering-pass
+       step begins, and its start waits for the whole step, so its first report comes 13
+       cycles after acceptance.
+     - Serious
+     - No idle step begins once a word is at issue, and a scrub or pass step that has lost
+       its grant ends before its first bank access.
+     - ``throughput`` (single orders while the scrubber walks), ``wrap`` (single orders
+       while the pass renumbers)
+   * - R4
+     - With ``rpt_ready`` at 0 and hundreds of accepted operations waiting in the ingress,
+       STATUS reads 0x0001, because bit 1 followed the fill unit's state alone.
+     - Minor
+     - Bit 1 is the OR of the ingress port register, queue and head register, the fill
+       unit's incoming register and its state. No background signal enters it.
+     - ``config`` (``status_busy``)
+   * - R5
+     - ``rst_n`` falls 300 ps after a rising edge with a word offered. ``ord_ready`` is
+       still 1 at the next edge, so the word is transferred while the core is in reset
+       and is lost.
+     - Serious
+     - ``ord_ready`` is its register ANDed with the core reset, which falls with the
+       asynchronous assertion. The register stays a scan flop.
+     - ``reset`` (``reset_ready``), and the bench's check of ``ord_ready`` at every edge
+       with ``rst_n`` low
+   * - R6
+     - A 4-cycle core reset while a register read's acknowledge crosses to ``cfg_clk``. The
+       core carries out the read again after the reset and rewrites the read holding
+       register up to 50 ps before ``cfg_clk`` copies it.
+     - Serious
+     - The minimum low time of ``rst_n`` is 16 cycles of ``clk``, so the copy comes
+       before any repeated read can write the register.
+     - ``reset`` (``reset_read``, a reset in each of 56 ``clk`` cycles of a read)
+   * - R7
+     - The shift constraints give half-cycle paths 62.5 ps for the duty range of ``clk``,
+       the functional clock's figure, where a 45% to 55% high time of the 10 ns tester
+       clock takes 500 ps from a phase.
+     - Minor
+     - 538 ps of setup uncertainty between opposite edges of ``clk`` in ``shift``.
+     - Sign-off timing in ``shift``
+   * - R8
+     - ``make signoff`` does not run the four-state simulation that the sign-off recipe
+       requires.
+     - Minor
+     - The four-state simulation is the recipe's first step.
+     - ``make signoff``

@@ -1271,6 +1271,21 @@ Changes after the freeze are listed in the table below with their reasons.
      - The sign-off equivalence check of route-3 left one compare point to random
        simulation, the queue macro's write data bit 105, which differed from the netlist
        in the first cycle because the register started at an unknown value.
+   * - The bucket manager takes a cancel during a same-side append and defers the old
+       tail's write behind the cancel's read (``cancel_ready``).
+     - A failing bench run: rests alternating with same-side cancels took 4.5 to 5.0
+       cycles an operation (design review, R1).
+   * - No idle background step begins while a word is at issue, and a scrub or pass step
+       whose grant is withdrawn ends before its first bank access.
+     - A failing bench run: a first report 13 cycles after acceptance while the scrubber
+       walked (design review, R3).
+   * - STATUS bit 1 includes the operations that wait in the ingress and in the fill
+       unit's incoming register (``waiting``).
+     - A failing bench run: STATUS read 0x0001 with operations waiting (design review,
+       R4).
+   * - ``ord_ready`` is gated by the core reset.
+     - A failing bench run: a word was transferred at the first edge of a core reset and
+       lost (design review, R5).
 
 Leakage recovery
 ================
