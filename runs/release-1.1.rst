@@ -59,7 +59,12 @@ landing due by 6, so it runs in three calls in the same clone and build folder:
 3. ``make signoff NUM_CORES=10 SIGNOFF_FLOW=true``: the recovery, its finishing stages and
    GDS, the leakage reports, the sign-off run and the own checks, then the release run.
 
-The first call ran on 2026-12-26 from 04:18:35 to 05:54:54 UTC. Calls 2 and 3 have not run.
+The first call ran on 2026-12-26 from 04:18:35 to 05:54:54 UTC. Calls 2 and 3 never ran:
+the machine that held the clone and its build folder was replaced before the next session,
+and the saved stages went with it. Route-12 therefore ends at global routing, and no
+``make signoff`` of release 1.1's commit from an empty build folder has ended. The RTL has
+changed since (design review, Findings after release 1.1), so the next clean build is of
+the mended design.
 
 .. list-table:: Stage times of route-12's first call, 10 threads
    :header-rows: 1

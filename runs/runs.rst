@@ -211,7 +211,7 @@ before routing have no overflow or DRC count yet.
      - 51.4%
    * - route-12
      - 2f7d83b (``make signoff`` from an empty build folder, in three calls)
-     - global routing (first call; detailed routing not yet run)
+     - global routing (first call; the machine was replaced before the second)
      - -2.2
      - -0.002
      - +5.0
@@ -231,7 +231,7 @@ whole ``make signoff``) and route-8.rst (data slew and hold repaired on the spli
 every design item met), release-1.0.rst holds route-10 (release 1.0, the repeat of
 route-8 from a clean checkout) and route-9 (a repeat stopped unfinished), recover-1.rst the
 first trial of the leakage recovery on route-10's ECO database (34.5%, not judged), and
-release-1.1.rst route-11 (release 1.1, the recovery on route-10's ECO database) and route-12 (the clean build of the release commit, under way). place-1 and place-4 ran in
+release-1.1.rst route-11 (release 1.1, the recovery on route-10's ECO database) and route-12 (the clean build of the release commit, which ended at global routing when its machine was replaced). place-1 and place-4 ran in
 build/flow, place-2 in build/core2/flow and place-3 in build/core3/flow, each with
 ``make place`` and the same flow settings. route-1 ran in the variant ``base``, place-5
 and route-2 in the variant ``b`` of build/flow, and route-3 in ``base`` with its ECO in
