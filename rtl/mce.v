@@ -43,20 +43,23 @@ module mce #(
 
   // resets
   wire core_reset_n;
+  wire core_synced_n;
   wire cfg_reset_n;
 
   mce_reset_sync u_core_reset (
     .clk       (clk),
     .arst_n    (rst_n),
     .test_mode (test_mode),
-    .reset_n   (core_reset_n)
+    .reset_n   (core_reset_n),
+    .synced_n  (core_synced_n)
   );
 
   mce_reset_sync u_cfg_reset (
     .clk       (cfg_clk),
     .arst_n    (cfg_rst_n),
     .test_mode (test_mode),
-    .reset_n   (cfg_reset_n)
+    .reset_n   (cfg_reset_n),
+    .synced_n  ()
   );
 
   // settings and status
@@ -112,6 +115,7 @@ module mce #(
   mce_ingress u_ingress (
     .clk          (clk),
     .reset_n      (core_reset_n),
+    .ready_reset_n (core_synced_n),
     .scan_en      (scan_en),
     .enable       (price_valid),
     .ord_valid    (ord_valid),

@@ -1,6 +1,7 @@
 module mce_ingress (
   input  wire         clk,
   input  wire         reset_n,
+  input  wire         ready_reset_n,
   input  wire         scan_en,
   input  wire         enable,
   input  wire         ord_valid,
@@ -152,9 +153,10 @@ module mce_ingress (
     end
   end
 
-  // ready_q clears only at the first edge of a core reset, so the reset gates it to keep
-  // that edge from taking a word
-  assign ord_ready = ready_q & reset_n;
+  // ready_q clears only at the first edge of a core reset, so the synchronizer's last flop,
+  // which clears as rst_n falls, gates it to keep that edge from taking a word. The flop is
+  // taken ahead of the test mode select, so the test mode port has no path to ord_ready.
+  assign ord_ready = ready_q & ready_reset_n;
   assign waiting = arrival | ~queue_empty | head_full;
   assign issue_valid = issue_valid_q;
   assign issue_kind = head_word[51:50];

@@ -2,7 +2,8 @@ module mce_reset_sync (
   input  wire clk,
   input  wire arst_n,
   input  wire test_mode,
-  output wire reset_n
+  output wire reset_n,
+  output wire synced_n
 );
 
   reg first_stage;
@@ -20,5 +21,6 @@ module mce_reset_sync (
 
   // the tester drives reset directly in test mode
   assign reset_n = test_mode ? arst_n : second_stage;
+  assign synced_n = second_stage;
 
 endmodule
