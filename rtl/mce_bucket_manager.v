@@ -59,27 +59,20 @@ module mce_bucket_manager #(
   localparam [INDEX_BITS-1:0] LAST_BUCKET = BUCKETS[INDEX_BITS-1:0] - 1'b1;
 
   // engine states
-  localparam [4:0] IDLE = 5'd0;
-  localparam [4:0] APPEND_START = 5'd1;
-  localparam [4:0] APPEND_WRITE = 5'd2;
-  localparam [4:0] APPEND_READ_TAIL = 5'd3;
-  localparam [4:0] APPEND_WRITE_TAIL = 5'd4;
-  localparam [4:0] CANCEL_CHECK = 5'd5;
-  localparam [4:0] CANCEL_WRITE = 5'd6;
-  localparam [4:0] CANCEL_EVALUATE = 5'd8;
-  localparam [4:0] SCRUB_BEGIN = 5'd9;
-  localparam [4:0] SCRUB_CHECK = 5'd10;
-  localparam [4:0] SCRUB_READ_PREDECESSOR = 5'd11;
-  localparam [4:0] SCRUB_READ_CURRENT = 5'd12;
-  localparam [4:0] SCRUB_EVALUATE = 5'd13;
-  localparam [4:0] SCRUB_CURSOR_READ = 5'd14;
-  localparam [4:0] SCRUB_CURSOR_SET = 5'd15;
-  localparam [4:0] PASS_BEGIN = 5'd16;
-  localparam [4:0] PASS_READ = 5'd17;
-  localparam [4:0] PASS_WRITE = 5'd18;
-  localparam [4:0] PASS_HEAD = 5'd19;
-  localparam [4:0] PASS_ADVANCE = 5'd20;
-  localparam [4:0] PASS_CURSOR = 5'd21;
+  localparam [3:0] IDLE = 4'd0;
+  localparam [3:0] APPEND_START = 4'd1;
+  localparam [3:0] APPEND_WRITE = 4'd2;
+  localparam [3:0] APPEND_READ_TAIL = 4'd3;
+  localparam [3:0] APPEND_WRITE_TAIL = 4'd4;
+  localparam [3:0] CANCEL_CHECK = 4'd5;
+  localparam [3:0] CANCEL_WRITE = 4'd6;
+  localparam [3:0] CANCEL_EVALUATE = 4'd7;
+  localparam [3:0] PASS_BEGIN = 4'd8;
+  localparam [3:0] PASS_READ = 4'd9;
+  localparam [3:0] PASS_WRITE = 4'd10;
+  localparam [3:0] PASS_HEAD = 4'd11;
+  localparam [3:0] PASS_ADVANCE = 4'd12;
+  localparam [3:0] PASS_CURSOR = 4'd13;
 
   // ordering key of a stamp: renumbered records, then old phase, then stamped since the flip
   function [16:0] stamp_key;
@@ -137,7 +130,8 @@ module mce_bucket_manager #(
   genvar j;
 
   // engine registers
-  reg  [4:0]             state;
+  reg  [3:0]             state;
+  reg  [3:0]             state_next;
   reg  [9:0]             engine_slot;
   reg  [18:0]            engine_id;
   reg  [15:0]            engine_qty;
@@ -196,12 +190,29 @@ module mce_bucket_manager #(
   reg                    pass_due_q;
   reg  [2:0]             settle;
 
-  // scrubber
-  reg  [INDEX_BITS-1:0]  scrub_bucket;
-  reg  [9:0]             scrub_predecessor;
-  reg                    scrub_predecessor_head;
-  reg  [9:0]             scrub_current;
-  reg                    scrub_restart;
+  // walker
+  reg                    walk_begin;
+  reg  [INDEX_BITS-1:0]  walk_bucket;
+  reg                    walk_head;
+  reg  [9:0]             walk_predecessor;
+  reg  [53:0]            walk_word;
+  reg  [9:0]             walk_next;
+  reg                    walk_more;
+  reg                    walk_loaded;
+  reg  [9:0]             walk_loaded_slot;
+  reg                    walk_unlink;
+  reg  [9:0]             walk_unlink_slot;
+  reg  [9:0]             walk_unlink_next;
+  reg                    walk_extra;
+  reg  [9:0]             walk_extra_slot;
+  reg                    walk_release;
+  reg  [9:0]             walk_release_slot;
+  reg                    walk_go;
+  reg                    walk_write;
+  wire                   walk_prepare;
+  wire [63:0]            walk_word_next;
+  wire                   walk_cut_head;
+  wire [BUCKETS-1:0]     walk_onehot;
 
   // selected head
   reg  [BUCKETS-1:0]     select;
@@ -264,7 +275,6 @@ module mce_bucket_manager #(
   reg         engine_access;
   reg         engine_write;
   reg         engine_refill;
-  reg         engine_commit;
   reg  [9:0]  engine_address;
 
   // the cancel of a head reads the record behind it
@@ -279,7 +289,7 @@ module mce_bucket_manager #(
   wire [3:0]  base_bank = (select_next_bank & {4{next_read}}) | engine_bank;
   wire [3:0]  refill_bank = 4'd1 << refill_next[9:8];
 
-  wire        access_write = engine_granted & engine_write & engine_commit;
+  wire        access_write = engine_granted & engine_write;
   wire [9:0]  access_slot = resolve_access ? refill_next : base_slot;
   wire [3:0]  access_bank = resolve_access ? refill_bank : base_bank;
   wire        engine_done = engine_access & engine_granted;
@@ -367,14 +377,11 @@ module mce_bucket_manager #(
   // engine port requests
   wire [15:0] new_stamp = {stamp_phase, stamp_count};
   wire        cancel_match = cancel_allocated & (engine_record[63:45] == engine_id) & (engine_record[44:29] != 16'd0);
-  wire        scrub_dead = (engine_record[44:29] == 16'd0);
-  wire [9:0]  scrub_tail = select_tail;
 
   always @(*) begin
     engine_access = 1'b0;
     engine_write = 1'b0;
     engine_refill = 1'b0;
-    engine_commit = 1'b1;
     engine_address = 10'd0;
     case (state)
       APPEND_START: begin
@@ -414,24 +421,6 @@ module mce_bucket_manager #(
         engine_write = 1'b1;
         engine_address = engine_slot;
       end
-      SCRUB_READ_PREDECESSOR: begin
-        engine_access = 1'b1;
-        engine_address = scrub_predecessor;
-      end
-      SCRUB_READ_CURRENT: begin
-        engine_access = 1'b1;
-        engine_address = scrub_current;
-      end
-      SCRUB_EVALUATE: begin
-        engine_access = ~scrub_predecessor_head;
-        engine_write = 1'b1;
-        engine_commit = scrub_dead;
-        engine_address = scrub_predecessor;
-      end
-      SCRUB_CURSOR_READ: begin
-        engine_access = 1'b1;
-        engine_address = scrub_current;
-      end
       PASS_READ: begin
         engine_access = 1'b1;
         engine_address = pass_slot;
@@ -445,8 +434,12 @@ module mce_bucket_manager #(
         engine_access = ~pass_at_tail;
         engine_address = pass_next;
       end
+      // the walker takes the bank only in cycles that it has reserved a cycle ahead while
+      // the engine was seen to go idle
       default: begin
-        engine_access = 1'b0;
+        engine_access = walk_go;
+        engine_write = walk_write;
+        engine_address = walk_write ? walk_predecessor : walk_next;
       end
     endcase
   end
@@ -469,7 +462,7 @@ module mce_bucket_manager #(
   // waits for the read data
   reg  [4:0]  write_keep;
   reg  [63:0] write_overlay;
-  wire        write_prepare = (command_valid & ~command_cancel) | (state == APPEND_READ_TAIL) | tail_hold | evaluate_done | (state == SCRUB_READ_CURRENT) | (state == PASS_READ);
+  wire        write_prepare = (command_valid & ~command_cancel) | (state == APPEND_READ_TAIL) | tail_hold | evaluate_done | (state == PASS_READ) | walk_prepare;
   wire        write_clk;
 
   mce_clock_gate u_write_gate (
@@ -480,7 +473,10 @@ module mce_bucket_manager #(
   );
 
   always @(posedge write_clk) begin
-    case (state)
+    if (walk_prepare) begin
+      write_keep <= 5'b00000;
+      write_overlay <= walk_word_next;
+    end else case (state)
       APPEND_READ_TAIL: begin
         write_keep <= 5'b11110;
         write_overlay <= {54'd0, engine_slot};
@@ -494,10 +490,6 @@ module mce_bucket_manager #(
       CANCEL_EVALUATE: begin
         write_keep <= {4'b1011, ~tail_cancelled};
         write_overlay <= {54'd0, write_overlay[9:0] & {10{tail_cancelled}}};
-      end
-      SCRUB_READ_CURRENT: begin
-        write_keep <= 5'b00001;
-        write_overlay <= {engine_record[63:10], 10'd0};
       end
       PASS_READ: begin
         write_keep <= 5'b11101;
@@ -526,7 +518,7 @@ module mce_bucket_manager #(
   wire [INDEX_BITS-1:0] minimum_index;
   wire                  background_start;
   wire                  cancel_lookup = command_valid & command_cancel;
-  wire [INDEX_BITS-1:0] focus_bucket = command_valid ? command_bucket : (pass_work ? minimum_index : scrub_bucket);
+  wire [INDEX_BITS-1:0] focus_bucket = command_valid ? command_bucket : minimum_index;
   wire                  select_load = pick_valid | command_valid | background_start;
   wire                  select_clk;
   reg  [BUCKETS-1:0]    focus;
@@ -552,9 +544,12 @@ module mce_bucket_manager #(
   // and enable of the next record are an OR of flops in the half cycle before the bank edge
   // a leaf refilled in this cycle takes the next pointer of the refill register, and as a
   // dead refill holds the pick, the choice need not wait for the quantity test
+  // a leaf whose next record the walker unlinks in this cycle takes the new next pointer, so
+  // that a selection loaded now never reads the freed slot
   generate
     for (b = 0; b < BUCKETS; b = b + 1) begin : selected
-      wire [9:0] leaf_next = refill_bypass[b] ? refill_next : head_next[10*b +: 10];
+      wire       leaf_cut = walk_cut_head & walk_onehot[b];
+      wire [9:0] leaf_next = refill_bypass[b] ? refill_next : (leaf_cut ? engine_record[9:0] : head_next[10*b +: 10]);
 
       always @(posedge select_clk) begin
         selected_address[8*b +: 8] <= leaf_next[7:0] & {8{select_new[b]}};
@@ -576,10 +571,9 @@ module mce_bucket_manager #(
   wire        minimum_valid = ~minimum[21];
   assign minimum_index = minimum[INDEX_BITS-1:0];
   assign pass_work = pass_pending | (pass_active & (settle == 3'd0));
-  wire        scrub_work = (dead_count != 11'd0);
-  assign background_start = (state == IDLE) & ~command_valid & background_grant & settled & (pass_work | scrub_work);
+  assign background_start = (state == IDLE) & ~command_valid & background_grant & settled & pass_work;
 
-  assign background_busy = (state >= SCRUB_BEGIN);
+  assign background_busy = (state >= PASS_BEGIN);
   assign engine_idle = (state == IDLE);
   assign cancel_ready = (state == IDLE) | (state == APPEND_READ_TAIL);
   assign pass_due = pass_due_q;
@@ -592,126 +586,94 @@ module mce_bucket_manager #(
   wire       append_new_head = append_start & ~append_valid_now;
   wire       append_single = append_start & append_valid_now & append_single_now;
   wire       cancel_deep_found = evaluate_done & cancel_match;
-  wire       scrub_unlink = (state == SCRUB_EVALUATE) & scrub_dead;
-  wire       scrub_cursor_hit = select_cursor_valid & (select_cursor_slot == scrub_current);
   wire       pass_head = (select_cursor_slot == select_slot);
 
+  always @(*) begin
+    state_next = state;
+    case (state)
+      IDLE: begin
+        if (command_valid)
+          state_next = command_cancel ? CANCEL_CHECK : APPEND_START;
+        else if (background_start)
+          state_next = PASS_BEGIN;
+      end
+      APPEND_START: begin
+        if (~engine_granted)
+          state_next = APPEND_WRITE;
+        else if (append_valid_now & ~append_single_now)
+          state_next = APPEND_READ_TAIL;
+        else
+          state_next = IDLE;
+      end
+      APPEND_WRITE: begin
+        if (engine_granted)
+          state_next = append_deep ? APPEND_READ_TAIL : IDLE;
+      end
+      APPEND_READ_TAIL: begin
+        if (engine_granted)
+          state_next = APPEND_WRITE_TAIL;
+      end
+      APPEND_WRITE_TAIL: begin
+        if (engine_granted) begin
+          if (cancel_deep_queued)
+            state_next = CANCEL_EVALUATE;
+          else if (cancel_queued)
+            state_next = CANCEL_CHECK;
+          else
+            state_next = IDLE;
+        end
+      end
+      CANCEL_CHECK: begin
+        if (engine_access & ~engine_granted)
+          state_next = CANCEL_CHECK;
+        else if (cancel_head_hit)
+          state_next = IDLE;
+        else
+          state_next = CANCEL_EVALUATE;
+      end
+      CANCEL_EVALUATE: begin
+        if (evaluate_done)
+          state_next = cancel_match ? CANCEL_WRITE : IDLE;
+      end
+      CANCEL_WRITE: begin
+        if (engine_granted)
+          state_next = IDLE;
+      end
+      // a step that has lost its grant ends before its first bank access, so that an
+      // operation arriving at an idle engine does not wait for a whole step
+      PASS_BEGIN: begin
+        if (pass_pending | ~minimum_valid)
+          state_next = IDLE;
+        else if (~background_grant)
+          state_next = IDLE;
+        else if (pass_head)
+          state_next = PASS_HEAD;
+        else
+          state_next = PASS_READ;
+      end
+      PASS_READ: begin
+        state_next = PASS_WRITE;
+      end
+      PASS_WRITE: begin
+        state_next = PASS_ADVANCE;
+      end
+      PASS_HEAD: begin
+        state_next = PASS_ADVANCE;
+      end
+      PASS_ADVANCE: begin
+        state_next = pass_at_tail ? IDLE : PASS_CURSOR;
+      end
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+  end
+
   always @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n)
       state <= IDLE;
-    end else begin
-      case (state)
-        IDLE: begin
-          if (command_valid)
-            state <= command_cancel ? CANCEL_CHECK : APPEND_START;
-          else if (background_start)
-            state <= pass_work ? PASS_BEGIN : SCRUB_BEGIN;
-        end
-        APPEND_START: begin
-          if (~engine_granted)
-            state <= APPEND_WRITE;
-          else if (append_valid_now & ~append_single_now)
-            state <= APPEND_READ_TAIL;
-          else
-            state <= IDLE;
-        end
-        APPEND_WRITE: begin
-          if (engine_granted)
-            state <= append_deep ? APPEND_READ_TAIL : IDLE;
-        end
-        APPEND_READ_TAIL: begin
-          if (engine_granted)
-            state <= APPEND_WRITE_TAIL;
-        end
-        APPEND_WRITE_TAIL: begin
-          if (engine_granted) begin
-            if (cancel_deep_queued)
-              state <= CANCEL_EVALUATE;
-            else if (cancel_queued)
-              state <= CANCEL_CHECK;
-            else
-              state <= IDLE;
-          end
-        end
-        CANCEL_CHECK: begin
-          if (engine_access & ~engine_granted)
-            state <= CANCEL_CHECK;
-          else if (cancel_head_hit)
-            state <= IDLE;
-          else
-            state <= CANCEL_EVALUATE;
-        end
-        CANCEL_EVALUATE: begin
-          if (evaluate_done)
-            state <= cancel_match ? CANCEL_WRITE : IDLE;
-        end
-        CANCEL_WRITE: begin
-          if (engine_granted)
-            state <= IDLE;
-        end
-        SCRUB_BEGIN: begin
-          state <= SCRUB_CHECK;
-        end
-        // a step that has lost its grant ends before its first bank access, so that an
-        // operation arriving at an idle engine does not wait for a whole step
-        SCRUB_CHECK: begin
-          if (~select_valid | (scrub_predecessor == scrub_tail))
-            state <= IDLE;
-          else if (~background_grant)
-            state <= IDLE;
-          else if (scrub_predecessor_head)
-            state <= SCRUB_READ_CURRENT;
-          else
-            state <= SCRUB_READ_PREDECESSOR;
-        end
-        SCRUB_READ_PREDECESSOR: begin
-          state <= SCRUB_READ_CURRENT;
-        end
-        SCRUB_READ_CURRENT: begin
-          state <= SCRUB_EVALUATE;
-        end
-        SCRUB_EVALUATE: begin
-          if (scrub_dead & scrub_cursor_hit & (scrub_current != scrub_tail))
-            state <= SCRUB_CURSOR_READ;
-          else
-            state <= IDLE;
-        end
-        SCRUB_CURSOR_READ: begin
-          state <= SCRUB_CURSOR_SET;
-        end
-        SCRUB_CURSOR_SET: begin
-          state <= IDLE;
-        end
-        PASS_BEGIN: begin
-          if (pass_pending | ~minimum_valid)
-            state <= IDLE;
-          else if (~background_grant)
-            state <= IDLE;
-          else if (pass_head)
-            state <= PASS_HEAD;
-          else
-            state <= PASS_READ;
-        end
-        PASS_READ: begin
-          state <= PASS_WRITE;
-        end
-        PASS_WRITE: begin
-          state <= PASS_ADVANCE;
-        end
-        PASS_HEAD: begin
-          state <= PASS_ADVANCE;
-        end
-        PASS_ADVANCE: begin
-          state <= pass_at_tail ? IDLE : PASS_CURSOR;
-        end
-        PASS_CURSOR: begin
-          state <= IDLE;
-        end
-        default: begin
-          state <= IDLE;
-        end
-      endcase
-    end
+    else
+      state <= state_next;
   end
 
   // command capture
@@ -784,57 +746,189 @@ module mce_bucket_manager #(
     end
   end
 
-  // scrubber position
-  always @(posedge clk) begin
-    if (!reset_n) begin
-      scrub_bucket <= {INDEX_BITS{1'b0}};
-      scrub_restart <= 1'b1;
-      scrub_predecessor_head <= 1'b1;
-    end else begin
-      if (state == SCRUB_BEGIN) begin
-        if (scrub_restart) begin
-          scrub_predecessor <= select_slot;
-          scrub_predecessor_head <= 1'b1;
-          scrub_restart <= 1'b0;
-        end
-      end
-      if (state == SCRUB_CHECK) begin
-        if (~select_valid | (scrub_predecessor == scrub_tail)) begin
-          scrub_bucket <= (scrub_bucket == LAST_BUCKET) ? {INDEX_BITS{1'b0}} : scrub_bucket + 1'b1;
-          scrub_restart <= 1'b1;
-        end
-      end
-      if (state == SCRUB_EVALUATE) begin
-        if (~scrub_dead) begin
-          scrub_predecessor <= scrub_current;
-          scrub_predecessor_head <= 1'b0;
-        end
-      end
-      // a removed head invalidates the walk of its bucket
-      if (removal & (removal_bucket == scrub_bucket))
-        scrub_restart <= 1'b1;
+  // walker: unlinks cancelled records in bank cycles left free by the refill and the engine
+  wire [9:0] walk_first = head_next[10*walk_bucket +: 10];
+  wire [9:0] walk_head_slot = head_slot[10*walk_bucket +: 10];
+  wire [9:0] walk_tail = tail[10*walk_bucket +: 10];
+  wire       walk_cursor_valid = cursor_valid[walk_bucket];
+  wire [9:0] walk_cursor_slot = cursor_slot[10*walk_bucket +: 10];
+  wire       walk_short = ~head_valid[walk_bucket] | (walk_head_slot == walk_tail);
+
+  generate
+    for (b = 0; b < BUCKETS; b = b + 1) begin : walk_decode
+      assign walk_onehot[b] = (walk_bucket == b);
+    end
+  endgenerate
+
+  // bank cycle of this cycle
+  wire walk_granted = walk_go & engine_granted;
+  wire walk_read_done = walk_granted & ~walk_write;
+  wire walk_write_done = walk_granted & walk_write;
+
+  // the record read in the last cycle
+  wire walk_dead = (engine_record[44:29] == 16'd0);
+  wire walk_last = (walk_loaded_slot == walk_tail);
+  wire walk_cursor = walk_cursor_valid & (walk_cursor_slot == walk_loaded_slot);
+
+  // An unlink not written in this cycle takes in a cancelled record read behind it, so that
+  // one write skips both, and otherwise voids that record, which is read again. A head or
+  // tail is changed only while nothing can remove or refill a head.
+  wire walk_held = walk_unlink & ~walk_write_done;
+  wire walk_evaluate = walk_loaded & ~walk_begin & ~walk_held;
+  wire walk_still = (state == IDLE) & ~update_valid & ~residual_valid & ~refill_valid;
+  wire walk_cut = walk_evaluate & walk_dead & ~walk_cursor;
+  wire walk_keep = walk_evaluate & (~walk_dead | walk_cursor);
+  wire walk_cut_deep = walk_cut & ~walk_last & ~walk_head;
+  wire walk_cut_tail = walk_cut & walk_last & walk_still & ~walk_write_done;
+  wire walk_rewind = walk_cut & ~walk_last & walk_head & ~walk_still;
+  wire walk_end = walk_evaluate & walk_last;
+  assign walk_cut_head = walk_cut & ~walk_last & walk_head & walk_still;
+
+  // a pass cursor that has reached a record waiting to be unlinked ends the walk of the bucket
+  wire walk_abandon = walk_held & walk_cursor_valid & ((walk_cursor_slot == walk_unlink_slot) | (walk_extra & (walk_cursor_slot == walk_extra_slot)));
+  wire walk_merge = walk_held & walk_loaded & ~walk_begin & ~walk_abandon & ~walk_extra & walk_dead & ~walk_cursor & ~walk_last;
+  wire walk_retry = walk_held & ~walk_merge;
+
+  // bucket changes
+  wire walk_start = walk_begin & ~refill_valid & (dead_count != 11'd0);
+  wire walk_advance = walk_end | (walk_start & walk_short);
+  wire walk_restart = (removal & (removal_bucket == walk_bucket)) | walk_abandon;
+  wire walk_enter = walk_start & ~walk_short;
+  wire walk_flush = walk_begin | walk_restart | walk_advance | walk_rewind | walk_held;
+
+  // Slot freed by the walker. The second record of a merged unlink is freed in a later cycle
+  // in which the clear port is free and nothing can remove a head.
+  wire       walk_calm = ~update_valid & ~residual_valid & ~refill_valid & (state != CANCEL_CHECK) & ~background_busy;
+  wire       walk_free_first = walk_write_done | walk_cut_head | walk_cut_tail;
+  wire       walk_release_done = walk_release & walk_calm & ~walk_free_first;
+  wire       walk_free = walk_free_first | walk_release_done;
+  wire [9:0] walk_free_slot = walk_write_done ? walk_unlink_slot : (walk_release_done ? walk_release_slot : walk_loaded_slot);
+
+  // next record to read
+  reg  [9:0] walk_next_new;
+  reg        walk_more_new;
+
+  always @(*) begin
+    walk_next_new = walk_next;
+    walk_more_new = walk_more;
+    if (walk_enter) begin
+      walk_next_new = walk_first;
+      walk_more_new = 1'b1;
+    end else if (walk_retry) begin
+      walk_next_new = walk_unlink_next;
+      walk_more_new = 1'b1;
+    end else if (walk_rewind) begin
+      walk_next_new = walk_loaded_slot;
+      walk_more_new = 1'b1;
+    end else if (walk_read_done) begin
+      walk_next_new = read_data[9:0];
+      walk_more_new = (walk_next != walk_tail);
     end
   end
 
-  // scrubber walk pointer
-  wire scrub_walk = (state == SCRUB_CHECK) & select_valid & (scrub_predecessor != scrub_tail) & scrub_predecessor_head;
-  wire scrub_current_load = scrub_walk | (state == SCRUB_READ_PREDECESSOR) | ((state == SCRUB_EVALUATE) & scrub_dead);
-  wire scrub_clk;
+  // Next cycle's bank cycle, reserved only when the engine goes idle. The refill and the
+  // successor read can still take it, and the walker then tries again. A write also needs a
+  // cycle in which no head of the side can be removed or refilled and no pass step runs.
+  wire walk_unlink_new = walk_cut_deep | (walk_held & ~walk_abandon);
+  wire walk_open = (state_next == IDLE) & ~(walk_begin & ~walk_enter) & ~walk_advance;
+  wire walk_go_write = walk_open & walk_unlink_new & walk_calm & (~walk_release | walk_release_done);
+  wire walk_go_read = walk_open & ~walk_unlink_new & walk_more_new & (dead_count != 11'd0);
 
-  mce_clock_gate u_scrub_gate (
+  // the predecessor's word follows every engine write to its slot
+  wire walk_snoop = access_write & (access_slot == walk_predecessor) & ~walk_head;
+  wire [53:0] walk_word_now = walk_snoop ? write_data[63:10] : walk_word;
+
+  assign walk_prepare = walk_go_write;
+  assign walk_word_next = {walk_word_now, (walk_cut_deep | walk_merge) ? engine_record[9:0] : walk_unlink_next};
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      walk_begin <= 1'b1;
+      walk_bucket <= {INDEX_BITS{1'b0}};
+      walk_head <= 1'b1;
+      walk_loaded <= 1'b0;
+      walk_unlink <= 1'b0;
+      walk_extra <= 1'b0;
+      walk_release <= 1'b0;
+      walk_go <= 1'b0;
+      walk_write <= 1'b0;
+    end else begin
+      if (walk_advance) begin
+        walk_bucket <= (walk_bucket == LAST_BUCKET) ? {INDEX_BITS{1'b0}} : walk_bucket + 1'b1;
+        walk_begin <= 1'b1;
+      end else if (walk_restart) begin
+        walk_begin <= 1'b1;
+      end else if (walk_enter) begin
+        walk_begin <= 1'b0;
+      end
+      if (walk_enter)
+        walk_head <= 1'b1;
+      else if (walk_keep)
+        walk_head <= 1'b0;
+      walk_loaded <= walk_read_done & ~walk_flush;
+      walk_unlink <= walk_unlink_new & ~walk_begin & ~walk_restart;
+      if (walk_merge)
+        walk_extra <= ~walk_restart;
+      else if (walk_write_done | walk_begin | walk_restart | walk_abandon)
+        walk_extra <= 1'b0;
+      if (walk_write_done & walk_extra)
+        walk_release <= 1'b1;
+      else if (walk_release_done)
+        walk_release <= 1'b0;
+      walk_go <= walk_go_write | walk_go_read;
+      walk_write <= walk_go_write;
+    end
+  end
+
+  // position registers
+  wire walk_position_load = walk_enter | walk_keep | walk_retry | walk_rewind | walk_read_done;
+  wire walk_position_clk;
+
+  mce_clock_gate u_walk_position_gate (
     .clk         (clk),
-    .enable      (scrub_current_load),
+    .enable      (walk_position_load),
     .test_enable (scan_en),
-    .gated_clk   (scrub_clk)
+    .gated_clk   (walk_position_clk)
   );
 
-  always @(posedge scrub_clk) begin
-    if (state == SCRUB_READ_PREDECESSOR)
-      scrub_current <= read_data[9:0];
-    else if (state == SCRUB_CHECK)
-      scrub_current <= select_next;
+  always @(posedge walk_position_clk) begin
+    walk_next <= walk_next_new;
+    walk_more <= walk_more_new;
+    walk_loaded_slot <= walk_next;
+    if (walk_enter)
+      walk_predecessor <= walk_head_slot;
+    else if (walk_keep)
+      walk_predecessor <= walk_loaded_slot;
+  end
+
+  // predecessor word
+  wire walk_word_load = walk_keep | walk_snoop;
+  wire walk_word_clk;
+
+  mce_clock_gate u_walk_word_gate (
+    .clk         (clk),
+    .enable      (walk_word_load),
+    .test_enable (scan_en),
+    .gated_clk   (walk_word_clk)
+  );
+
+  always @(posedge walk_word_clk) begin
+    if (walk_keep)
+      walk_word <= engine_record[63:10];
     else
-      scrub_current <= engine_record[9:0];
+      walk_word <= write_data[63:10];
+  end
+
+  // records waiting to be unlinked or freed
+  always @(posedge clk) begin
+    if (walk_cut_deep)
+      walk_unlink_slot <= walk_loaded_slot;
+    if (walk_cut_deep | walk_merge)
+      walk_unlink_next <= engine_record[9:0];
+    if (walk_merge)
+      walk_extra_slot <= walk_loaded_slot;
+    if (walk_write_done)
+      walk_release_slot <= walk_extra_slot;
   end
 
   // stamps
@@ -986,15 +1080,11 @@ module mce_bucket_manager #(
   endgenerate
 
   // head cache entries
-  wire scrub_head_next = scrub_unlink & scrub_predecessor_head;
-  wire scrub_tail_move = scrub_unlink & (scrub_current == scrub_tail);
   wire pass_head_write = (state == PASS_HEAD);
   wire pass_init = (state == PASS_BEGIN) & pass_pending;
   wire pass_cursor_end = (state == PASS_ADVANCE) & pass_at_tail;
   wire pass_cursor_set = (state == PASS_CURSOR);
   wire pass_cursor_old = (engine_record[25] != stamp_phase);
-  wire scrub_cursor_end = scrub_unlink & scrub_cursor_hit & (scrub_current == scrub_tail);
-  wire scrub_cursor_set = (state == SCRUB_CURSOR_SET);
 
   generate
     for (b = 0; b < BUCKETS; b = b + 1) begin : entry
@@ -1004,9 +1094,9 @@ module mce_bucket_manager #(
       wire write_new = append_new_head & here_focus;
       wire write_single = append_single & here_focus;
       wire write_update = residual_valid & here_focus;
-      wire write_scrub = scrub_head_next & here_focus;
+      wire write_walk = walk_cut_head & walk_onehot[b];
       wire write_pass = pass_head_write & here_focus;
-      wire write_head = write_refill | write_new | write_single | write_update | write_scrub | write_pass;
+      wire write_head = write_refill | write_new | write_single | write_update | write_walk | write_pass;
       wire head_clk;
 
       reg       valid_q;
@@ -1041,7 +1131,7 @@ module mce_bucket_manager #(
             qty_q <= update_qty;
           if (write_single)
             next_q <= engine_slot;
-          if (write_scrub)
+          if (write_walk)
             next_q <= engine_record[9:0];
           if (write_pass)
             stamp_q <= {stamp_phase, 5'd0, pass_number};
@@ -1060,7 +1150,8 @@ module mce_bucket_manager #(
       end
 
       // tail pointer
-      wire write_tail = (append_start | scrub_tail_move) & here_focus;
+      wire walk_tail_move = walk_cut_tail & walk_onehot[b];
+      wire write_tail = (append_start & here_focus) | walk_tail_move;
       wire tail_clk;
       reg [9:0] tail_q;
 
@@ -1075,14 +1166,13 @@ module mce_bucket_manager #(
         if (append_start)
           tail_q <= engine_slot;
         else
-          tail_q <= scrub_predecessor;
+          tail_q <= walk_predecessor;
       end
 
       // renumbering cursor: the first record of this queue still in the old phase
       wire follow_set = refill_valid & here_refill & refill_follow;
-      wire scrub_set = scrub_cursor_set & here_focus;
       wire pass_set = pass_cursor_set & here_focus;
-      wire write_cursor = pass_init | follow_set | scrub_set | pass_set;
+      wire write_cursor = pass_init | follow_set | pass_set;
       wire cursor_clk;
       reg       cursor_valid_q;
       reg [9:0] cursor_slot_q;
@@ -1102,9 +1192,6 @@ module mce_bucket_manager #(
         end else if (follow_set) begin
           cursor_slot_q <= refill_slot;
           cursor_count_q <= refill_stamp[14:0];
-        end else if (scrub_set) begin
-          cursor_slot_q <= scrub_current;
-          cursor_count_q <= engine_record[24:10];
         end else begin
           cursor_slot_q <= pass_next;
           cursor_count_q <= engine_record[24:10];
@@ -1122,9 +1209,9 @@ module mce_bucket_manager #(
           cursor_valid_q <= 1'b0;
         else if (removal & removal_onehot[b] & removal_single & removal_cursor)
           cursor_valid_q <= 1'b0;
-        else if ((scrub_set | pass_set) & ~pass_cursor_old)
+        else if (pass_set & ~pass_cursor_old)
           cursor_valid_q <= 1'b0;
-        else if ((scrub_cursor_end | pass_cursor_end) & here_focus)
+        else if (pass_cursor_end & here_focus)
           cursor_valid_q <= 1'b0;
       end
 
@@ -1158,8 +1245,8 @@ module mce_bucket_manager #(
     if (!reset_n)
       clear_any <= 1'b0;
     else
-      clear_any <= clear_removal | refill_drop | scrub_unlink;
-    clear_slot <= refill_drop ? refill_slot : (scrub_unlink ? scrub_current : removal_slot);
+      clear_any <= clear_removal | refill_drop | walk_free;
+    clear_slot <= refill_drop ? refill_slot : (walk_free ? walk_free_slot : removal_slot);
   end
 
   // set and clear decoded in two halves of five address bits
@@ -1220,7 +1307,7 @@ module mce_bucket_manager #(
 
   wire live_up = allocate_set;
   wire dead_up = cancel_deep_found;
-  wire dead_down = refill_drop | scrub_unlink;
+  wire dead_down = refill_drop | walk_free;
 
   always @(posedge clk) begin
     if (!reset_n) begin
