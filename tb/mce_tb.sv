@@ -1081,6 +1081,12 @@ module mce_tb;
       wait_quiet();
       check_counts();
     end
+
+    // cancels and appends beside the scrubber's walk, as in the walker run
+    cancel_all(BUY);
+    cancel_all(SELL);
+    wait_scrubbed();
+    test_walker();
   endtask
 
   task automatic test_full();
@@ -1238,6 +1244,7 @@ module mce_tb;
     bit [18:0] buy_head = 0;
     bit buy_cancelled = 0;
     bit [18:0] pass_buys [$];
+    bit pass_cut = 0;
     bit [18:0] probe_sells [$];
     bit [15:0] saved_threshold [8];
     int pass_longest;
@@ -1352,6 +1359,16 @@ module mce_tb;
         end
         send_cancel(BUY, buy_head, 11'(handle_of(BUY, buy_head)));
         buy_cancelled = 1;
+      end
+
+      // A quarter of the class 4 buys are cancelled just after the buy flip, so that the walker
+      // unlinks them while the pass renumbers their queue.
+      if (burned >= 31900 && !pass_cut) begin
+        for (int i = pass_buys.size() - 3; i > 0; i -= 4) begin
+          send_cancel(BUY, pass_buys[i], 11'(handle_of(BUY, pass_buys[i])));
+          pass_buys.delete(i);
+        end
+        pass_cut = 1;
       end
 
       if (rounds % 300 == 0) void'(send_order(SELL, 300, 0));
@@ -1828,6 +1845,45 @@ module mce_tb;
     print_figure("reclaim_late_order_cycles", late);
     if (model.not_found != missed) fail("a cancel of the reclaim stream found no order");
     worst = (early > late) ? early : late;
+    check_counts();
+  endtask
+
+  // One bucket of class 1 holds a head, a buy behind it, a run of cancelled buys, two buys and a
+  // cancelled tail. The run is long enough that the walker is still in it when its cancels are
+  // done. After a delay, one more operation arrives: a cancel of the first buy after the run
+  // (the record that the walker reads when the run ends) or a buy that rests at the tail, with
+  // the delay stepping one cycle at a time through the end of the walk, and a cancel of the buy
+  // behind the head (the walker's predecessor in the run) or a sell that fills the head, with
+  // coarser steps. Every buy then leaves by a sell of exactly its quantity, in queue order, so
+  // that a record brought back or a lost next pointer shows as a wrong report.
+  task automatic test_walker();
+    int run = 24;
+    int iterations = 80;
+    int top = model.bands - 1;
+
+    for (int c = 0; c < 8; c++) set_threshold(c, 16'hffff);
+    for (int i = 0; i < iterations; i++) begin
+      bit [18:0] ids [$];
+      int kind = (i < 64) ? 1 + i % 2 : 3 * (i % 2);
+      int delay = (i < 64) ? i / 2 : 4 * (i - 64);
+      for (int j = 0; j < run + 5; j++) ids.push_back(send_order(BUY, 2 * j + 3, 1));
+      wait_quiet();
+      for (int j = 2; j < run + 2; j++) send_cancel(BUY, ids[j], 11'(handle_of(BUY, ids[j])));
+      send_cancel(BUY, ids[run + 4], 11'(handle_of(BUY, ids[run + 4])));
+      wait_quiet();
+      clocks(delay);
+      case (kind)
+        0: send_cancel(BUY, ids[1], 11'(handle_of(BUY, ids[1])));
+        1: send_cancel(BUY, ids[run + 2], 11'(handle_of(BUY, ids[run + 2])));
+        2: void'(send_order(BUY, 2 * (run + 5) + 3, 1));
+        default: void'(send_order(SELL, 3, 0));
+      endcase
+      wait_quiet();
+      bucket_orders(model.bucket_index(1, top));
+      foreach (bucket_list[k]) void'(send_order(SELL, bucket_list[k].quantity, 0));
+      wait_quiet();
+    end
+    wait_scrubbed();
     check_counts();
   endtask
 
@@ -2327,6 +2383,7 @@ module mce_tb;
         test_order_mix(worst);
         print_target("order_cycles", worst, 4);
       end
+      "walker": test_walker();
       "reclaim": begin
         real worst;
         test_reclaim(worst);

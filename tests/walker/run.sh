@@ -1,0 +1,54 @@
+#!/bin/sh
+# The walker run and the wrap run of the bench, built with a monitor that counts the cases of
+# the buy side's scrubber walk. Each case that its run aims at must be met at least once, and
+# both runs must pass.
+set -e
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=${OUT:-$root/build/walker}
+cd "$root"
+mkdir -p "$out"
+
+# build, with the monitor as a second top
+verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
+  --prefix Vbench -o bench --Mdir "$out" \
+  --output-groups 4 --output-split-cfuncs 1000 \
+  tests/long/ICGx1_ASAP7_75t_L.v tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v \
+  rtl/*.v model/mce_model.sv tb/mce_tb.sv tests/walker/mce_walk_monitor.sv
+
+# the bench's main process goes to the unoptimised files, as in tests/long/run.sh
+main_class=$(basename "$(ls -S "$out"/Vbench*.cpp | head -n 1)" .cpp)
+sed -i -E "/^  $main_class( \\\\)?\$/d" "$out/Vbench_classes.mk"
+echo "VM_CLASSES_SLOW += $main_class" >> "$out/Vbench_classes.mk"
+make -s -C "$out" -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1
+
+failed=0
+
+# run NAME CASES PLUSARGS...: the run must pass and meet every case named
+run() {
+  name=$1
+  cases=$2
+  shift 2
+  "$out/bench" "$@" +period_ns=1.25 > "$out/$name.log" 2>&1 || true
+  last=$(grep -v '^- ' "$out/$name.log" | grep -v '^walker cases' | tail -n 1)
+  counts=$(grep '^walker cases' "$out/$name.log" || true)
+  echo "$name: $counts"
+  if [ "$last" != "BENCH PASS" ]; then
+    echo "FAIL $name: the last line is not BENCH PASS"
+    failed=1
+  fi
+  for case in $cases; do
+    count=$(echo "$counts" | sed -n "s/.* $case \([0-9]*\).*/\1/p")
+    if [ -z "$count" ] || [ "$count" -eq 0 ]; then
+      echo "FAIL $name: no $case"
+      failed=1
+    fi
+  done
+}
+
+run walker "predecessor_cancels current_cancels tail_appends head_fills" +test=walker
+run wrap "pass_steps" +test=wrap +wraps=1
+
+if [ "$failed" -ne 0 ]; then
+  exit 1
+fi
+echo "PASS walker cases"
