@@ -177,7 +177,7 @@ Second review
        specification states that the order rate is not met in this case.
      - Measured and not met. The ``full`` run with ``+book_stream=100`` (seed 1) sends
        100 deep cancels alternating with 100 orders that rest on a full side and takes
-       1,610.9 cycles a request (``full_book_request_cycles``). No bench run of sign-off or
+       284.8 cycles a request (``full_book_request_cycles``). No bench run of sign-off or
        CI sets the option, and the miss stands in signoff/pending.
    * - S4
      - The midpoint feed has no ready. A price sent during a core reset is lost, and the

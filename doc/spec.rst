@@ -267,39 +267,81 @@ because its slot is freed and its successor read in the cycle in which the pick 
 Scrubber
 --------
 
-The scrubber in each bucket manager unlinks dead records in bank cycles that are otherwise
-idle. It walks a queue keeping the predecessor, writes the predecessor's next pointer past
-the dead record and marks the slot free, at about 4 cycles for each record walked. When the dead record is the
-tail, the tail pointer moves to the predecessor, and when the predecessor is the head, the
-cached next pointer is updated as well.
+The scrubber in each bucket manager unlinks dead records beside the operations, in the bank
+cycles that the refill, the successor read and the command engine leave free. While the
+dead count of its side is not 0, it walks the buckets of the side in turn, each from its
+head to its tail. It keeps the slot and the bank word of the predecessor in its own
+registers, so a live record costs one read. A dead record costs its read and a write of the
+predecessor's word with the next pointer past it. Reads follow the chain back to back,
+because the next pointer of the record read in one cycle addresses the read in the next,
+and each record is judged in the cycle after its read. When the predecessor is the head,
+the cached next pointer is rewritten instead, which takes no bank cycle. A dead record read
+while the write for the one before it waits joins that write, so one write skips both.
+
+A dead record is freed, and the dead count falls by one, in the cycle in which the write or
+the head cache skips it. The second record of a joined write is freed in a later cycle,
+because the free-slot map clears one slot a cycle. A dead tail is taken off by moving the
+tail pointer to the predecessor, with no bank cycle.
+
+The scrubber never delays an operation. It reserves the bank for the next cycle only when
+the command engine is about to be idle, and registers the address, the enable and, for a
+write, the word in the write overlay, so the bank inputs keep their structure. The refill
+read of Update and the successor read of a dead refill can still take a reserved cycle, and
+the scrubber then tries again.
+
+Its registers are exposed to the engine's writes and to every change of a head. The cases
+and their handling follow.
+
+.. list-table:: Scrubber hazards
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Handling
+   * - Engine write to the predecessor's slot (quantity 0 of a cancel, a stamp of the
+       renumbering pass, the next pointer of an old tail)
+     - The copy takes the written word, and a write word prepared in that cycle takes it
+       as well, so a cancel is never undone and no next pointer is lost
+   * - Cancel of the record just read
+     - The cancel's write follows the scrubber's read, so the record either is judged dead
+       or becomes the predecessor and its copy follows the write
+   * - Removal of a head of the walked bucket (fill, migration, head cancel, dead refill)
+     - The walk of that bucket starts again from its head, and an unlink not yet written is
+       dropped
+   * - Scrubber write or freed slot near a head change
+     - Writes and frees take only cycles in which no head of the side can be removed or
+       refilled and no pass step runs, so a refill never holds a stale word and the clear
+       port and the dead count take one change a cycle
+   * - Head's cached next pointer rewritten while a selection is loaded
+     - The leaf's copy of the next pointer takes the new pointer in the same cycle
+   * - Dead tail while an append of the bucket may start
+     - The tail moves only in a cycle in which the engine is idle, so an append starts
+       from the new tail, and otherwise the record waits for a later round
+   * - Dead record at a renumbering-pass cursor
+     - Kept linked until the pass has moved past it, and a cursor that reaches a record
+       waiting to be unlinked ends the walk of the bucket
+   * - Core reset
+     - The scrubber starts again at bucket 0 with no walk in progress
 
 Waiting for a slot
 ------------------
 
 An order is refused for a full book only when 1,024 records of its side are live. When its
-side has no free slot but fewer than 1,024 live records, the order is held at issue and the
-scrubber takes priority for the side's bank cycles until it has freed a slot. The orders
-and cancels behind it wait in the ingress queue. The wait changes no report, only the cycle
-in which the order starts.
+side has no free slot but fewer than 1,024 live records, the order is held at issue until
+a slot is freed. The orders and cancels behind it wait in the ingress queue. The wait
+changes no report, only the cycle in which the order starts.
 
 The wait always ends. Every slot is free, live or dead, so fewer than 1,024 live records
 and no free slot mean that at least one dead record is linked. While the order waits, no
-operation runs, so the book does not change and the scrubber reaches that record in a
-bounded number of bank cycles.
+operation runs, so the book does not change and the scrubber has every bank cycle of the
+side. The renumbering pass is granted its steps as well, so a dead record at a pass cursor
+is released after a bounded number of steps, and a dead tail is taken off because the
+engine is idle. The scrubber therefore frees a slot in a bounded number of cycles.
 
 Reclaim needs a walk from a queue's head, so a nearly full book with cancels deep in long
 queues frees slots slowly. An order stream that alternates deep cancels and new orders on
 such a side cannot be served at one operation every 4 cycles. This is a known limitation
 of the singly linked record.
-
-The scrubber also gets no bank cycles while operations keep arriving, because it runs only
-when the core is idle. A sustained stream of rests and deep cancels on one side therefore
-leaves every cancelled record linked until no slot is free, whatever the number of live
-records, and from then on each order that rests waits at issue as above. With about 450
-live buys and 4 cycles an operation the side runs out of slots after about 4,600 cycles.
-The three bank cycles that each pair leaves free would be enough only for a scrubber that
-runs beside the operations and walks a live record in one read (see `Throughput and
-latency`_), which this design does not have.
 
 Fill loop
 =========
@@ -369,13 +411,12 @@ Bank schedule
 
 Each side makes one bank access a cycle, on one of its four banks. The refill read of
 Update comes first, then the successor read after a dead refill, then the command engine,
-which serves appends (rests and migrations), cancels, the scrubber and the renumbering pass
-one command at a time. The scrubber and the pass run only between operations, so no
-operation sees half a step. They run when the core is idle, the scrubber first while an
-order waits for a slot, and a pass step is forced after every 16 stamps. The core counts as
-idle only while the fill unit is idle and no word waits in the issue register or the fill
-unit's incoming register. A scrub step whose grant is withdrawn in its check cycle (its
-second) and a pass step whose grant is withdrawn in its first cycle end there, before any
+which serves appends (rests and migrations), cancels and the renumbering pass one command
+at a time, and last the scrubber (see `Scrubber`_). The pass runs only between operations,
+so no operation sees half a step. It runs when the core is idle or an order waits for a
+slot, and a step is forced after every 16 stamps. The core counts as idle only while the
+fill unit is idle and no word waits in the issue register or the fill unit's incoming
+register. A pass step whose grant is withdrawn in its first cycle ends there, before any
 bank access or change to a queue. A step that has passed that point runs to its end.
 Bank address, enables and write data come from registers, because the banks take them
 on the falling edge.
@@ -428,9 +469,7 @@ appended reads it after its write.
 A head cancel reads the record behind the head in n+6, after the tail write in n+5, and its
 report is made in n+7 as well. The next rest of the side reaches the engine in n+10, after
 the cancel's write, so a rest never waits for a cancel in such a stream. Five of the eight
-bank cycles of a pair are used, and the three left (n+8 to n+10) fall while operations are
-waiting, so the scrubber, which needs an idle core, gets none of them (see `Waiting for a
-slot`_).
+bank cycles of a pair are used, and the scrubber takes the three left (n+8 to n+10).
 
 Free slots
 ----------
@@ -468,27 +507,27 @@ figures, together with the bench measurement of each. Their targets follow.
      - Acceptance to first report, uncontended
      - 12 at most
 
-The order rate is not met on a nearly full side while deep cancels wait to be reclaimed,
-nor under a sustained stream of rests and deep cancels on one side, which fills the side
-with cancelled records (see `Waiting for a slot`_). The testbench's reclaim stream (about
-450 live buys, 2,400 pairs) measures 4.0 cycles an operation until the side is full and
-about 7 afterwards.
+The order rate is not met on a nearly full side while deep cancels wait to be reclaimed
+(see `Waiting for a slot`_).
 
-A scrubber that kept up with such a stream would have to reclaim one record a pair in the
-three free bank cycles of the pair. With a walk from the head that reads each live record
-once and spends a read and a write on each cancelled one, a full round over ``L`` live and
-``D`` cancelled records takes ``L + 2D`` bank cycles, in which ``(L + 2D) / 3`` records are
-cancelled. The cancelled count then settles where ``D = L``, so 450 live records need 900
-slots, which fits the 1,024 of a side with little margin.
+A sustained stream of rests and deep cancels on one side adds one cancelled record every
+8 cycles and leaves the scrubber 3 bank cycles in that time. A round over ``L`` live and
+``D`` cancelled records costs at most ``L + 2D`` bank cycles, fewer when two cancelled
+records share a write, so it lasts ``(L + 2D) * 8 / 3`` cycles. A record is cancelled at a
+random point of the round and waits half a round on average, so ``D`` settles near
+``(L + 2D) / 6``, which is ``L / 4``. Even if every cancelled record waited a whole round,
+``D`` would settle at ``L``, and 450 live records would need 900 slots of the 1,024. The
+testbench's reclaim stream (about 450 live buys, 2,400 pairs) measures 4.0 cycles an
+operation throughout, with ``DEAD_BUY`` between 86 and 161 and at most 612 slots of the
+side in use.
 
 Cycles are counted here from the edge at which an order is accepted, cycle 1 being the one
 that follows it. With empty queues the order is in the issue register in cycle 2, starts
-in the fill unit in cycle 3, and its first report is transferred at edge 8. Only a
-background step of either side can delay the start (see `Bank schedule`_). No idle step
-is granted from cycle 2 on, so a pass step that begins in cycle 2 and a scrub step whose
-check cycle falls in cycle 2 or later end without a bank access. The steps that can still
-hold the start are a pass step that begins in cycle 1 or earlier and a scrub step that
-begins in cycle 0 or earlier. The table gives the longest hold of each.
+in the fill unit in cycle 3, and its first report is transferred at edge 8. Only a pass
+step of either side can delay the start (see `Bank schedule`_), because the scrubber
+takes no cycle from an operation. No idle step is granted from cycle 2 on, so a pass step
+that begins in cycle 2 ends without a bank access. The steps that can still hold the start
+are those that begin in cycle 1 or earlier. The table gives the longest hold.
 
 .. list-table:: Longest hold of the start by one background step
    :header-rows: 1
@@ -500,15 +539,9 @@ begins in cycle 0 or earlier. The table gives the longest hold of each.
    * - None
      - 0
      - 8
-   * - Scrub step (5 cycles)
-     - 2
-     - 10
    * - Pass step (5 cycles)
      - 3
      - 11
-   * - Scrub step that unlinks a pass cursor and reads its successor (7 cycles)
-     - 4
-     - 12
 
 A pass step forced after 16 stamps and an order that waits for a slot are contention and
 are not bounded by this table.
@@ -958,8 +991,8 @@ The Bhola-MCE requirements thread the free list through the next pointer of the 
 The engine keeps its free slots in an allocation map of 1,024 flops a side instead (see
 `Free slots`_). A threaded list needs a bank read for every allocation and a bank write for
 every freed slot. Each side has one bank access a cycle, which the refill read takes in
-every Update of the two-cycle fill loop while appends, cancels, the scrubber and the
-renumbering pass share the others, so the list accesses would stall fills. After a core
+every Update of the two-cycle fill loop while appends, cancels, the renumbering pass and the
+scrubber share the others, so the list accesses would stall fills. After a core
 reset the list would also have to be written through all 1,024 slots of a side before the
 first order, where the map clears in one cycle. The map and its search cost 7,035 cells
 and 858.1 um2 a side, 14,070 cells and 1,716.2 um2 in all, about 15% of the synthesized
