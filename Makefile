@@ -172,12 +172,16 @@ orfs-%:
 	$(ORFS) $*
 
 # own simulations outside the bench
-.PHONY: fourstate long scan-sim scan-sim-fault
+.PHONY: fourstate long walker scan-sim scan-sim-fault
 fourstate:
 	sh tests/fourstate/run.sh
 
 long:
 	sh tests/long/run.sh
+
+# the scrubber's hazard cases met by the walker and wrap runs
+walker:
+	sh tests/walker/run.sh
 
 # scan shift through every chain of the final netlist (a .odb is accepted)
 SCAN_NETLIST ?= $(RECOVER_RESULTS)/6_final.v

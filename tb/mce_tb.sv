@@ -1850,8 +1850,8 @@ module mce_tb;
 
   // One bucket of class 1 holds a head, a buy behind it, a run of cancelled buys, two buys and a
   // cancelled tail. The run is long enough that the walker is still in it when its cancels are
-  // done. After a delay, one more operation arrives: a cancel of the first buy after the run
-  // (the record that the walker reads when the run ends) or a buy that rests at the tail, with
+  // done. After a delay, more operations arrive: a cancel of the first buy after the run (the
+  // record that the walker reads when the run ends) or eight buys that rest at the tail, with
   // the delay stepping one cycle at a time through the end of the walk, and a cancel of the buy
   // behind the head (the walker's predecessor in the run) or a sell that fills the head, with
   // coarser steps. Every buy then leaves by a sell of exactly its quantity, in queue order, so
@@ -1875,7 +1875,7 @@ module mce_tb;
       case (kind)
         0: send_cancel(BUY, ids[1], 11'(handle_of(BUY, ids[1])));
         1: send_cancel(BUY, ids[run + 2], 11'(handle_of(BUY, ids[run + 2])));
-        2: void'(send_order(BUY, 2 * (run + 5) + 3, 1));
+        2: for (int k = 0; k < 8; k++) void'(send_order(BUY, 2 * (run + 5 + k) + 3, 1));
         default: void'(send_order(SELL, 3, 0));
       endcase
       wait_quiet();

@@ -13,6 +13,9 @@ module mce_walk_monitor;
   longint cursor_keeps = 0;
   longint pass_writes = 0;
   longint joined = 0;
+  longint head_cuts = 0;
+  longint head_cut_selects = 0;
+  longint lost_grants = 0;
 
   always @(posedge mce_tb.clk) begin
     if (mce_tb.rst_n && !mce_tb.dut.u_buy_book.walk_begin && mce_tb.dut.u_buy_book.dead_count != 0) begin
@@ -51,15 +54,24 @@ module mce_walk_monitor;
       if (mce_tb.dut.u_buy_book.walk_snoop && mce_tb.dut.u_buy_book.state == 4'd10)
         pass_writes++;
 
+      // head's next pointer rewritten, also while a selection loads the leaf copies
+      if (mce_tb.dut.u_buy_book.walk_cut_head)
+        head_cuts++;
+      if (mce_tb.dut.u_buy_book.walk_cut_head && mce_tb.dut.u_buy_book.select_load)
+        head_cut_selects++;
+
+      // two cancelled records skipped by one write, and reserved cycles taken by a refill
       if (mce_tb.dut.u_buy_book.walk_merge)
         joined++;
+      if (mce_tb.dut.u_buy_book.walk_go && !mce_tb.dut.u_buy_book.engine_granted)
+        lost_grants++;
     end
   end
 
   final begin
-    $display("walker cases: predecessor_cancels %0d current_cancels %0d tail_appends %0d tail_cuts %0d head_fills %0d pass_steps %0d cursor_keeps %0d pass_writes %0d joined %0d",
+    $display("walker cases: predecessor_cancels %0d current_cancels %0d tail_appends %0d tail_cuts %0d head_fills %0d pass_steps %0d cursor_keeps %0d pass_writes %0d joined %0d head_cuts %0d head_cut_selects %0d lost_grants %0d",
              predecessor_cancels, current_cancels, tail_appends, tail_cuts, head_fills, pass_steps, cursor_keeps,
-             pass_writes, joined);
+             pass_writes, joined, head_cuts, head_cut_selects, lost_grants);
   end
 
 endmodule
