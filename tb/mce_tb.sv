@@ -83,6 +83,8 @@ module mce_tb;
 
   longint cycle;
   longint watchdog_cycles;
+  bit test_started = 0;
+  bit test_ended = 0;
   longint idle_cycles;
   bit checking;
   bit failed;
@@ -2524,42 +2526,10 @@ module mce_tb;
     bring_up(32'h0001_0000);
     read_param();
 
-    case (test_name)
-      "basic": test_basic();
-      "sweep": test_sweep();
-      "migrate": test_migrate();
-      "cancel": test_cancel();
-      "full": test_full();
-      "wrap": test_wrap();
-      "backpressure": test_backpressure();
-      "reset": begin
-        test_reset();
-        test_reset_ready();
-        test_reset_read();
-      end
-      "reset_ready": test_reset_ready();
-      "reset_read": test_reset_read();
-      "config": begin
-        test_config();
-        test_status_busy();
-      end
-      "status_busy": test_status_busy();
-      "throughput": test_throughput();
-      "workload": test_workload();
-      "random": test_random();
-      "order_mix": begin
-        real worst;
-        test_order_mix(worst);
-        print_target("order_cycles", worst, 4);
-      end
-      "walker": test_walker();
-      "reclaim": begin
-        real worst;
-        test_reclaim(worst);
-        print_target("order_cycles", worst, 4);
-      end
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // each test runs in an initial block of its own below, because one process that
+    // holds every test becomes one C++ function that the compiler takes hours over
+    test_started = 1;
+    wait (test_ended);
 
     wait_quiet();
     $display("%s: %0d operations, %0d reports, %0d fills, %0d migrations, %0d rests, %0d cancels, %0d not found, %0d rejects, %0d cycles",
@@ -2567,6 +2537,166 @@ module mce_tb;
              model.not_found, model.rejects, cycle);
     if (!failed) $display("BENCH PASS");
     $finish;
+  end
+
+  // tests
+  initial begin
+    wait (test_started);
+    if (test_name == "basic") begin
+      test_basic();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "sweep") begin
+      test_sweep();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "migrate") begin
+      test_migrate();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "cancel") begin
+      test_cancel();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "full") begin
+      test_full();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "wrap") begin
+      test_wrap();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset") begin
+      test_reset();
+      test_reset_ready();
+      test_reset_read();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_ready") begin
+      test_reset_ready();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_read") begin
+      test_reset_read();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "config") begin
+      test_config();
+      test_status_busy();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "status_busy") begin
+      test_status_busy();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "throughput") begin
+      test_throughput();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "workload") begin
+      test_workload();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "random") begin
+      test_random();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "order_mix") begin
+      real worst;
+      test_order_mix(worst);
+      print_target("order_cycles", worst, 4);
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "walker") begin
+      test_walker();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reclaim") begin
+      real worst;
+      test_reclaim(worst);
+      print_target("order_cycles", worst, 4);
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (!(test_name inside {"basic", "sweep", "migrate", "cancel", "full", "wrap", "backpressure", "reset", "reset_ready", "reset_read", "config", "status_busy", "throughput", "workload", "random", "order_mix", "walker", "reclaim"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      test_ended = 1;
+    end
   end
 
 endmodule

@@ -15,12 +15,6 @@ verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -W
   tests/long/ICGx1_ASAP7_75t_L.v tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v \
   rtl/*.v model/mce_model.sv tb/mce_tb.sv
 
-# The largest file holds the bench's main process, on which gcc spends over half an hour
-# at -O1, so it moves to the files built without optimisation. It is bench code and costs
-# little speed.
-main_class=$(basename "$(ls -S "$out"/Vbench*.cpp | head -n 1)" .cpp)
-sed -i -E "/^  $main_class( \\\\)?\$/d" "$out/Vbench_classes.mk"
-echo "VM_CLASSES_SLOW += $main_class" >> "$out/Vbench_classes.mk"
 make -s -C "$out" -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1
 
 # run

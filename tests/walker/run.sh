@@ -15,10 +15,6 @@ verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -W
   tests/long/ICGx1_ASAP7_75t_L.v tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v \
   rtl/*.v model/mce_model.sv tb/mce_tb.sv tests/walker/mce_walk_monitor.sv
 
-# the bench's main process goes to the unoptimised files, as in tests/long/run.sh
-main_class=$(basename "$(ls -S "$out"/Vbench*.cpp | head -n 1)" .cpp)
-sed -i -E "/^  $main_class( \\\\)?\$/d" "$out/Vbench_classes.mk"
-echo "VM_CLASSES_SLOW += $main_class" >> "$out/Vbench_classes.mk"
 make -s -C "$out" -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1
 
 failed=0
