@@ -297,8 +297,14 @@ by a reading of its constraints and recipe. Each mend has a test that failed on 
        reclaimed until no slot is free, and then every order that must rest waits at
        issue (7.5 cycles an operation).
      - Serious
-     - See the specification's Scrubber section.
-     - ``throughput`` (reclaim stream)
+     - The scrubber walks beside the operations in the free bank cycles, reserved a cycle
+       ahead. It keeps the predecessor's word in a register that takes every engine write
+       to that slot, reads the chain back to back, joins a second unlink into a waiting
+       predecessor write, and restarts on any head removal in the walked bucket
+       (specification, Scrubber).
+     - ``throughput`` (reclaim stream, 4.000 cycles an operation early and late, DEAD_BUY
+       at most 161), ``cancel`` and ``walker`` (the walker's hazards, counted by ``make
+       walker``)
    * - R3
      - An order reaches an idle engine in the cycle in which a scrub or renumbering-pass
        step begins, and its start waits for the whole step, so its first report comes 13

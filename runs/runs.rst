@@ -219,6 +219,26 @@ before routing have no overflow or DRC count yet.
      - n/a
      - 12,854
      - 51.1%
+   * - route-13
+     - 24c0a66 (the mends but the walker, trial)
+     - global routing
+     - -105.5 (20 ps margin, after the stage's repair)
+     - n/a
+     - n/a
+     - not recorded
+     - n/a
+     - 12,466 (placement)
+     - 50.1% (placement)
+   * - route-14
+     - flow inputs of 8e03f02 (every mend, trial)
+     - global routing, stopped in its repair
+     - -132.0 (20 ps margin, when stopped)
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 12,875 (placement)
+     - 51.1% (placement)
 
 The records are place-1.rst (trial placement), place-2.rst (place-2 and place-3, the
 fill loop and the bank inputs), place-4.rst (BANDS = 3), place-5.rst (bank inputs from registers, repair after
@@ -231,7 +251,7 @@ whole ``make signoff``) and route-8.rst (data slew and hold repaired on the spli
 every design item met), release-1.0.rst holds route-10 (release 1.0, the repeat of
 route-8 from a clean checkout) and route-9 (a repeat stopped unfinished), recover-1.rst the
 first trial of the leakage recovery on route-10's ECO database (34.5%, not judged), and
-release-1.1.rst route-11 (release 1.1, the recovery on route-10's ECO database) and route-12 (the clean build of the release commit, which ended at global routing when its machine was replaced). place-1 and place-4 ran in
+release-1.1.rst route-11 (release 1.1, the recovery on route-10's ECO database) and route-12 (the clean build of the release commit, which ended at global routing when its machine was replaced), and route-13.rst the trial layouts route-13 and route-14 of the mended RTL. place-1 and place-4 ran in
 build/flow, place-2 in build/core2/flow and place-3 in build/core3/flow, each with
 ``make place`` and the same flow settings. route-1 ran in the variant ``base``, place-5
 and route-2 in the variant ``b`` of build/flow, and route-3 in ``base`` with its ECO in
