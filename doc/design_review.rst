@@ -320,7 +320,8 @@ by a reading of its constraints and recipe. Each mend has a test that failed on 
      - Minor
      - Bit 1 is the OR of the ingress port register, queue and head register, the fill
        unit's incoming register and its state. No background signal enters it.
-     - ``config`` (``status_busy``)
+     - ``config`` (``status_busy``, reads with operations waiting and a read during a
+       200-fill sweep with nothing waiting)
    * - R5
      - ``rst_n`` falls 300 ps after a rising edge with a word offered. ``ord_ready`` is
        still 1 at the next edge, so the word is transferred while the core is in reset
@@ -351,3 +352,42 @@ by a reading of its constraints and recipe. Each mend has a test that failed on 
      - Minor
      - The four-state simulation is the recipe's first step.
      - ``make signoff``
+
+Review of the changes after release 1.1
+=======================================
+
+The changed plan (the cancel overlap, the scrubber beside the operations, the idle grant,
+STATUS, ``ord_ready`` in reset and the 16-cycle reset) was reviewed after the mends above,
+with cases worked cycle by cycle against the specification and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 29 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - In the reclaim stream a cancelled record read in the second of the scrubber's
+       three free cycles is judged in the third, where its write cannot be reserved, so
+       the read of its successor is made again in the next window. A cancelled record
+       costs up to 3 bank cycles, and the stated round of ``L + 2D`` and its whole-round
+       bound of ``D`` at ``L`` do not hold (shown in a traced run of the reclaim stream, 6
+       bank cycles for 2 cancelled and 1 live record).
+     - Minor
+     - The specification gives ``L + 3D``, the average of ``D`` near ``L / 3`` and no
+       proven bound for the whole round. Keeping the successor's word until the write is
+       done is not made.
+     - ``throughput`` (reclaim stream, ``DEAD_BUY`` at most 161). A stream that shows the
+       worst case is not written.
+   * - V2
+     - ``rst_n`` falls 100 ps before a rising edge. The gate drops ``ord_ready`` after
+       its path delay, which with the gateway's 812 ps misses that edge, so the gateway
+       transfers a word at an edge at which ``rst_n`` is low.
+     - Minor
+     - The integration notes give the condition under which the rule holds (``rst_n``
+       asserted as if from a ``clk`` register, which the constraints time) and what
+       happens to a word transferred at an earlier edge.
+     - Reasoning only. The bench runs without delays and cannot show it.

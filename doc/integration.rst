@@ -52,8 +52,12 @@ register port reset leaves the thresholds, the edges and the book as they are.
 
 No port accepts a transfer while the logic behind it is in reset. ``ord_ready`` is 0 at
 every ``clk`` edge at which ``rst_n`` is low, and after the reset until the core has
-initialized and taken a midpoint price. A register request made during a core reset waits
-without an acknowledge and is carried out when the core leaves reset.
+initialized and taken a midpoint price. The constraints time every path from ``rst_n`` as
+if a ``clk`` register launched it, so this holds when the chip asserts ``rst_n`` that way.
+A reset that falls less than the path from ``rst_n`` to ``ord_ready`` plus the gateway's
+812 ps before an edge can still show ``ord_ready`` at 1 there, and a word transferred at
+that edge is discarded with the queued operations. A register request made during a core
+reset waits without an acknowledge and is carried out when the core leaves reset.
 
 In ``test_mode`` the reset synchronizers are bypassed and the tester drives the resets
 directly.

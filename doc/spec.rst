@@ -512,11 +512,14 @@ The order rate is not met on a nearly full side while deep cancels wait to be re
 
 A sustained stream of rests and deep cancels on one side adds one cancelled record every
 8 cycles and leaves the scrubber 3 bank cycles in that time. A round over ``L`` live and
-``D`` cancelled records costs at most ``L + 2D`` bank cycles, fewer when two cancelled
-records share a write, so it lasts ``(L + 2D) * 8 / 3`` cycles. A record is cancelled at a
-random point of the round and waits half a round on average, so ``D`` settles near
-``(L + 2D) / 6``, which is ``L / 4``. Even if every cancelled record waited a whole round,
-``D`` would settle at ``L``, and 450 live records would need 900 slots of the 1,024. The
+``D`` cancelled records costs at most ``L + 3D`` bank cycles. A cancelled record costs its
+read and the predecessor's write, and the read of its successor is made again when it
+falls while that write still waits. Two cancelled records that share a write cost less.
+The round lasts ``(L + 3D) * 8 / 3`` cycles. A record is cancelled at a random point of
+the round and waits half a round on average, so ``D`` settles near ``(L + 3D) / 6``, which
+is ``L / 3`` (150 at 450 live records). This holds on average only. If every cancelled
+record waited a whole round, ``D = (L + 3D) / 3`` would have no solution, so the stream
+has no proven bound short of every slot. The
 testbench's reclaim stream (about 450 live buys, 2,400 pairs) measures 4.0 cycles an
 operation throughout, with ``DEAD_BUY`` between 86 and 161 and at most 612 slots of the
 side in use.

@@ -2360,6 +2360,26 @@ module mce_tb;
     end while (value != 0);
     $display("STATUS read %0d times while cancelled records were reclaimed", scrub_reads);
     for (int c = 0; c < 8; c++) set_threshold(c, 0);
+
+    // a long sweep keeps the fill unit busy while nothing waits in the ingress
+    cancel_all(BUY);
+    cancel_all(SELL);
+    wait_scrubbed();
+    for (int i = 0; i < 200; i++) void'(send_order(SELL, 2, 0));
+    wait_quiet();
+    accepted_before = accepted_count;
+    void'(send_order(BUY, 401, 0));
+    while (accepted_count == accepted_before) @(posedge clk);
+    clocks(8);
+    cfg_get(ADDR_STATUS, value);
+    request_cycle = cycle;
+    wait_quiet();
+    if (last_report_cycle < request_cycle + 40)
+      fail($sformatf("the sweep's last report came at cycle %0d, too soon after the STATUS read at %0d to show an operation in progress",
+                     last_report_cycle, request_cycle));
+    if (value != 16'h0003)
+      fail($sformatf("STATUS reads 0x%04h at cycle %0d during a sweep whose last report came at cycle %0d", value, request_cycle, last_report_cycle));
+    $display("STATUS read 0x%04h during a sweep, acknowledged at cycle %0d, last report at cycle %0d", value, request_cycle, last_report_cycle);
   endtask
 
   // an order offered as rst_n falls is taken only after the core has left reset
