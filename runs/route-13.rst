@@ -56,7 +56,7 @@ Findings
    * - Setup at global route, 20 ps margin (ps)
      - -2.2 after repair
      - -135.8 before repair, -105.5 after
-     - -234.4 before repair, -132.0 when stopped
+     - -234.4 before repair, -131.7 when stopped at iteration 3,100
 
 Three kinds of path fail, and all three break rules that the specification states for the
 half-cycle bank paths and the pick:

@@ -232,7 +232,7 @@ before routing have no overflow or DRC count yet.
    * - route-14
      - flow inputs of 8e03f02 (every mend, trial)
      - global routing, stopped in its repair
-     - -132.0 (20 ps margin, when stopped)
+     - -131.7 (20 ps margin, when stopped)
      - n/a
      - n/a
      - 0
