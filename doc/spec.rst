@@ -272,9 +272,9 @@ cycles that the refill, the successor read and the command engine leave free. Wh
 dead count of its side is not 0, it walks the buckets of the side in turn, each from its
 head to its tail. It keeps the slot and the bank word of the predecessor in its own
 registers, so a live record costs one read. A dead record costs its read and a write of the
-predecessor's word with the next pointer past it. Reads follow the chain back to back,
-because the next pointer of the record read in one cycle addresses the read in the next,
-and each record is judged in the cycle after its read. When the predecessor is the head,
+predecessor's word with the next pointer past it. Reads follow the chain back to back.
+The record read in one cycle lands in the record register, and its next pointer addresses
+the read in the next cycle from there, while the record is judged. When the predecessor is the head,
 the cached next pointer is rewritten instead, which takes no bank cycle. A dead record read
 while the write for the one before it waits joins that write, so one write skips both.
 
@@ -284,10 +284,10 @@ because the free-slot map clears one slot a cycle. A dead tail is taken off by m
 tail pointer to the predecessor, with no bank cycle.
 
 The scrubber never delays an operation. It reserves the bank for the next cycle only when
-the command engine is about to be idle, and registers the address, the enable and, for a
-write, the word in the write overlay, so the bank inputs keep their structure. The refill
-read of Update and the successor read of a dead refill can still take a reserved cycle, and
-the scrubber then tries again.
+the command engine is about to be idle. The reservation is loaded into the engine's request
+registers (see `Banks and the refill register`_), and the word of a write into the write
+overlay. The refill read of Update and the successor read of a dead refill can still take a
+reserved cycle, and the scrubber then tries again.
 
 Its registers are exposed to the engine's writes and to every change of a head. The cases
 and their handling follow.
@@ -386,12 +386,44 @@ When an order is appended behind a bucket that holds one record, the next pointe
 the head cache is updated together with the old tail's bank word, so that the refill finds
 the new order.
 
-Every bank input comes from registers through at most an OR or an AND-OR. Each leaf keeps
-the address and the one-hot bank of its head's next record, loaded together with the
-selection, so the refill address and bank enable are the OR of the selected leaf's copies.
-The write word is the record register ANDed with a registered field mask and ORed with a
-registered overlay, so bank read data never reaches a write register. A cancel of a deep
-record compares the order ID in one cycle and writes the bank in the next.
+Every bank input comes from registers through at most an OR or an AND-OR, and the bank
+read data reaches only the input of the refill register and of the record register. Each
+leaf keeps the address and the one-hot bank of its head's next record, loaded together with
+the selection, so the refill address and bank enable are the OR of the selected leaf's
+copies. The write word is the record register ANDed with a registered field mask and ORed
+with a registered overlay, so bank read data never reaches a write register. A cancel of a
+deep record compares the order ID in one cycle and writes the bank in the next.
+
+The access of the command engine and the scrubber is decoded a cycle ahead, from the
+engine's next state and the next values of the pointers it uses, and held in request
+registers of the side.
+
+.. list-table:: Request registers of a side
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Register
+     - Meaning
+   * - ``port_access``
+     - The engine or the scrubber accesses the bank in this cycle
+   * - ``port_write``
+     - The access is a write
+   * - ``port_bank``
+     - One-hot bank of the access, 0 when the address comes from a next pointer
+   * - ``port_address``
+     - Address within the bank, 0 when the address comes from a next pointer
+   * - ``port_next``
+     - A head cancel reads the record behind the head, at the selected leaf's next pointer
+   * - ``port_chain``
+     - A scrubber read follows the next pointer in the record register
+
+The bank enable of a side is the OR of the selected leaf's copy (under Update's registered
+valid or ``port_next``), ``port_bank``, and the decoded bank of the record register's next
+pointer (under ``port_chain``). The last two lose to the refill read of Update through its
+registered valid. The successor read of a dead refill is decided last, from the quantity
+test of the refill register, and selects the refill register's next pointer over all of
+them. An access that loses its cycle is decoded again from the unchanged state, so the
+engine retries it in the next cycle.
 
 Migration
 ---------
@@ -418,8 +450,9 @@ slot, and a step is forced after every 16 stamps. The core counts as idle only w
 fill unit is idle and no word waits in the issue register or the fill unit's incoming
 register. A pass step whose grant is withdrawn in its first cycle ends there, before any
 bank access or change to a queue. A step that has passed that point runs to its end.
-Bank address, enables and write data come from registers, because the banks take them
-on the falling edge.
+The engine's and the scrubber's accesses are decided in the cycle before they reach the
+bank, so the bank takes address, enables and write data from registers on the falling
+edge.
 
 One command may overlap another. A cancel can be taken while an append of its side reads
 its old tail, so that a rest and a cancel of the same side take 8 cycles together. A deep

@@ -197,6 +197,7 @@ module mce_bucket_manager #(
   reg  [9:0]             walk_predecessor;
   reg  [53:0]            walk_word;
   reg  [9:0]             walk_next;
+  reg                    walk_chain;
   reg                    walk_more;
   reg                    walk_loaded;
   reg  [9:0]             walk_loaded_slot;
@@ -272,28 +273,32 @@ module mce_bucket_manager #(
   wire        tail_hold = (state == APPEND_WRITE_TAIL) & cancel_deep_queued;
   wire        evaluate_done = (state == CANCEL_EVALUATE) & (~tail_pending | engine_granted);
   wire        tail_cancelled = tail_pending & (engine_slot == append_tail);
-  reg         engine_access;
-  reg         engine_write;
-  reg         engine_refill;
-  reg  [9:0]  engine_address;
 
-  // the cancel of a head reads the record behind it
-  wire        engine_next_read = (state == CANCEL_CHECK) & cancel_head_hit;
-  wire        next_read = update_read | engine_next_read;
+  // engine and walker request, decoded a cycle ahead
+  reg         port_access;
+  reg         port_write;
+  reg         port_next;
+  reg         port_chain;
+  reg  [3:0]  port_bank;
+  reg  [7:0]  port_address;
 
-  // the resolve read is decided last, as it waits for the quantity test of the refill
-  // register, and the other sources are merged ahead of it
+  // The refill read of Update and a head cancel read the next pointer of the selected leaf,
+  // and a chained walker read the next pointer in the record register. The successor read
+  // of a dead refill is decided last, as it waits for the quantity test of the refill register.
+  wire        next_read = update_read | port_next;
+  wire        chain_read = port_chain & ~update_read;
   wire        resolve_access = ~update_read & resolve_read;
-  wire [9:0]  base_slot = next_read ? select_next : engine_address;
-  wire [3:0]  engine_bank = (4'd1 << engine_address[9:8]) & {4{engine_access & ~next_read}};
-  wire [3:0]  base_bank = (select_next_bank & {4{next_read}}) | engine_bank;
+  wire [3:0]  chain_bank = (4'd1 << engine_record[9:8]) & {4{chain_read}};
+  wire [3:0]  base_bank = (select_next_bank & {4{next_read}}) | (port_bank & {4{~update_read}}) | chain_bank;
+  wire [7:0]  base_address = (select_next_address & {8{next_read}}) | (port_address & {8{~update_read}}) | (engine_record[7:0] & {8{chain_read}});
   wire [3:0]  refill_bank = 4'd1 << refill_next[9:8];
 
-  wire        access_write = engine_granted & engine_write;
-  wire [9:0]  access_slot = resolve_access ? refill_next : base_slot;
+  wire        access_write = engine_granted & port_write;
   wire [3:0]  access_bank = resolve_access ? refill_bank : base_bank;
-  wire        engine_done = engine_access & engine_granted;
-  wire        engine_load = engine_done & ~engine_write;
+  wire [7:0]  access_address = resolve_access ? refill_next[7:0] : base_address;
+  wire [9:0]  access_slot = {access_bank[3] | access_bank[2], access_bank[3] | access_bank[1], access_address};
+  wire        engine_done = port_access & engine_granted;
+  wire        engine_load = engine_done & ~port_write;
   wire [63:0] read_data;
   wire [255:0] bank_read_data;
 
@@ -303,7 +308,7 @@ module mce_bucket_manager #(
         .clk   (clk),
         .ce    (access_bank[b]),
         .we    (access_write),
-        .addr  (access_slot[7:0]),
+        .addr  (access_address),
         .wdata (write_data),
         .rdata (bank_read_data[64*b +: 64])
       );
@@ -315,6 +320,7 @@ module mce_bucket_manager #(
   // head removal by a fill, a migration or a cancel; a migrating head keeps its slot
   wire                  cancel_head_match = (select_id == engine_id);
   wire                  cancel_remove = (state == CANCEL_CHECK) & cancel_head_hit & cancel_head_match & engine_granted;
+  wire                  engine_refill = (state == CANCEL_CHECK) & cancel_head_hit & cancel_head_match;
   wire                  removal = ((update_valid | residual_valid) & update_remove) | cancel_remove;
   wire [INDEX_BITS-1:0] removal_bucket = select_index;
   wire [9:0]            removal_slot = select_slot;
@@ -377,72 +383,6 @@ module mce_bucket_manager #(
   // engine port requests
   wire [15:0] new_stamp = {stamp_phase, stamp_count};
   wire        cancel_match = cancel_allocated & (engine_record[63:45] == engine_id) & (engine_record[44:29] != 16'd0);
-
-  always @(*) begin
-    engine_access = 1'b0;
-    engine_write = 1'b0;
-    engine_refill = 1'b0;
-    engine_address = 10'd0;
-    case (state)
-      APPEND_START: begin
-        engine_access = 1'b1;
-        engine_write = 1'b1;
-        engine_address = engine_slot;
-      end
-      APPEND_WRITE: begin
-        engine_access = 1'b1;
-        engine_write = 1'b1;
-        engine_address = engine_slot;
-      end
-      APPEND_READ_TAIL: begin
-        engine_access = 1'b1;
-        engine_address = append_tail;
-      end
-      // a deep cancel taken during the append reads its record ahead of the tail write
-      APPEND_WRITE_TAIL: begin
-        engine_access = 1'b1;
-        engine_write = ~cancel_deep_queued;
-        engine_address = cancel_deep_queued ? engine_slot : append_tail;
-      end
-      CANCEL_CHECK: begin
-        engine_access = 1'b1;
-        engine_refill = cancel_head_hit & cancel_head_match;
-        engine_address = engine_slot;
-      end
-      CANCEL_EVALUATE: begin
-        engine_access = tail_pending;
-        engine_write = 1'b1;
-        engine_address = append_tail;
-      end
-      // the record of a deep cancel is written a cycle after its check, because the
-      // 19-bit ID compare does not fit in the half cycle before the bank edge
-      CANCEL_WRITE: begin
-        engine_access = 1'b1;
-        engine_write = 1'b1;
-        engine_address = engine_slot;
-      end
-      PASS_READ: begin
-        engine_access = 1'b1;
-        engine_address = pass_slot;
-      end
-      PASS_WRITE: begin
-        engine_access = 1'b1;
-        engine_write = 1'b1;
-        engine_address = pass_slot;
-      end
-      PASS_ADVANCE: begin
-        engine_access = ~pass_at_tail;
-        engine_address = pass_next;
-      end
-      // the walker takes the bank only in cycles that it has reserved a cycle ahead while
-      // the engine was seen to go idle
-      default: begin
-        engine_access = walk_go;
-        engine_write = walk_write;
-        engine_address = walk_write ? walk_predecessor : walk_next;
-      end
-    endcase
-  end
 
   // the record register is clock gated, so that the read data meets no enable mux
   wire record_clk;
@@ -558,9 +498,10 @@ module mce_bucket_manager #(
     end
   endgenerate
 
+  wire cancel_head_hit_new = cancel_lookup ? |cancel_hit : cancel_head_hit;
+
   always @(posedge clk) begin
-    if (cancel_lookup)
-      cancel_head_hit <= |cancel_hit;
+    cancel_head_hit <= cancel_head_hit_new;
     cancel_allocated <= allocated[engine_slot];
   end
 
@@ -624,7 +565,7 @@ module mce_bucket_manager #(
         end
       end
       CANCEL_CHECK: begin
-        if (engine_access & ~engine_granted)
+        if (~engine_granted)
           state_next = CANCEL_CHECK;
         else if (cancel_head_hit)
           state_next = IDLE;
@@ -703,19 +644,16 @@ module mce_bucket_manager #(
   // A cancel taken while an append reads its old tail waits in cancel_queued. A head cancel
   // runs after the tail write, so that a refill never reads the old tail before it. A deep
   // cancel reads its record first and the tail write follows in its evaluate cycle.
+  wire cancel_queued_new = (command_valid & command_cancel & (state != IDLE)) | (cancel_queued & ~((state == APPEND_WRITE_TAIL) & engine_granted));
+  wire tail_pending_new = (tail_hold & engine_granted) | (tail_pending & ~((state == CANCEL_EVALUATE) & engine_granted));
+
   always @(posedge clk) begin
     if (!reset_n) begin
       cancel_queued <= 1'b0;
       tail_pending <= 1'b0;
     end else begin
-      if (command_valid & command_cancel & (state != IDLE))
-        cancel_queued <= 1'b1;
-      else if ((state == APPEND_WRITE_TAIL) & engine_granted)
-        cancel_queued <= 1'b0;
-      if (tail_hold & engine_granted)
-        tail_pending <= 1'b1;
-      else if ((state == CANCEL_EVALUATE) & engine_granted)
-        tail_pending <= 1'b0;
+      cancel_queued <= cancel_queued_new;
+      tail_pending <= tail_pending_new;
     end
   end
 
@@ -804,12 +742,13 @@ module mce_bucket_manager #(
   wire       walk_free = walk_free_first | walk_release_done;
   wire [9:0] walk_free_slot = walk_write_done ? walk_unlink_slot : (walk_release_done ? walk_release_slot : walk_loaded_slot);
 
-  // next record to read
+  // next record to read; after a read its next pointer is taken from the record register
+  wire [9:0] walk_next_now = walk_chain ? engine_record[9:0] : walk_next;
   reg  [9:0] walk_next_new;
   reg        walk_more_new;
 
   always @(*) begin
-    walk_next_new = walk_next;
+    walk_next_new = walk_next_now;
     walk_more_new = walk_more;
     if (walk_enter) begin
       walk_next_new = walk_first;
@@ -821,10 +760,11 @@ module mce_bucket_manager #(
       walk_next_new = walk_loaded_slot;
       walk_more_new = 1'b1;
     end else if (walk_read_done) begin
-      walk_next_new = read_data[9:0];
-      walk_more_new = (walk_next != walk_tail);
+      walk_more_new = (walk_next_now != walk_tail);
     end
   end
+
+  wire walk_chain_new = walk_read_done & ~walk_enter & ~walk_retry & ~walk_rewind;
 
   // Next cycle's bank cycle, reserved only when the engine goes idle. The refill and the
   // successor read can still take it, and the walker then tries again. A write also needs a
@@ -852,6 +792,7 @@ module mce_bucket_manager #(
       walk_release <= 1'b0;
       walk_go <= 1'b0;
       walk_write <= 1'b0;
+      walk_chain <= 1'b0;
     end else begin
       if (walk_advance) begin
         walk_bucket <= (walk_bucket == LAST_BUCKET) ? {INDEX_BITS{1'b0}} : walk_bucket + 1'b1;
@@ -877,6 +818,7 @@ module mce_bucket_manager #(
         walk_release <= 1'b0;
       walk_go <= walk_go_write | walk_go_read;
       walk_write <= walk_go_write;
+      walk_chain <= walk_chain_new;
     end
   end
 
@@ -892,14 +834,25 @@ module mce_bucket_manager #(
   );
 
   always @(posedge walk_position_clk) begin
-    walk_next <= walk_next_new;
     walk_more <= walk_more_new;
-    walk_loaded_slot <= walk_next;
+    walk_loaded_slot <= walk_next_now;
     if (walk_enter)
       walk_predecessor <= walk_head_slot;
     else if (walk_keep)
       walk_predecessor <= walk_loaded_slot;
   end
+
+  wire walk_next_clk;
+
+  mce_clock_gate u_walk_next_gate (
+    .clk         (clk),
+    .enable      (walk_position_load | walk_chain),
+    .test_enable (scan_en),
+    .gated_clk   (walk_next_clk)
+  );
+
+  always @(posedge walk_next_clk)
+    walk_next <= walk_next_new;
 
   // predecessor word
   wire walk_word_load = walk_keep | walk_snoop;
@@ -929,6 +882,102 @@ module mce_bucket_manager #(
       walk_extra_slot <= walk_loaded_slot;
     if (walk_write_done)
       walk_release_slot <= walk_extra_slot;
+  end
+
+  // next cycle's engine or walker access, from the next state and the next values of the
+  // registers that the access depends on
+  wire [9:0] engine_slot_new = command_valid ? command_slot : engine_slot;
+  wire [9:0] append_tail_new = append_start ? append_tail_now : append_tail;
+  wire       cancel_deep_queued_new = cancel_queued_new & ~cancel_head_hit_new;
+  wire [9:0] pass_slot_new = (state == PASS_BEGIN) ? select_cursor_slot : pass_slot;
+  wire [9:0] pass_next_new = (state == PASS_WRITE) ? engine_record[9:0] : ((state == PASS_HEAD) ? select_next : pass_next);
+  wire       pass_at_tail_new = (pass_slot == select_tail);
+  wire [9:0] walk_predecessor_new = walk_enter ? walk_head_slot : (walk_keep ? walk_loaded_slot : walk_predecessor);
+  reg        port_access_new;
+  reg        port_write_new;
+  reg        port_next_new;
+  reg        port_chain_new;
+  reg  [9:0] port_slot_new;
+
+  always @(*) begin
+    port_access_new = 1'b0;
+    port_write_new = 1'b0;
+    port_next_new = 1'b0;
+    port_chain_new = 1'b0;
+    port_slot_new = 10'd0;
+    case (state_next)
+      APPEND_START, APPEND_WRITE, CANCEL_WRITE: begin
+        port_access_new = 1'b1;
+        port_write_new = 1'b1;
+        port_slot_new = engine_slot_new;
+      end
+      APPEND_READ_TAIL: begin
+        port_access_new = 1'b1;
+        port_slot_new = append_tail_new;
+      end
+      // a deep cancel taken during the append reads its record ahead of the tail write
+      APPEND_WRITE_TAIL: begin
+        port_access_new = 1'b1;
+        port_write_new = ~cancel_deep_queued_new;
+        port_slot_new = cancel_deep_queued_new ? engine_slot_new : append_tail_new;
+      end
+      // the cancel of a head reads the record behind it
+      CANCEL_CHECK: begin
+        port_access_new = 1'b1;
+        port_next_new = cancel_head_hit_new;
+        port_slot_new = engine_slot_new;
+      end
+      // the record of a deep cancel is written a cycle after its check, because the
+      // 19-bit ID compare does not fit in the half cycle before the bank edge
+      CANCEL_EVALUATE: begin
+        port_access_new = tail_pending_new;
+        port_write_new = tail_pending_new;
+        port_slot_new = append_tail_new;
+      end
+      PASS_READ: begin
+        port_access_new = 1'b1;
+        port_slot_new = pass_slot_new;
+      end
+      PASS_WRITE: begin
+        port_access_new = 1'b1;
+        port_write_new = 1'b1;
+        port_slot_new = pass_slot_new;
+      end
+      PASS_ADVANCE: begin
+        port_access_new = ~pass_at_tail_new;
+        port_slot_new = pass_next_new;
+      end
+      // the walker takes the bank only in cycles that it has reserved a cycle ahead while
+      // the engine was seen to go idle
+      default: begin
+        port_access_new = walk_go_write | walk_go_read;
+        port_write_new = walk_go_write;
+        port_chain_new = walk_go_read & walk_chain_new;
+        port_slot_new = walk_go_write ? walk_predecessor_new : walk_next_new;
+      end
+    endcase
+  end
+
+  // the address and bank are kept at 0 for a read of a next pointer, so that the bank
+  // inputs OR them with the pointer's own terms
+  wire port_own = port_access_new & ~port_next_new & ~port_chain_new;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      port_access <= 1'b0;
+      port_write <= 1'b0;
+      port_next <= 1'b0;
+      port_chain <= 1'b0;
+      port_bank <= 4'd0;
+      port_address <= 8'd0;
+    end else begin
+      port_access <= port_access_new;
+      port_write <= port_write_new;
+      port_next <= port_next_new;
+      port_chain <= port_chain_new;
+      port_bank <= (4'd1 << port_slot_new[9:8]) & {4{port_own}};
+      port_address <= port_slot_new[7:0] & {8{port_own}};
+    end
   end
 
   // stamps

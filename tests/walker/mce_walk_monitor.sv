@@ -28,7 +28,7 @@ module mce_walk_monitor;
           && ((mce_tb.dut.u_buy_book.walk_loaded
                && mce_tb.dut.u_buy_book.engine_slot == mce_tb.dut.u_buy_book.walk_loaded_slot)
               || (mce_tb.dut.u_buy_book.walk_more
-                  && mce_tb.dut.u_buy_book.engine_slot == mce_tb.dut.u_buy_book.walk_next)))
+                  && mce_tb.dut.u_buy_book.engine_slot == mce_tb.dut.u_buy_book.walk_next_now)))
         current_cancels++;
 
       // append to the walked bucket while the walker holds or reads next its tail
@@ -36,7 +36,7 @@ module mce_walk_monitor;
           && ((mce_tb.dut.u_buy_book.walk_loaded
                && mce_tb.dut.u_buy_book.walk_loaded_slot == mce_tb.dut.u_buy_book.walk_tail)
               || (mce_tb.dut.u_buy_book.walk_more
-                  && mce_tb.dut.u_buy_book.walk_next == mce_tb.dut.u_buy_book.walk_tail)))
+                  && mce_tb.dut.u_buy_book.walk_next_now == mce_tb.dut.u_buy_book.walk_tail)))
         tail_appends++;
       if (mce_tb.dut.u_buy_book.walk_cut_tail)
         tail_cuts++;
