@@ -274,9 +274,10 @@ head to its tail. It keeps the slot and the bank word of the predecessor in its 
 registers, so a live record costs one read. A dead record costs its read and a write of the
 predecessor's word with the next pointer past it. Reads follow the chain back to back.
 The record read in one cycle lands in the record register, and its next pointer addresses
-the read in the next cycle from there, while the record is judged. When the predecessor is the head,
-the cached next pointer is rewritten instead, which takes no bank cycle. A dead record read
-while the write for the one before it waits joins that write, so one write skips both.
+the read in the next cycle from there, while the record is judged. When the predecessor is
+the head, the cached next pointer is rewritten instead, which takes no bank cycle. A dead
+record read while the write for the one before it waits joins that write, so one write
+skips both.
 
 A dead record is freed, and the dead count falls by one, in the cycle in which the write or
 the head cache skips it. The second record of a joined write is freed in a later cycle,
@@ -386,8 +387,9 @@ When an order is appended behind a bucket that holds one record, the next pointe
 the head cache is updated together with the old tail's bank word, so that the refill finds
 the new order.
 
-Every bank input comes from registers through at most an OR or an AND-OR, and the bank
-read data reaches only the input of the refill register and of the record register. Each
+Every bank input comes from registers through at most an OR or an AND-OR, apart from the
+select of the successor read of a dead refill (see below), and the bank read data reaches
+only the input of the refill register and of the record register. Each
 leaf keeps the address and the one-hot bank of its head's next record, loaded together with
 the selection, so the refill address and bank enable are the OR of the selected leaf's
 copies. The write word is the record register ANDed with a registered field mask and ORed
@@ -419,11 +421,12 @@ registers of the side.
 
 The bank enable of a side is the OR of the selected leaf's copy (under Update's registered
 valid or ``port_next``), ``port_bank``, and the decoded bank of the record register's next
-pointer (under ``port_chain``). The last two lose to the refill read of Update through its
-registered valid. The successor read of a dead refill is decided last, from the quantity
-test of the refill register, and selects the refill register's next pointer over all of
-them. An access that loses its cycle is decoded again from the unchanged state, so the
-engine retries it in the next cycle.
+pointer (under ``port_chain``). The fill unit tells the bucket manager a cycle ahead that
+Update will read, and ``port_bank``, ``port_address`` and ``port_chain`` are then loaded as
+0, so the refill read wins its cycle with no gate at the bank. The successor read of a dead
+refill is decided last, from the quantity test of the refill register, and selects the
+refill register's next pointer over all of them. An access that loses its cycle is decoded
+again from the unchanged state, so the engine retries it in the next cycle.
 
 Migration
 ---------

@@ -204,6 +204,7 @@ module mce #(
   wire [2:0]                  command_class;
 
   wire                        buy_update_valid;
+  wire                        buy_update_next;
   wire                        buy_residual_valid;
   wire                        buy_command_valid;
   wire                        buy_background_grant;
@@ -222,6 +223,7 @@ module mce #(
   wire                        buy_pass_due;
 
   wire                        sell_update_valid;
+  wire                        sell_update_next;
   wire                        sell_residual_valid;
   wire                        sell_command_valid;
   wire                        sell_background_grant;
@@ -296,6 +298,7 @@ module mce #(
     .command_qty           (command_qty),
     .command_class         (command_class),
     .buy_update_valid      (buy_update_valid),
+    .buy_update_next       (buy_update_next),
     .buy_residual_valid    (buy_residual_valid),
     .buy_command_valid     (buy_command_valid),
     .buy_background_grant  (buy_background_grant),
@@ -314,6 +317,7 @@ module mce #(
     .buy_pass_due          (buy_pass_due),
     .buy_full              (buy_live_count[10]),
     .sell_update_valid     (sell_update_valid),
+    .sell_update_next      (sell_update_next),
     .sell_residual_valid   (sell_residual_valid),
     .sell_command_valid    (sell_command_valid),
     .sell_background_grant (sell_background_grant),
@@ -386,6 +390,7 @@ module mce #(
     .select_id        (buy_select_id),
     .select_qty       (buy_select_qty),
     .update_valid     (buy_update_valid),
+    .update_next      (buy_update_next),
     .residual_valid   (buy_residual_valid),
     .update_remove    (update_remove),
     .update_qty       (update_qty),
@@ -430,6 +435,7 @@ module mce #(
     .select_id        (sell_select_id),
     .select_qty       (sell_select_qty),
     .update_valid     (sell_update_valid),
+    .update_next      (sell_update_next),
     .residual_valid   (sell_residual_valid),
     .update_remove    (update_remove),
     .update_qty       (update_qty),

@@ -21,6 +21,7 @@ module mce_bucket_manager #(
 
   // head update after a fill, and the residual write or move one cycle later
   input  wire                         update_valid,
+  input  wire                         update_next,
   input  wire                         residual_valid,
   input  wire                         update_remove,
   input  wire [15:0]                  update_qty,
@@ -286,11 +287,10 @@ module mce_bucket_manager #(
   // and a chained walker read the next pointer in the record register. The successor read
   // of a dead refill is decided last, as it waits for the quantity test of the refill register.
   wire        next_read = update_read | port_next;
-  wire        chain_read = port_chain & ~update_read;
   wire        resolve_access = ~update_read & resolve_read;
-  wire [3:0]  chain_bank = (4'd1 << engine_record[9:8]) & {4{chain_read}};
-  wire [3:0]  base_bank = (select_next_bank & {4{next_read}}) | (port_bank & {4{~update_read}}) | chain_bank;
-  wire [7:0]  base_address = (select_next_address & {8{next_read}}) | (port_address & {8{~update_read}}) | (engine_record[7:0] & {8{chain_read}});
+  wire [3:0]  chain_bank = (4'd1 << engine_record[9:8]) & {4{port_chain}};
+  wire [3:0]  base_bank = (select_next_bank & {4{next_read}}) | port_bank | chain_bank;
+  wire [7:0]  base_address = (select_next_address & {8{next_read}}) | port_address | (engine_record[7:0] & {8{port_chain}});
   wire [3:0]  refill_bank = 4'd1 << refill_next[9:8];
 
   wire        access_write = engine_granted & port_write;
@@ -958,9 +958,10 @@ module mce_bucket_manager #(
     endcase
   end
 
-  // the address and bank are kept at 0 for a read of a next pointer, so that the bank
-  // inputs OR them with the pointer's own terms
-  wire port_own = port_access_new & ~port_next_new & ~port_chain_new;
+  // Bank and address stay 0 when a next pointer supplies them, and all of them are cleared
+  // when the refill read of Update takes the next cycle, so that the bank inputs only OR
+  // them. The engine still sees its loss through engine_granted and asks again.
+  wire port_own = port_access_new & ~port_next_new & ~port_chain_new & ~update_next;
 
   always @(posedge clk) begin
     if (!reset_n) begin
@@ -974,7 +975,7 @@ module mce_bucket_manager #(
       port_access <= port_access_new;
       port_write <= port_write_new;
       port_next <= port_next_new;
-      port_chain <= port_chain_new;
+      port_chain <= port_chain_new & ~update_next;
       port_bank <= (4'd1 << port_slot_new[9:8]) & {4{port_own}};
       port_address <= port_slot_new[7:0] & {8{port_own}};
     end

@@ -67,6 +67,7 @@ module mce_fill #(
 
   // buy bucket manager
   output wire                        buy_update_valid,
+  output wire                        buy_update_next,
   output wire                        buy_residual_valid,
   output wire                        buy_command_valid,
   output wire                        buy_background_grant,
@@ -87,6 +88,7 @@ module mce_fill #(
 
   // sell bucket manager
   output wire                        sell_update_valid,
+  output wire                        sell_update_next,
   output wire                        sell_residual_valid,
   output wire                        sell_command_valid,
   output wire                        sell_background_grant,
@@ -359,6 +361,8 @@ module mce_fill #(
   assign update_qty = residual_qty;
   assign buy_update_valid = buy_update_q;
   assign sell_update_valid = sell_update_q;
+  assign buy_update_next = (state_next == UPDATE) & aggressor_side;
+  assign sell_update_next = (state_next == UPDATE) & ~aggressor_side;
   assign buy_residual_valid = buy_residual_q;
   assign sell_residual_valid = sell_residual_q;
   assign lookup_slot = incoming_handle[9:0];
@@ -447,8 +451,8 @@ module mce_fill #(
       state <= state_next;
       core_quiet <= (state_next == IDLE);
       core_busy <= (state_next != IDLE);
-      buy_update_q <= (state_next == UPDATE) & aggressor_side;
-      sell_update_q <= (state_next == UPDATE) & ~aggressor_side;
+      buy_update_q <= buy_update_next;
+      sell_update_q <= sell_update_next;
       buy_residual_q <= (state_next == RESIDUAL) & aggressor_side;
       sell_residual_q <= (state_next == RESIDUAL) & ~aggressor_side;
     end
