@@ -314,7 +314,10 @@ and their handling follow.
        refilled and no pass step runs, so a refill never holds a stale word and the clear
        port and the dead count take one change a cycle
    * - Head's cached next pointer rewritten while a selection is loaded
-     - The leaf's copy of the next pointer takes the new pointer in the same cycle
+     - The pointer is rewritten only in a cycle in which no selection loads, and otherwise
+       the dead record is read again later. A selection held from an earlier cycle is
+       loaded again before Update or a head cancel reads through it, so no selection
+       holds a freed slot
    * - Dead tail while an append of the bucket may start
      - The tail moves only in a cycle in which the engine is idle, so an append starts
        from the new tail, and otherwise the record waits for a later round

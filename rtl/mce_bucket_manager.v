@@ -484,12 +484,11 @@ module mce_bucket_manager #(
   // and enable of the next record are an OR of flops in the half cycle before the bank edge
   // a leaf refilled in this cycle takes the next pointer of the refill register, and as a
   // dead refill holds the pick, the choice need not wait for the quantity test
-  // a leaf whose next record the walker unlinks in this cycle takes the new next pointer, so
-  // that a selection loaded now never reads the freed slot
+  // the walker changes a head's next pointer only in a cycle in which no selection loads
+  // (walk_cut_head), so a selection never holds the slot that the walker frees
   generate
     for (b = 0; b < BUCKETS; b = b + 1) begin : selected
-      wire       leaf_cut = walk_cut_head & walk_onehot[b];
-      wire [9:0] leaf_next = refill_bypass[b] ? refill_next : (leaf_cut ? engine_record[9:0] : head_next[10*b +: 10]);
+      wire [9:0] leaf_next = refill_bypass[b] ? refill_next : head_next[10*b +: 10];
 
       always @(posedge select_clk) begin
         selected_address[8*b +: 8] <= leaf_next[7:0] & {8{select_new[b]}};
@@ -714,13 +713,17 @@ module mce_bucket_manager #(
   wire walk_held = walk_unlink & ~walk_write_done;
   wire walk_evaluate = walk_loaded & ~walk_begin & ~walk_held;
   wire walk_still = (state == IDLE) & ~update_valid & ~residual_valid & ~refill_valid;
+  // A head's next pointer is cut only in a cycle in which no selection loads, because a
+  // selection loaded with the old pointer would read the freed slot at its next refill; a
+  // selection held from an earlier cycle is reloaded before Update or a head cancel uses it.
+  wire walk_head_still = walk_still & ~select_load;
   wire walk_cut = walk_evaluate & walk_dead & ~walk_cursor;
   wire walk_keep = walk_evaluate & (~walk_dead | walk_cursor);
   wire walk_cut_deep = walk_cut & ~walk_last & ~walk_head;
   wire walk_cut_tail = walk_cut & walk_last & walk_still & ~walk_write_done;
-  wire walk_rewind = walk_cut & ~walk_last & walk_head & ~walk_still;
+  wire walk_rewind = walk_cut & ~walk_last & walk_head & ~walk_head_still;
   wire walk_end = walk_evaluate & walk_last;
-  assign walk_cut_head = walk_cut & ~walk_last & walk_head & walk_still;
+  assign walk_cut_head = walk_cut & ~walk_last & walk_head & walk_head_still;
 
   // a pass cursor that has reached a record waiting to be unlinked ends the walk of the bucket
   wire walk_abandon = walk_held & walk_cursor_valid & ((walk_cursor_slot == walk_unlink_slot) | (walk_extra & (walk_cursor_slot == walk_extra_slot)));
