@@ -1328,8 +1328,11 @@ module mce_tb;
       // a round until the sell side leads by 1,200 stamps, so that the two passes never overlap.
       // A sell of 9,000 rests and two class 0 buys move it down two bands, the first buy also
       // taking the residual of 2,000 that the round before left. From 40 stamps before the flip,
-      // a sell of 2,600 rests in band 1 of class 4, and each round then moves its sell straight
-      // to band 0 with a class 3 buy, which cannot reach the 2,600.
+      // sells of 2,600 and 2,550 rest in band 1 of class 4, and each round then moves its sell
+      // straight to band 0 with a class 3 buy, which cannot reach them. Two class 3 sells of 2,500,
+      // which neither buy can reach, follow them. Stamps are compared only when a record is
+      // refilled into a head, so the second record of each of these two queues, refilled in the
+      // sweep at the end, shows whether the pass cursor renumbered it ahead of the 9,100.
       sell_rounds = (!sell_late && sell_burned < burned + 1200) ? 2 : 1;
       for (int r = 0; r < sell_rounds && sell_burned < flip + 300; r++) begin
         void'(send_order(SELL, 9000, 4));
@@ -1347,8 +1350,11 @@ module mce_tb;
       if (!sell_late && sell_burned >= flip - 40) begin
         void'(send_order(SELL, 9300, 5));
         void'(send_order(SELL, 2600, 4));
+        void'(send_order(SELL, 2550, 4));
+        void'(send_order(SELL, 2500, 3));
+        void'(send_order(SELL, 2500, 3));
         void'(send_order(SELL, 9100, 7));
-        sell_burned += 3;
+        sell_burned += 6;
         sell_late = 1;
       end
 
@@ -1429,6 +1435,18 @@ module mce_tb;
     $display("first report of a single sell while the buy pass renumbers:%s", counts);
     foreach (pass_buys[i]) send_cancel(BUY, pass_buys[i], 11'(handle_of(BUY, pass_buys[i])));
     foreach (probe_sells[i]) send_cancel(SELL, probe_sells[i], 11'(handle_of(SELL, probe_sells[i])));
+    wait_quiet();
+
+    // A sell refill of a record stamped since the flip must leave the pass cursors of the other
+    // queues where they are. The idle cycles let the sell pass end before the sweep below ranks
+    // the old sells.
+    void'(send_order(SELL, 60002, 0));
+    void'(send_order(SELL, 60002, 0));
+    wait_quiet();
+    void'(send_order(BUY, 60002, 0));
+    wait_quiet();
+    clocks(400);
+    void'(send_order(BUY, 60002, 0));
     wait_quiet();
     for (int c = 0; c < 8; c++) set_threshold(c, saved_threshold[c]);
     check_counts();
