@@ -1361,6 +1361,19 @@ Changes after the freeze are listed in the table below with their reasons.
    * - ``ord_ready`` is gated by the core reset.
      - A failing bench run: a word was transferred at the first edge of a core reset and
        lost (design review, R5).
+   * - The scrubber walks beside the operations in the bank cycles that they leave free
+       (the walker).
+     - A failing bench run: cancelled records were not reclaimed under a sustained stream,
+       and the order rate fell to 7.5 cycles an operation (design review, R2).
+   * - The engine's and the walker's bank access is decoded a cycle ahead into request
+       registers, Update's win is known a cycle ahead from the fill unit, and a chained
+       walker read takes its address from the record register.
+     - The trial layouts route-13 and route-14: bank enable and address paths of 11 to 12
+       cells from the engine state, and the walker's next pointer loaded from the read
+       data through 8 cells, failed at the clock tree and global routing.
+   * - The walker cuts a head's next pointer only in a cycle in which no selection loads.
+     - The trial layout route-14: the head cut's input of the leaf mux lengthened the
+       pick at ``selected_address``, its worst path at global routing.
 
 Leakage recovery
 ================
