@@ -715,9 +715,13 @@ one ``clk`` period.
 Clock tree
 ----------
 
-Each clock has one tree of BUFx12 buffers, estimated on M5. The tree builder routes the
-upper levels on M5 to M7, and most leaf nets end up on M2 to M4 (1,339 of 2,005 clock nets
-of route-3 had no M5 to M7 wire). The tree of ``clk`` feeds the ungated registers and the
+Each clock has one tree of BUFx12 buffers, estimated on M5. The upper levels are routed
+on M4 to M7, and most leaf nets end up on M2 to M4 (1,339 of 2,005 clock nets of route-3,
+whose upper levels were held to M5 to M7, had no M5 to M7 wire). M4 has about the
+resistance of M5. Held to M5 to M7, the upper nets of the bucket entries' gated clocks
+overflowed the global route of the walker's RTL, which needed 48 extra iterations and
+moved signal nets far aside, and setup at global routing fell to -895.7 ps before repair,
+against -215.4 ps with M4 allowed (route-15). The tree of ``clk`` feeds the ungated registers and the
 clock gates. The ten macros are kept off it while it is built, so that it balances the
 registers alone and adds no delay buffers to a macro branch. Each macro is then clocked
 through its own INVx6 inverter, placed in the pin channel at the macro's clock pin, and
@@ -734,7 +738,7 @@ register mean plus half a period, and both slacks for each pass. ``4_clock_tree.
 gives the insertion delay and skew of each clock, and the arrival of the port registers and
 of the macros against that mean.
 
-The global router keeps only the upper clock nets on M5 to M7, because a net that reaches
+The global router keeps only the upper clock nets on M4 to M7, because a net that reaches
 a register is routed as a signal. A leaf whose sinks lie far from its buffer, or one with
 many sinks, therefore reaches them on M2 to M4, and its wire alone can break the 60 ps
 clock slew limit at TT (a head cache flop 56 um from its leaf reached 114.7 ps in

@@ -49,7 +49,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(SCAN_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
 
-# clock tree: a BUFx12 tree, estimated and routed on M5 and above, with the timing repair
+# clock tree: a BUFx12 tree, estimated on M5 and routed on M4 and above, with the timing repair
 # run after the SDC is read again on the built tree
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -1,5 +1,5 @@
 # clock leaf split
-# The global router keeps only the upper clock nets on M5 to M7, so a leaf net reaches its
+# The global router keeps only the upper clock nets on M4 to M7, so a leaf net reaches its
 # registers on M2 to M4, and a sink far from its driver, or a leaf with many sinks, can
 # break the clock slew limit once routed (route-6, 114.7 ps at TT). Such a leaf is split
 # here on the global route's estimate. Its far sinks, in groups of 20 um, each get a copy
