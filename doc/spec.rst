@@ -721,7 +721,7 @@ whose upper levels were held to M5 to M7, had no M5 to M7 wire). M4 has about th
 resistance of M5. Held to M5 to M7, the upper nets of the bucket entries' gated clocks
 overflowed the global route of the walker's RTL, which needed 48 extra iterations and
 moved signal nets far aside, and setup at global routing fell to -895.7 ps before repair,
-against -215.4 ps with M4 allowed (route-15). The tree of ``clk`` feeds the ungated registers and the
+against -215.4 ps with M4 allowed (route-15 and route-16). The tree of ``clk`` feeds the ungated registers and the
 clock gates. The ten macros are kept off it while it is built, so that it balances the
 registers alone and adds no delay buffers to a macro branch. Each macro is then clocked
 through its own INVx6 inverter, placed in the pin channel at the macro's clock pin, and

@@ -242,13 +242,34 @@ before routing have no overflow or DRC count yet.
    * - route-15
      - flow inputs of 110cbdd (bank requests registered, trial)
      - global routing
-     - -69.3 (after the stage's repair)
-     - -8.91
+     - -133.6 (end of the stage; -69.3 after its repair, before the clock leaf split and
+       hold repair)
+     - n/a
      - n/a
      - 0
      - n/a
      - about 13,000 (placement)
      - 51.4% (placement)
+   * - route-16
+     - 979df0e, upper clock nets on M4 to M7 (global routing alone on route-15's clock tree)
+     - global routing, stopped in the clock leaf split (GRT-0116)
+     - -22.9 (20 ps margin, after the stage's repair)
+     - n/a
+     - n/a
+     - 0 after the main route, 5 cells after the split's first incremental route
+     - n/a
+     - n/a
+     - n/a
+   * - route-17
+     - 979df0e, upper clock nets on M2 to M7 (global routing alone on route-15's clock tree)
+     - global routing, stopped in the clock leaf split (GRT-0116)
+     - -39.2 (20 ps margin, after the stage's repair)
+     - n/a
+     - n/a
+     - 0 after the main route, 1 cell after the split's first incremental route
+     - n/a
+     - n/a
+     - n/a
 
 The records are place-1.rst (trial placement), place-2.rst (place-2 and place-3, the
 fill loop and the bank inputs), place-4.rst (BANDS = 3), place-5.rst (bank inputs from registers, repair after
@@ -261,7 +282,7 @@ whole ``make signoff``) and route-8.rst (data slew and hold repaired on the spli
 every design item met), release-1.0.rst holds route-10 (release 1.0, the repeat of
 route-8 from a clean checkout) and route-9 (a repeat stopped unfinished), recover-1.rst the
 first trial of the leakage recovery on route-10's ECO database (34.5%, not judged), and
-release-1.1.rst route-11 (release 1.1, the recovery on route-10's ECO database) and route-12 (the clean build of the release commit, which ended at global routing when its machine was replaced), route-13.rst the trial layouts route-13 and route-14 of the mended RTL, and route-15.rst the trial layout route-15 of the registered bank requests. place-1 and place-4 ran in
+release-1.1.rst route-11 (release 1.1, the recovery on route-10's ECO database) and route-12 (the clean build of the release commit, which ended at global routing when its machine was replaced), route-13.rst the trial layouts route-13 and route-14 of the mended RTL, and route-15.rst the trial layout route-15 of the registered bank requests with the clock layer trials route-16 and route-17. place-1 and place-4 ran in
 build/flow, place-2 in build/core2/flow and place-3 in build/core3/flow, each with
 ``make place`` and the same flow settings. route-1 ran in the variant ``base``, place-5
 and route-2 in the variant ``b`` of build/flow, and route-3 in ``base`` with its ECO in
