@@ -204,9 +204,10 @@ Port budgets
 The delays are the longest outside. The shortest is 0 at every port, so data from outside
 may change at the reference edge itself, and an output of the block changes no earlier
 than that edge. The budgets assume a BUFx4 driver at every input and a 10 fF load at every output.
-Every output of the block comes straight from a register. Of the inputs, ``rpt_ready``
-passes through logic before its registers, because it steers the report buffer and enables
-its clock gates, and ``mid_valid`` enables the price register.
+Every output except ``ord_ready`` comes straight from a register, and ``ord_ready`` is a
+register gated by the core reset. Of the inputs, ``rpt_ready`` passes through logic before
+its registers, because it steers the report buffer and enables its clock gates, and
+``mid_valid`` enables the price register.
 
 In route-8 at SS every output keeps at least 136.3 ps of setup slack inside the block
 (``rpt_data[13]``). Every input path is within the block's worst setup slack of +0.019 ps

@@ -556,11 +556,12 @@ Resets
      - Seen at the ports
    * - ``rst_n``
      - 16 ``clk`` cycles
-     - ``ord_ready`` is 0 at every ``clk`` edge at which ``rst_n`` is low, and
-       ``rpt_valid`` goes to 0. Queued operations and reports not yet transferred are
-       discarded without a report. The book is emptied, every register returns to its
-       reset value and the price is invalid. After release, ``ord_ready`` rises when the
-       core has initialized and a price has been taken.
+     - ``ord_ready`` is 0 at every ``clk`` edge at which ``rst_n`` is low.
+       ``rpt_valid`` is 0 from the second ``clk`` edge at which ``rst_n`` is low, and a
+       report transferred at the first such edge is delivered. Queued operations and
+       reports not yet transferred are discarded without a report. The book is emptied,
+       every register returns to its reset value and the price is invalid. After release,
+       ``ord_ready`` rises when the core has initialized and a price has been taken.
    * - ``cfg_rst_n``
      - 4 ``cfg_clk`` cycles
      - ``cfg_ack`` goes to 0 and the handshake returns to idle. Thresholds, edges, the book

@@ -36,9 +36,10 @@ module mce_bucket_manager #(
   input  wire [18:0]                  command_id,
   input  wire [15:0]                  command_qty,
   input  wire [2:0]                   command_class,
+  input  wire                         cancel_near,
+  input  wire                         rest_near,
   output wire                         engine_idle,
   output wire                         cancel_ready,
-  output wire                         settled,
   output wire                         allocate_ok,
   output wire [9:0]                   allocate_slot,
   output reg                          cancel_done,
@@ -266,15 +267,6 @@ module mce_bucket_manager #(
   wire        refill_cursor_here = cursor_valid[refill_bucket] & (cursor_slot[10*refill_bucket +: 10] == refill_slot);
   wire        refill_cursor_at = refill_follow ? refill_old : refill_cursor_here;
 
-  // bank port, one access a side each cycle
-  wire        update_read = update_valid;
-  wire        resolve_read = refill_drop & ~refill_at_tail;
-  wire        engine_granted = ~update_read & ~resolve_read;
-  wire        cancel_deep_queued = cancel_queued & ~cancel_head_hit;
-  wire        tail_hold = (state == APPEND_WRITE_TAIL) & cancel_deep_queued;
-  wire        evaluate_done = (state == CANCEL_EVALUATE) & (~tail_pending | engine_granted);
-  wire        tail_cancelled = tail_pending & (engine_slot == append_tail);
-
   // engine and walker request, decoded a cycle ahead
   reg         port_access;
   reg         port_write;
@@ -283,11 +275,30 @@ module mce_bucket_manager #(
   reg  [3:0]  port_bank;
   reg  [7:0]  port_address;
 
+  // bank port, one access a side each cycle
+  // The successor read of a dead refill takes only cycles that Update and the engine leave
+  // free, so that operations of the side go on beside a run of cancelled records behind a
+  // removed head. It also waits while its record may be the target of a cancel under way,
+  // or the old tail of a rest about to append, and it goes ahead of a head cancel that
+  // needs the refill register.
+  wire        update_read = update_valid;
+  wire        resolve_read = refill_drop & ~refill_at_tail;
+  wire        engine_port = port_access & ~walk_go;
+  wire        refill_hold = (state == CANCEL_CHECK) & cancel_head_hit & refill_valid;
+  wire        resolve_cancel = (cancel_near & (lookup_slot == refill_next)) | ((state == CANCEL_EVALUATE) & (engine_slot == refill_next));
+  wire        resolve_rest = rest_near & allocate_ok & (refill_next == refill_tail);
+  wire        resolve_go = resolve_read & ~update_read & (refill_hold | ~(engine_port | resolve_cancel | resolve_rest));
+  wire        engine_granted = ~update_read & ~resolve_go;
+  wire        cancel_deep_queued = cancel_queued & ~cancel_head_hit;
+  wire        tail_hold = (state == APPEND_WRITE_TAIL) & cancel_deep_queued;
+  wire        evaluate_done = (state == CANCEL_EVALUATE) & (~tail_pending | engine_granted);
+  wire        tail_cancelled = tail_pending & (engine_slot == append_tail);
+
   // The refill read of Update and a head cancel read the next pointer of the selected leaf,
   // and a chained walker read the next pointer in the record register. The successor read
   // of a dead refill is decided last, as it waits for the quantity test of the refill register.
   wire        next_read = update_read | port_next;
-  wire        resolve_access = ~update_read & resolve_read;
+  wire        resolve_access = resolve_go;
   wire [3:0]  chain_bank = (4'd1 << engine_record[9:8]) & {4{port_chain}};
   wire [3:0]  base_bank = (select_next_bank & {4{next_read}}) | port_bank | chain_bank;
   wire [7:0]  base_address = (select_next_address & {8{next_read}}) | port_address | (engine_record[7:0] & {8{port_chain}});
@@ -319,8 +330,8 @@ module mce_bucket_manager #(
 
   // head removal by a fill, a migration or a cancel; a migrating head keeps its slot
   wire                  cancel_head_match = (select_id == engine_id);
-  wire                  cancel_remove = (state == CANCEL_CHECK) & cancel_head_hit & cancel_head_match & engine_granted;
-  wire                  engine_refill = (state == CANCEL_CHECK) & cancel_head_hit & cancel_head_match;
+  wire                  engine_refill = (state == CANCEL_CHECK) & cancel_head_hit & cancel_head_match & ~refill_valid;
+  wire                  cancel_remove = engine_refill & engine_granted;
   wire                  removal = ((update_valid | residual_valid) & update_remove) | cancel_remove;
   wire [INDEX_BITS-1:0] removal_bucket = select_index;
   wire [9:0]            removal_slot = select_slot;
@@ -331,7 +342,8 @@ module mce_bucket_manager #(
   wire [BUCKETS-1:0]    removal_onehot = select;
 
   // refill register
-  wire refill_load = update_read | resolve_read | (engine_done & engine_refill);
+  wire refill_load = update_read | resolve_go | (engine_done & engine_refill);
+  wire refill_free = refill_drop & (resolve_go | refill_at_tail);
   wire refill_clk;
 
   mce_clock_gate u_refill_gate (
@@ -345,18 +357,25 @@ module mce_bucket_manager #(
   always @(posedge refill_clk) begin
     refill_record <= read_data;
     refill_slot <= access_slot;
-    refill_at_tail <= (access_slot == (resolve_read ? refill_tail : removal_tail));
-    if (~resolve_read) begin
+    refill_at_tail <= (access_slot == (resolve_go ? refill_tail : removal_tail));
+    if (~resolve_go) begin
       refill_bucket <= removal_bucket;
       refill_onehot <= removal_onehot;
-      refill_tail <= removal_tail;
     end
+  end
+
+  // a rest appended to the bucket while its refill waits moves the tail that the refill stops at
+  always @(posedge clk) begin
+    if (refill_load & ~resolve_go)
+      refill_tail <= removal_tail;
+    else if ((state == APPEND_START) & |(select & refill_onehot))
+      refill_tail <= engine_slot;
   end
 
   // the tree bypass of each leaf is selected by its own flop, loaded with the refill register
   // a dead refill holds the pick, so the bypass need not wait for the quantity test
   wire                refill_valid_next = removal ? ~removal_single : (refill_valid & resolve_read);
-  wire [BUCKETS-1:0]  refill_onehot_next = (refill_load & ~resolve_read) ? removal_onehot : refill_onehot;
+  wire [BUCKETS-1:0]  refill_onehot_next = (refill_load & ~resolve_go) ? removal_onehot : refill_onehot;
 
   always @(posedge clk) begin
     if (!reset_n)
@@ -372,13 +391,13 @@ module mce_bucket_manager #(
     end else if (removal) begin
       refill_valid <= ~removal_single;
       refill_follow <= removal_cursor & ~removal_single;
-    end else if (refill_valid) begin
-      refill_valid <= resolve_read;
-      refill_follow <= resolve_read & refill_cursor_at;
+    end else if (refill_valid & ~(resolve_read & ~resolve_go)) begin
+      refill_valid <= resolve_go;
+      refill_follow <= resolve_go & refill_cursor_at;
     end
   end
 
-  assign settled = ~refill_valid;
+  wire settled = ~refill_valid;
 
   // engine port requests
   wire [15:0] new_stamp = {stamp_phase, stamp_count};
@@ -447,11 +466,14 @@ module mce_bucket_manager #(
   assign write_data = (engine_record & write_mask) | write_overlay;
 
   // cancel lookup among the heads, done as the command is taken; a hit selects that head
+  // The head of a bucket under refill is stale, and a record that the refill writes in this
+  // cycle is found in the refill register instead.
   reg [BUCKETS-1:0] cancel_hit;
+  wire              refill_lookup = refill_write & (refill_slot == lookup_slot);
 
   always @(*) begin
     for (k = 0; k < BUCKETS; k = k + 1)
-      cancel_hit[k] = head_valid[k] & (head_slot[10*k +: 10] == lookup_slot);
+      cancel_hit[k] = (head_valid[k] & ~(refill_valid & refill_onehot[k]) & (head_slot[10*k +: 10] == lookup_slot)) | (refill_lookup & refill_onehot[k]);
   end
 
   wire                  pass_work;
@@ -564,7 +586,7 @@ module mce_bucket_manager #(
         end
       end
       CANCEL_CHECK: begin
-        if (~engine_granted)
+        if (~engine_granted | (cancel_head_hit & cancel_head_match & refill_valid))
           state_next = CANCEL_CHECK;
         else if (cancel_head_hit)
           state_next = IDLE;
@@ -1298,8 +1320,8 @@ module mce_bucket_manager #(
     if (!reset_n)
       clear_any <= 1'b0;
     else
-      clear_any <= clear_removal | refill_drop | walk_free;
-    clear_slot <= refill_drop ? refill_slot : (walk_free ? walk_free_slot : removal_slot);
+      clear_any <= clear_removal | refill_free | walk_free;
+    clear_slot <= refill_free ? refill_slot : (walk_free ? walk_free_slot : removal_slot);
   end
 
   // set and clear decoded in two halves of five address bits
@@ -1360,7 +1382,7 @@ module mce_bucket_manager #(
 
   wire live_up = allocate_set;
   wire dead_up = cancel_deep_found;
-  wire dead_down = refill_drop | walk_free;
+  wire dead_down = refill_free | walk_free;
 
   always @(posedge clk) begin
     if (!reset_n) begin
