@@ -264,6 +264,39 @@ pick never passes over a bucket whose head is being resolved. A dead record is n
 reported and never filled. Each dead record reached by a refill adds one cycle to a sweep,
 because its slot is freed and its successor read in the cycle in which the pick holds.
 
+Rests and cancels of the side do not wait for a refill. The successor read takes only the
+bank cycles that Update and the command engine leave free, so a run of cancelled records
+behind a removed head is resolved beside the operations that follow it. Until the refill
+ends, the bucket's entry in the head cache is stale and a cancel lookup does not match it.
+A head cancel that needs the refill register while a refill waits for its successor read
+parks that refill (its bucket, dead slot, next pointer and tail) and takes the register.
+The parked refill resumes when the register is free again. A head cancel that finds a
+refill waiting and another parked waits, and the successor reads go ahead of it until the
+register is free. The scrubber and the renumbering pass start no step while a refill waits
+or is parked.
+
+.. list-table:: Refill hazards
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Handling
+   * - Cancel of the record that the next successor read reaches
+     - The read waits while such a cancel is about to start and in its evaluate cycle, and
+       the cancel's check and write hold the bank themselves. The refill then reads the
+       record with quantity 0 and drops it, so a cancelled order never becomes a head
+   * - Cancel lookup in the cycle in which the refill lands a live record
+     - The lookup also compares the refill register's slot, so the cancel is taken as a
+       head cancel
+   * - Rest appended to the bucket while its refill waits or is parked
+     - The refill's copy of the tail follows the append. A successor read of the old tail
+       does not take the cycle in which the rest's command may issue, and the append
+       holds the bank until the old tail's next pointer is written, so the refill never
+       reads a stale tail
+   * - Slot of a dropped record
+     - Freed once, in the cycle in which the successor read goes or the bucket empties, so
+       a slot that a new order has taken is never freed
+
 Scrubber
 --------
 
@@ -287,8 +320,8 @@ tail pointer to the predecessor, with no bank cycle.
 The scrubber never delays an operation. It reserves the bank for the next cycle only when
 the command engine is about to be idle. The reservation is loaded into the engine's request
 registers (see `Banks and the refill register`_), and the word of a write into the write
-overlay. The refill read of Update and the successor read of a dead refill can still take a
-reserved cycle, and the scrubber then tries again.
+overlay. The refill read of Update and the successor read of a dead or parked refill can
+still take a reserved cycle, and the scrubber then tries again.
 
 Its registers are exposed to the engine's writes and to every change of a head. The cases
 and their handling follow.
@@ -338,9 +371,11 @@ changes no report, only the cycle in which the order starts.
 The wait always ends. Every slot is free, live or dead, so fewer than 1,024 live records
 and no free slot mean that at least one dead record is linked. While the order waits, no
 operation runs, so the book does not change and the scrubber has every bank cycle of the
-side. The renumbering pass is granted its steps as well, so a dead record at a pass cursor
-is released after a bounded number of steps, and a dead tail is taken off because the
-engine is idle. The scrubber therefore frees a slot in a bounded number of cycles.
+side. A refill that waits or is parked is resolved first, because no operation holds its
+successor reads. The renumbering pass is granted its steps as well, so a dead record at a
+pass cursor is released after a bounded number of steps, and a dead tail is taken off
+because the engine is idle. The scrubber therefore frees a slot in a bounded number of
+cycles.
 
 Reclaim needs a walk from a queue's head, so a nearly full book with cancels deep in long
 queues frees slots slowly. An order stream that alternates deep cancels and new orders on
@@ -427,9 +462,10 @@ valid or ``port_next``), ``port_bank``, and the decoded bank of the record regis
 pointer (under ``port_chain``). The fill unit tells the bucket manager a cycle ahead that
 Update will read, and ``port_bank``, ``port_address`` and ``port_chain`` are then loaded as
 0, so the refill read wins its cycle with no gate at the bank. The successor read of a dead
-refill is decided last, from the quantity test of the refill register, and selects the
-refill register's next pointer over all of them. An access that loses its cycle is decoded
-again from the unchanged state, so the engine retries it in the next cycle.
+or parked refill is decided last, from the quantity test of the refill register and the
+request registers, and selects its next pointer over all of them. An access that loses its
+cycle is decoded again from the unchanged state, so the engine retries it in the next
+cycle.
 
 Migration
 ---------
@@ -448,9 +484,11 @@ Bank schedule
 -------------
 
 Each side makes one bank access a cycle, on one of its four banks. The refill read of
-Update comes first, then the successor read after a dead refill, then the command engine,
-which serves appends (rests and migrations), cancels and the renumbering pass one command
-at a time, and last the scrubber (see `Scrubber`_). The pass runs only between operations,
+Update comes first, then the command engine, which serves appends (rests and migrations),
+cancels and the renumbering pass one command at a time, then the successor read of a dead
+or parked refill, and last the scrubber (see `Scrubber`_). The successor read goes ahead
+of the engine only while a head cancel waits for the refill register (see `Refill of dead
+records`_). The pass runs only between operations,
 so no operation sees half a step. It runs when the core is idle or an order waits for a
 slot, and a step is forced after every 16 stamps. The core counts as idle only while the
 fill unit is idle and no word waits in the issue register or the fill unit's incoming

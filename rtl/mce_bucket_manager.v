@@ -167,6 +167,15 @@ module mce_bucket_manager #(
   reg  [9:0]             refill_tail;
   reg                    refill_at_tail;
   reg                    refill_follow;
+
+  // a refill parked by a head cancel, resumed when the refill register is free
+  reg                    park_valid;
+  reg  [BUCKETS-1:0]     park_onehot;
+  reg  [INDEX_BITS-1:0]  park_bucket;
+  reg  [9:0]             park_slot;
+  reg  [9:0]             park_next;
+  reg  [9:0]             park_tail;
+  reg                    park_cursor_at;
   // verilator lint_off UNUSEDSIGNAL
   reg  [63:0]            refill_record;
   // verilator lint_on UNUSEDSIGNAL
@@ -276,18 +285,24 @@ module mce_bucket_manager #(
   reg  [7:0]  port_address;
 
   // bank port, one access a side each cycle
-  // The successor read of a dead refill takes only cycles that Update and the engine leave
-  // free, so that operations of the side go on beside a run of cancelled records behind a
-  // removed head. It also waits while its record may be the target of a cancel under way,
-  // or the old tail of a rest about to append, and it goes ahead of a head cancel that
-  // needs the refill register.
+  // The successor read of a dead refill, or of a parked one, takes only cycles that Update
+  // and the engine leave free, so that operations of the side go on beside a run of
+  // cancelled records behind a removed head. It also waits while its record may be the
+  // target of a cancel about to start or under way, or the old tail of a rest about to
+  // append. A head cancel parks a waiting refill and takes the refill register, and when
+  // both are taken it waits, with the successor read going first.
   wire        update_read = update_valid;
-  wire        resolve_read = refill_drop & ~refill_at_tail;
+  wire        resolve_refill = refill_drop & ~refill_at_tail;
+  wire        resolve_park = ~refill_valid & park_valid;
+  wire        resolve_read = resolve_refill | resolve_park;
+  wire [9:0]  resolve_next = refill_valid ? refill_next : park_next;
+  wire [9:0]  resolve_tail = refill_valid ? refill_tail : park_tail;
   wire        engine_port = port_access & ~walk_go;
-  wire        refill_hold = (state == CANCEL_CHECK) & cancel_head_hit & refill_valid;
-  wire        resolve_cancel = (cancel_near & (lookup_slot == refill_next)) | ((state == CANCEL_EVALUATE) & (engine_slot == refill_next));
-  wire        resolve_rest = rest_near & allocate_ok & (refill_next == refill_tail);
+  wire        refill_hold = (state == CANCEL_CHECK) & cancel_head_hit & refill_valid & park_valid;
+  wire        resolve_cancel = (cancel_near & (lookup_slot == resolve_next)) | ((state == CANCEL_EVALUATE) & (engine_slot == resolve_next));
+  wire        resolve_rest = rest_near & allocate_ok & (resolve_next == resolve_tail);
   wire        resolve_go = resolve_read & ~update_read & (refill_hold | ~(engine_port | resolve_cancel | resolve_rest));
+  wire        resume = resolve_go & ~refill_valid;
   wire        engine_granted = ~update_read & ~resolve_go;
   wire        cancel_deep_queued = cancel_queued & ~cancel_head_hit;
   wire        tail_hold = (state == APPEND_WRITE_TAIL) & cancel_deep_queued;
@@ -302,11 +317,11 @@ module mce_bucket_manager #(
   wire [3:0]  chain_bank = (4'd1 << engine_record[9:8]) & {4{port_chain}};
   wire [3:0]  base_bank = (select_next_bank & {4{next_read}}) | port_bank | chain_bank;
   wire [7:0]  base_address = (select_next_address & {8{next_read}}) | port_address | (engine_record[7:0] & {8{port_chain}});
-  wire [3:0]  refill_bank = 4'd1 << refill_next[9:8];
+  wire [3:0]  refill_bank = 4'd1 << resolve_next[9:8];
 
   wire        access_write = engine_granted & port_write;
   wire [3:0]  access_bank = resolve_access ? refill_bank : base_bank;
-  wire [7:0]  access_address = resolve_access ? refill_next[7:0] : base_address;
+  wire [7:0]  access_address = resolve_access ? resolve_next[7:0] : base_address;
   wire [9:0]  access_slot = {access_bank[3] | access_bank[2], access_bank[3] | access_bank[1], access_address};
   wire        engine_done = port_access & engine_granted;
   wire        engine_load = engine_done & ~port_write;
@@ -330,7 +345,8 @@ module mce_bucket_manager #(
 
   // head removal by a fill, a migration or a cancel; a migrating head keeps its slot
   wire                  cancel_head_match = (select_id == engine_id);
-  wire                  engine_refill = (state == CANCEL_CHECK) & cancel_head_hit & cancel_head_match & ~refill_valid;
+  wire                  refill_open = ~refill_valid | (resolve_refill & ~park_valid);
+  wire                  engine_refill = (state == CANCEL_CHECK) & cancel_head_hit & cancel_head_match & refill_open;
   wire                  cancel_remove = engine_refill & engine_granted;
   wire                  removal = ((update_valid | residual_valid) & update_remove) | cancel_remove;
   wire [INDEX_BITS-1:0] removal_bucket = select_index;
@@ -342,8 +358,10 @@ module mce_bucket_manager #(
   wire [BUCKETS-1:0]    removal_onehot = select;
 
   // refill register
-  wire refill_load = update_read | resolve_go | (engine_done & engine_refill);
-  wire refill_free = refill_drop & (resolve_go | refill_at_tail);
+  wire refill_take = removal & ~(refill_valid & removal_single);
+  wire refill_load = update_read | resolve_go | (engine_done & engine_refill & ~(refill_valid & removal_single));
+  wire refill_free = (refill_drop & (resolve_go | refill_at_tail)) | resume;
+  wire [9:0] refill_free_slot = refill_valid ? refill_slot : park_slot;
   wire refill_clk;
 
   mce_clock_gate u_refill_gate (
@@ -357,8 +375,11 @@ module mce_bucket_manager #(
   always @(posedge refill_clk) begin
     refill_record <= read_data;
     refill_slot <= access_slot;
-    refill_at_tail <= (access_slot == (resolve_go ? refill_tail : removal_tail));
-    if (~resolve_go) begin
+    refill_at_tail <= (access_slot == (resolve_go ? resolve_tail : removal_tail));
+    if (resume) begin
+      refill_bucket <= park_bucket;
+      refill_onehot <= park_onehot;
+    end else if (~resolve_go) begin
       refill_bucket <= removal_bucket;
       refill_onehot <= removal_onehot;
     end
@@ -368,14 +389,42 @@ module mce_bucket_manager #(
   always @(posedge clk) begin
     if (refill_load & ~resolve_go)
       refill_tail <= removal_tail;
+    else if (resume)
+      refill_tail <= park_tail;
     else if ((state == APPEND_START) & |(select & refill_onehot))
       refill_tail <= engine_slot;
   end
 
+  // parked refill; its dead record is freed when the successor read goes
+  wire park_enter = cancel_remove & refill_valid & ~removal_single;
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      park_valid <= 1'b0;
+    else if (park_enter)
+      park_valid <= 1'b1;
+    else if (resume)
+      park_valid <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (park_enter) begin
+      park_onehot <= refill_onehot;
+      park_bucket <= refill_bucket;
+      park_slot <= refill_slot;
+      park_next <= refill_next;
+      park_cursor_at <= refill_cursor_at;
+    end
+    if (park_enter)
+      park_tail <= refill_tail;
+    else if ((state == APPEND_START) & |(select & park_onehot))
+      park_tail <= engine_slot;
+  end
+
   // the tree bypass of each leaf is selected by its own flop, loaded with the refill register
   // a dead refill holds the pick, so the bypass need not wait for the quantity test
-  wire                refill_valid_next = removal ? ~removal_single : (refill_valid & resolve_read);
-  wire [BUCKETS-1:0]  refill_onehot_next = (refill_load & ~resolve_go) ? removal_onehot : refill_onehot;
+  wire                refill_valid_next = refill_take ? ~removal_single : ((refill_valid & resolve_refill) | resume);
+  wire [BUCKETS-1:0]  refill_onehot_next = (refill_load & ~resolve_go) ? removal_onehot : (resume ? park_onehot : refill_onehot);
 
   always @(posedge clk) begin
     if (!reset_n)
@@ -388,16 +437,19 @@ module mce_bucket_manager #(
     if (!reset_n) begin
       refill_valid <= 1'b0;
       refill_follow <= 1'b0;
-    end else if (removal) begin
+    end else if (refill_take) begin
       refill_valid <= ~removal_single;
       refill_follow <= removal_cursor & ~removal_single;
-    end else if (refill_valid & ~(resolve_read & ~resolve_go)) begin
+    end else if (resume) begin
+      refill_valid <= 1'b1;
+      refill_follow <= park_cursor_at;
+    end else if (refill_valid & ~(resolve_refill & ~resolve_go)) begin
       refill_valid <= resolve_go;
       refill_follow <= resolve_go & refill_cursor_at;
     end
   end
 
-  wire settled = ~refill_valid;
+  wire settled = ~refill_valid & ~park_valid;
 
   // engine port requests
   wire [15:0] new_stamp = {stamp_phase, stamp_count};
@@ -473,7 +525,7 @@ module mce_bucket_manager #(
 
   always @(*) begin
     for (k = 0; k < BUCKETS; k = k + 1)
-      cancel_hit[k] = (head_valid[k] & ~(refill_valid & refill_onehot[k]) & (head_slot[10*k +: 10] == lookup_slot)) | (refill_lookup & refill_onehot[k]);
+      cancel_hit[k] = (head_valid[k] & ~(refill_valid & refill_onehot[k]) & ~(park_valid & park_onehot[k]) & (head_slot[10*k +: 10] == lookup_slot)) | (refill_lookup & refill_onehot[k]);
   end
 
   wire                  pass_work;
@@ -586,7 +638,7 @@ module mce_bucket_manager #(
         end
       end
       CANCEL_CHECK: begin
-        if (~engine_granted | (cancel_head_hit & cancel_head_match & refill_valid))
+        if (~engine_granted | (cancel_head_hit & cancel_head_match & ~refill_open))
           state_next = CANCEL_CHECK;
         else if (cancel_head_hit)
           state_next = IDLE;
@@ -734,7 +786,7 @@ module mce_bucket_manager #(
   // tail is changed only while nothing can remove or refill a head.
   wire walk_held = walk_unlink & ~walk_write_done;
   wire walk_evaluate = walk_loaded & ~walk_begin & ~walk_held;
-  wire walk_still = (state == IDLE) & ~update_valid & ~residual_valid & ~refill_valid;
+  wire walk_still = (state == IDLE) & ~update_valid & ~residual_valid & settled;
   // A head's next pointer is cut only in a cycle in which no selection loads, because a
   // selection loaded with the old pointer would read the freed slot at its next refill; a
   // selection held from an earlier cycle is reloaded before Update or a head cancel uses it.
@@ -753,7 +805,7 @@ module mce_bucket_manager #(
   wire walk_retry = walk_held & ~walk_merge;
 
   // bucket changes
-  wire walk_start = walk_begin & ~refill_valid & (dead_count != 11'd0);
+  wire walk_start = walk_begin & settled & (dead_count != 11'd0);
   wire walk_advance = walk_end | (walk_start & walk_short);
   wire walk_restart = (removal & (removal_bucket == walk_bucket)) | walk_abandon;
   wire walk_enter = walk_start & ~walk_short;
@@ -761,7 +813,7 @@ module mce_bucket_manager #(
 
   // Slot freed by the walker. The second record of a merged unlink is freed in a later cycle
   // in which the clear port is free and nothing can remove a head.
-  wire       walk_calm = ~update_valid & ~residual_valid & ~refill_valid & (state != CANCEL_CHECK) & ~background_busy;
+  wire       walk_calm = ~update_valid & ~residual_valid & settled & (state != CANCEL_CHECK) & ~background_busy;
   wire       walk_free_first = walk_write_done | walk_cut_head | walk_cut_tail;
   wire       walk_release_done = walk_release & walk_calm & ~walk_free_first;
   wire       walk_free = walk_free_first | walk_release_done;
@@ -1071,7 +1123,7 @@ module mce_bucket_manager #(
   end
 
   // cursor minimum, three pipelined radix-4 stages; a step waits until the pipeline has seen every change
-  wire cursor_change = refill_valid | removal | background_busy;
+  wire cursor_change = ~settled | removal | background_busy;
 
   always @(posedge clk) begin
     if (!reset_n)
@@ -1307,7 +1359,7 @@ module mce_bucket_manager #(
     end
   endgenerate
 
-  assign view_hold = refill_drop;
+  assign view_hold = refill_drop | park_valid;
 
   // allocation map
   wire       allocate_set = command_valid & command_allocate;
@@ -1321,7 +1373,7 @@ module mce_bucket_manager #(
       clear_any <= 1'b0;
     else
       clear_any <= clear_removal | refill_free | walk_free;
-    clear_slot <= refill_free ? refill_slot : (walk_free ? walk_free_slot : removal_slot);
+    clear_slot <= refill_free ? refill_free_slot : (walk_free ? walk_free_slot : removal_slot);
   end
 
   // set and clear decoded in two halves of five address bits

@@ -383,8 +383,10 @@ module mce_fill #(
   assign command_qty = residual ? residual_qty : aggressor_qty;
   assign command_class = residual ? residual_class : aggressor_class;
 
-  assign buy_cancel_near = incoming_valid & incoming_lookup & ~incoming_side;
-  assign sell_cancel_near = incoming_valid & incoming_lookup & incoming_side;
+  wire cancel_near = (state == IDLE) & incoming_valid & ~update_request & ~background_hold & incoming_lookup;
+
+  assign buy_cancel_near = cancel_near & ~incoming_side;
+  assign sell_cancel_near = cancel_near & incoming_side;
   assign buy_rest_near = (state == REST) & ~aggressor_side;
   assign sell_rest_near = (state == REST) & aggressor_side;
   assign buy_background_grant = idle_grant | (urgent & ~aggressor_side);

@@ -132,11 +132,13 @@ module mce_tb;
   bit [18:0] recent_id [$];
   bit recent_side [$];
 
-  // cancelled records that reached a head in the side's last operation, which the engine may
-  // still be reclaiming, one a cycle, after that operation's last report
+  // Cancelled records that reached a head, which the engine may still be reclaiming. The
+  // successor reads give way to every operation, so one a cycle is counted only in quiet
+  // cycles, and the last append of a stream may hold the bank for three cycles more.
   longint reclaim_seen [2];
   longint reclaim_left [2];
   longint reclaim_cycle [2];
+  longint quiet_cycle = 0;
 
   // clocks
   initial begin
@@ -243,7 +245,8 @@ module mce_tb;
   endfunction
 
   function automatic longint reclaim_allowance(int side);
-    longint left = reclaim_left[side] - (cycle - reclaim_cycle[side]);
+    longint quiet = quiet_cycle - reclaim_cycle[side] - 3;
+    longint left = reclaim_left[side] - ((quiet > 0) ? quiet : 0);
     return (left > 0) ? left : 0;
   endfunction
 
@@ -254,6 +257,7 @@ module mce_tb;
   // reset and edge bookkeeping
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    if (!outstanding() && !ord_valid) quiet_cycle <= quiet_cycle + 1;
     if (!rst_n) begin
       reset_edges <= reset_edges + 1;
       price_taken <= 0;
@@ -341,7 +345,7 @@ module mce_tb;
       for (int side = 0; side < 2; side++)
         if (model.head_reclaims[side] != reclaim_seen[side]) begin
           reclaim_left[side] = reclaim_allowance(side) + model.head_reclaims[side] - reclaim_seen[side];
-          reclaim_cycle[side] = cycle;
+          reclaim_cycle[side] = quiet_cycle;
           reclaim_seen[side] = model.head_reclaims[side];
         end
     end

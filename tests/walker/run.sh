@@ -1,7 +1,8 @@
 #!/bin/sh
-# The walker run and the wrap run of the bench, built with a monitor that counts the cases of
-# the buy side's scrubber walk. Each case that its run aims at must be met at least once, and
-# both runs must pass.
+# Runs of the bench built with two monitors, one that counts the cases of the buy side's
+# scrubber walk and one that counts the cases of the successor read of a dead refill beside
+# the operations. Each case that a run aims at must be met at least once, and every run must
+# pass.
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${OUT:-$root/build/walker}
@@ -13,20 +14,22 @@ verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -W
   --prefix Vbench -o bench --Mdir "$out" \
   --output-groups 4 --output-split-cfuncs 1000 \
   tests/long/ICGx1_ASAP7_75t_L.v tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v \
-  rtl/*.v model/mce_model.sv tb/mce_tb.sv tests/walker/mce_walk_monitor.sv
+  rtl/*.v model/mce_model.sv tb/mce_tb.sv tests/walker/mce_walk_monitor.sv \
+  tests/walker/mce_refill_monitor.sv
 
 make -s -C "$out" -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1
 
 failed=0
 
-# run NAME CASES PLUSARGS...: the run must pass and meet every case named
+# run NAME MONITOR CASES PLUSARGS...: the run must pass and meet every case named
 run() {
   name=$1
-  cases=$2
-  shift 2
+  monitor=$2
+  cases=$3
+  shift 3
   "$out/bench" "$@" +period_ns=1.25 > "$out/$name.log" 2>&1 || true
-  last=$(grep -v '^- ' "$out/$name.log" | grep -v '^walker cases' | tail -n 1)
-  counts=$(grep '^walker cases' "$out/$name.log" || true)
+  last=$(grep -v '^- ' "$out/$name.log" | grep -v ' cases: ' | tail -n 1)
+  counts=$(grep "^$monitor cases" "$out/$name.log" || true)
   echo "$name: $counts"
   if [ "$last" != "BENCH PASS" ]; then
     echo "FAIL $name: the last line is not BENCH PASS"
@@ -41,10 +44,12 @@ run() {
   done
 }
 
-run walker "predecessor_cancels current_cancels tail_appends head_fills" +test=walker
-run wrap "pass_steps" +test=wrap +wraps=1
+run walker walker "predecessor_cancels current_cancels tail_appends head_fills" +test=walker
+run wrap walker "pass_steps" +test=wrap +wraps=1
+run throughput refill "waits parks resumes held_cancels tail_appends parked_tail_appends target_cancels landing_lookups tail_rests" +test=throughput
+run random refill "waits parks resumes" +test=random
 
 if [ "$failed" -ne 0 ]; then
   exit 1
 fi
-echo "PASS walker cases"
+echo "PASS walker and refill cases"

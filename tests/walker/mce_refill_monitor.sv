@@ -1,0 +1,51 @@
+// Counts the cases of the successor read of a dead refill that run beside the operations,
+// on both sides. Like the walker monitor it reads the bucket manager's own signals, so it is
+// built only by run.sh beside the bench. Engine state 1 is APPEND_START.
+module mce_refill_monitor;
+
+  longint waits = 0;
+  longint parks = 0;
+  longint resumes = 0;
+  longint held_cancels = 0;
+  longint tail_appends = 0;
+  longint parked_tail_appends = 0;
+  longint target_cancels = 0;
+  longint landing_lookups = 0;
+  longint tail_rests = 0;
+
+  `define MCE_REFILL_CASES(book) \
+    if (mce_tb.rst_n) begin \
+      if (book.resolve_read && !book.resolve_go) \
+        waits++; \
+      if (book.park_enter) \
+        parks++; \
+      if (book.resume) \
+        resumes++; \
+      if (book.refill_hold) \
+        held_cancels++; \
+      if (book.state == 4'd1 && book.refill_valid && (book.select & book.refill_onehot) != 0) \
+        tail_appends++; \
+      if (book.state == 4'd1 && book.park_valid && (book.select & book.park_onehot) != 0) \
+        parked_tail_appends++; \
+      if (book.resolve_read && book.resolve_cancel) \
+        target_cancels++; \
+      if (book.command_valid && book.command_cancel && book.refill_lookup) \
+        landing_lookups++; \
+      if (book.resolve_read && book.resolve_rest) \
+        tail_rests++; \
+    end
+
+  always @(posedge mce_tb.clk) begin
+    `MCE_REFILL_CASES(mce_tb.dut.u_buy_book)
+    `MCE_REFILL_CASES(mce_tb.dut.u_sell_book)
+  end
+
+  `undef MCE_REFILL_CASES
+
+  final begin
+    $display("refill cases: waits %0d parks %0d resumes %0d held_cancels %0d tail_appends %0d parked_tail_appends %0d target_cancels %0d landing_lookups %0d tail_rests %0d",
+             waits, parks, resumes, held_cancels, tail_appends, parked_tail_appends, target_cancels,
+             landing_lookups, tail_rests);
+  end
+
+endmodule
