@@ -1416,6 +1416,12 @@ Changes after the freeze are listed in the table below with their reasons.
    * - The walker cuts a head's next pointer only in a cycle in which no selection loads.
      - The trial layout route-14: the head cut's input of the leaf mux lengthened the
        pick at ``selected_address``, its worst path at global routing.
+   * - The successor read of a dead refill takes the bank cycles that Update and the
+       engine leave free, rests and cancels no longer wait for their side's refill, and a
+       head cancel parks a waiting refill (``resolve_go``, ``park_*``).
+     - A failing bench run: a removed head with cancelled records behind it held the next
+       operations of its side while they were freed one a cycle, 4.14 cycles an operation
+       (design review, R9).
 
 Leakage recovery
 ================

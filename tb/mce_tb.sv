@@ -1729,11 +1729,11 @@ module mce_tb;
   // Every threshold at 65,535, so that a resting order meets only a contra order of exactly
   // its quantity, and buys of odd quantity only, so nothing crosses. Then 300 buys of classes
   // 1 and 2 rest in two buckets.
-  task automatic rate_setup();
+  task automatic rate_setup(int resting = 300);
     for (int c = 0; c < 8; c++) set_threshold(c, 16'hffff);
     price_interval = 100;
     price_random = 1;
-    for (int i = 0; i < 300; i++) begin
+    for (int i = 0; i < resting; i++) begin
       void'(send_order(BUY, 2 * range(0, 4000) + 1, 1 + i % 2));
       while (send_queue.size() > 16) @(posedge clk);
     end
@@ -1825,6 +1825,7 @@ module mce_tb;
     bit streaming;
     int preamble = 150;
     int pairs = 2400;
+    int live = 450;
     int reads = 0;
     int peak = 0;
     bit reading = 0;
@@ -1833,7 +1834,9 @@ module mce_tb;
     real early;
     real late;
 
-    rate_setup();
+    // live buys of the side during the stream, 450 unless given
+    if ($value$plusargs("reclaim_live=%d", live) && live < preamble) live = preamble;
+    rate_setup(live - preamble);
     missed = model.not_found;
     accept_log.delete();
     log_accepts = 1;
