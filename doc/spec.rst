@@ -264,16 +264,18 @@ pick never passes over a bucket whose head is being resolved. A dead record is n
 reported and never filled. Each dead record reached by a refill adds one cycle to a sweep,
 because its slot is freed and its successor read in the cycle in which the pick holds.
 
-Rests and cancels of the side do not wait for a refill. The successor read takes only the
-bank cycles that Update and the command engine leave free, so a run of cancelled records
-behind a removed head is resolved beside the operations that follow it. Until the refill
+Rests and cancels of the side wait for a refill only in two cases of the table below. The
+successor read takes only the bank cycles that Update and the command engine leave free,
+so a run of cancelled records behind a removed head is resolved beside the operations that
+follow it. Until the refill
 ends, the bucket's entry in the head cache is stale and a cancel lookup does not match it.
 A head cancel that needs the refill register while a refill waits for its successor read
 parks that refill (its bucket, dead slot, next pointer and tail) and takes the register.
-The parked refill resumes when the register is free again. A head cancel that finds a
-refill waiting and another parked waits, and the successor reads go ahead of it until the
-register is free. The scrubber and the renumbering pass start no step while a refill waits
-or is parked.
+The parked refill resumes when the register is free, with a read that the engine's request
+registers reserve when the engine is about to be idle, ahead of the scrubber. A head
+cancel that finds a refill waiting and another parked waits, and the successor reads go
+ahead of it until the register is free. The scrubber and the renumbering pass start no
+step while a refill waits or is parked.
 
 .. list-table:: Refill hazards
    :header-rows: 1
@@ -282,17 +284,19 @@ or is parked.
    * - Case
      - Handling
    * - Cancel of the record that the next successor read reaches
-     - The read waits while such a cancel is about to start and in its evaluate cycle, and
-       the cancel's check and write hold the bank themselves. The refill then reads the
-       record with quantity 0 and drops it, so a cancelled order never becomes a head
+     - The cancel does not start while its record is that read's target
+       (``cancel_clash``). A cancel already under way whose record becomes the target holds
+       the read in its evaluate cycle, and its check and write hold the bank themselves.
+       The refill then reads the record with quantity 0 and drops it, so a cancelled order
+       never becomes a head
    * - Cancel lookup in the cycle in which the refill lands a live record
      - The lookup also compares the refill register's slot, so the cancel is taken as a
        head cancel
    * - Rest appended to the bucket while its refill waits or is parked
-     - The refill's copy of the tail follows the append. A successor read of the old tail
-       does not take the cycle in which the rest's command may issue, and the append
-       holds the bank until the old tail's next pointer is written, so the refill never
-       reads a stale tail
+     - The refill's copy of the tail follows the append. A rest of the side does not issue
+       while the read's target is the old tail (``rest_clash``), and the append holds the
+       bank until the old tail's next pointer is written, so the refill never reads a
+       stale tail
    * - Slot of a dropped record
      - Freed once, in the cycle in which the successor read goes or the bucket empties, so
        a slot that a new order has taken is never freed
@@ -320,8 +324,9 @@ tail pointer to the predecessor, with no bank cycle.
 The scrubber never delays an operation. It reserves the bank for the next cycle only when
 the command engine is about to be idle. The reservation is loaded into the engine's request
 registers (see `Banks and the refill register`_), and the word of a write into the write
-overlay. The refill read of Update and the successor read of a dead or parked refill can
-still take a reserved cycle, and the scrubber then tries again.
+overlay. The refill read of Update and the successor read of a dead refill can still take
+a reserved cycle, and the scrubber then tries again. The read that resumes a parked refill
+is reserved in the same way, ahead of the scrubber.
 
 Its registers are exposed to the engine's writes and to every change of a head. The cases
 and their handling follow.
@@ -462,10 +467,10 @@ valid or ``port_next``), ``port_bank``, and the decoded bank of the record regis
 pointer (under ``port_chain``). The fill unit tells the bucket manager a cycle ahead that
 Update will read, and ``port_bank``, ``port_address`` and ``port_chain`` are then loaded as
 0, so the refill read wins its cycle with no gate at the bank. The successor read of a dead
-or parked refill is decided last, from the quantity test of the refill register and the
-request registers, and selects its next pointer over all of them. An access that loses its
-cycle is decoded again from the unchanged state, so the engine retries it in the next
-cycle.
+refill is decided last, from the quantity test of the refill register and the request
+registers, and selects the refill register's next pointer over all of them. An access that
+loses its cycle is decoded again from the unchanged state, so the engine retries it in the
+next cycle.
 
 Migration
 ---------
@@ -486,7 +491,8 @@ Bank schedule
 Each side makes one bank access a cycle, on one of its four banks. The refill read of
 Update comes first, then the command engine, which serves appends (rests and migrations),
 cancels and the renumbering pass one command at a time, then the successor read of a dead
-or parked refill, and last the scrubber (see `Scrubber`_). The successor read goes ahead
+refill, then the read that resumes a parked refill, and last the scrubber (see
+`Scrubber`_). The successor read goes ahead
 of the engine only while a head cancel waits for the refill register (see `Refill of dead
 records`_). The pass runs only between operations,
 so no operation sees half a step. It runs when the core is idle or an order waits for a

@@ -213,8 +213,8 @@ module mce #(
   wire [15:0]                 buy_select_qty;
   wire                        buy_engine_idle;
   wire                        buy_cancel_ready;
-  wire                        buy_cancel_near;
-  wire                        buy_rest_near;
+  wire                        buy_cancel_clash;
+  wire                        buy_rest_clash;
   wire                        buy_allocate_ok;
   wire [9:0]                  buy_allocate_slot;
   wire                        buy_cancel_done;
@@ -233,8 +233,8 @@ module mce #(
   wire [15:0]                 sell_select_qty;
   wire                        sell_engine_idle;
   wire                        sell_cancel_ready;
-  wire                        sell_cancel_near;
-  wire                        sell_rest_near;
+  wire                        sell_cancel_clash;
+  wire                        sell_rest_clash;
   wire                        sell_allocate_ok;
   wire [9:0]                  sell_allocate_slot;
   wire                        sell_cancel_done;
@@ -304,13 +304,13 @@ module mce #(
     .buy_residual_valid    (buy_residual_valid),
     .buy_command_valid     (buy_command_valid),
     .buy_background_grant  (buy_background_grant),
-    .buy_cancel_near       (buy_cancel_near),
-    .buy_rest_near         (buy_rest_near),
     .buy_select_slot       (buy_select_slot),
     .buy_select_id         (buy_select_id),
     .buy_select_qty        (buy_select_qty),
     .buy_engine_idle       (buy_engine_idle),
     .buy_cancel_ready      (buy_cancel_ready),
+    .buy_cancel_clash      (buy_cancel_clash),
+    .buy_rest_clash        (buy_rest_clash),
     .buy_allocate_ok       (buy_allocate_ok),
     .buy_allocate_slot     (buy_allocate_slot),
     .buy_cancel_done       (buy_cancel_done),
@@ -324,13 +324,13 @@ module mce #(
     .sell_residual_valid   (sell_residual_valid),
     .sell_command_valid    (sell_command_valid),
     .sell_background_grant (sell_background_grant),
-    .sell_cancel_near      (sell_cancel_near),
-    .sell_rest_near        (sell_rest_near),
     .sell_select_slot      (sell_select_slot),
     .sell_select_id        (sell_select_id),
     .sell_select_qty       (sell_select_qty),
     .sell_engine_idle      (sell_engine_idle),
     .sell_cancel_ready     (sell_cancel_ready),
+    .sell_cancel_clash     (sell_cancel_clash),
+    .sell_rest_clash       (sell_rest_clash),
     .sell_allocate_ok      (sell_allocate_ok),
     .sell_allocate_slot    (sell_allocate_slot),
     .sell_cancel_done      (sell_cancel_done),
@@ -407,10 +407,10 @@ module mce #(
     .command_id       (command_id),
     .command_qty      (command_qty),
     .command_class    (command_class),
-    .cancel_near      (buy_cancel_near),
-    .rest_near        (buy_rest_near),
     .engine_idle      (buy_engine_idle),
     .cancel_ready     (buy_cancel_ready),
+    .cancel_clash     (buy_cancel_clash),
+    .rest_clash       (buy_rest_clash),
     .allocate_ok      (buy_allocate_ok),
     .allocate_slot    (buy_allocate_slot),
     .cancel_done      (buy_cancel_done),
@@ -453,10 +453,10 @@ module mce #(
     .command_id       (command_id),
     .command_qty      (command_qty),
     .command_class    (command_class),
-    .cancel_near      (sell_cancel_near),
-    .rest_near        (sell_rest_near),
     .engine_idle      (sell_engine_idle),
     .cancel_ready     (sell_cancel_ready),
+    .cancel_clash     (sell_cancel_clash),
+    .rest_clash       (sell_rest_clash),
     .allocate_ok      (sell_allocate_ok),
     .allocate_slot    (sell_allocate_slot),
     .cancel_done      (sell_cancel_done),

@@ -36,10 +36,10 @@ module mce_bucket_manager #(
   input  wire [18:0]                  command_id,
   input  wire [15:0]                  command_qty,
   input  wire [2:0]                   command_class,
-  input  wire                         cancel_near,
-  input  wire                         rest_near,
   output wire                         engine_idle,
   output wire                         cancel_ready,
+  output wire                         cancel_clash,
+  output wire                         rest_clash,
   output wire                         allocate_ok,
   output wire [9:0]                   allocate_slot,
   output reg                          cancel_done,
@@ -281,29 +281,35 @@ module mce_bucket_manager #(
   reg         port_write;
   reg         port_next;
   reg         port_chain;
+  reg         port_resume;
   reg  [3:0]  port_bank;
   reg  [7:0]  port_address;
+  reg         target_cancel;
 
   // bank port, one access a side each cycle
-  // The successor read of a dead refill, or of a parked one, takes only cycles that Update
-  // and the engine leave free, so that operations of the side go on beside a run of
-  // cancelled records behind a removed head. It also waits while its record may be the
-  // target of a cancel about to start or under way, or the old tail of a rest about to
-  // append. A head cancel parks a waiting refill and takes the refill register, and when
-  // both are taken it waits, with the successor read going first.
+  // The successor read of a dead refill takes only cycles that Update and the engine leave
+  // free, so that operations of the side go on beside a run of cancelled records behind a
+  // removed head, and it waits in the evaluate cycle of a cancel of its record. A head
+  // cancel parks a waiting refill and takes the refill register, and when both are taken
+  // it waits, with the successor read going first. A parked refill resumes with a read
+  // that the engine's request registers reserve, as the scrubber's are.
   wire        update_read = update_valid;
-  wire        resolve_refill = refill_drop & ~refill_at_tail;
-  wire        resolve_park = ~refill_valid & park_valid;
-  wire        resolve_read = resolve_refill | resolve_park;
-  wire [9:0]  resolve_next = refill_valid ? refill_next : park_next;
-  wire [9:0]  resolve_tail = refill_valid ? refill_tail : park_tail;
+  wire        resolve_read = refill_drop & ~refill_at_tail;
   wire        engine_port = port_access & ~walk_go;
   wire        refill_hold = (state == CANCEL_CHECK) & cancel_head_hit & refill_valid & park_valid;
-  wire        resolve_cancel = (cancel_near & (lookup_slot == resolve_next)) | ((state == CANCEL_EVALUATE) & (engine_slot == resolve_next));
-  wire        resolve_rest = rest_near & allocate_ok & (resolve_next == resolve_tail);
-  wire        resolve_go = resolve_read & ~update_read & (refill_hold | ~(engine_port | resolve_cancel | resolve_rest));
-  wire        resume = resolve_go & ~refill_valid;
+  wire        target_evaluate = (state == CANCEL_EVALUATE) & target_cancel;
+  wire        resolve_go = resolve_read & ~update_read & (refill_hold | ~(engine_port | target_evaluate));
   wire        engine_granted = ~update_read & ~resolve_go;
+  wire        resume = port_resume & engine_granted & ~refill_valid;
+
+  // Operations that must not meet a successor read wait at their start instead: a cancel
+  // of the record that the read reaches next, and a rest while that record is the old tail.
+  assign cancel_clash = (resolve_read & (lookup_slot == refill_next)) | (park_valid & (lookup_slot == park_next));
+  assign rest_clash = (resolve_read & (refill_next == refill_tail)) | (park_valid & (park_next == park_tail));
+
+  // a deep cancel's check sees the record that the successor read would reach next
+  always @(posedge clk)
+    target_cancel <= (engine_slot == refill_next);
   wire        cancel_deep_queued = cancel_queued & ~cancel_head_hit;
   wire        tail_hold = (state == APPEND_WRITE_TAIL) & cancel_deep_queued;
   wire        evaluate_done = (state == CANCEL_EVALUATE) & (~tail_pending | engine_granted);
@@ -317,14 +323,14 @@ module mce_bucket_manager #(
   wire [3:0]  chain_bank = (4'd1 << engine_record[9:8]) & {4{port_chain}};
   wire [3:0]  base_bank = (select_next_bank & {4{next_read}}) | port_bank | chain_bank;
   wire [7:0]  base_address = (select_next_address & {8{next_read}}) | port_address | (engine_record[7:0] & {8{port_chain}});
-  wire [3:0]  refill_bank = 4'd1 << resolve_next[9:8];
+  wire [3:0]  refill_bank = 4'd1 << refill_next[9:8];
 
   wire        access_write = engine_granted & port_write;
   wire [3:0]  access_bank = resolve_access ? refill_bank : base_bank;
-  wire [7:0]  access_address = resolve_access ? resolve_next[7:0] : base_address;
+  wire [7:0]  access_address = resolve_access ? refill_next[7:0] : base_address;
   wire [9:0]  access_slot = {access_bank[3] | access_bank[2], access_bank[3] | access_bank[1], access_address};
   wire        engine_done = port_access & engine_granted;
-  wire        engine_load = engine_done & ~port_write;
+  wire        engine_load = engine_done & ~port_write & ~port_resume;
   wire [63:0] read_data;
   wire [255:0] bank_read_data;
 
@@ -345,7 +351,7 @@ module mce_bucket_manager #(
 
   // head removal by a fill, a migration or a cancel; a migrating head keeps its slot
   wire                  cancel_head_match = (select_id == engine_id);
-  wire                  refill_open = ~refill_valid | (resolve_refill & ~park_valid);
+  wire                  refill_open = ~refill_valid | (resolve_read & ~park_valid);
   wire                  engine_refill = (state == CANCEL_CHECK) & cancel_head_hit & cancel_head_match & refill_open;
   wire                  cancel_remove = engine_refill & engine_granted;
   wire                  removal = ((update_valid | residual_valid) & update_remove) | cancel_remove;
@@ -359,7 +365,7 @@ module mce_bucket_manager #(
 
   // refill register
   wire refill_take = removal & ~(refill_valid & removal_single);
-  wire refill_load = update_read | resolve_go | (engine_done & engine_refill & ~(refill_valid & removal_single));
+  wire refill_load = update_read | resolve_go | resume | (engine_done & engine_refill & ~(refill_valid & removal_single));
   wire refill_free = (refill_drop & (resolve_go | refill_at_tail)) | resume;
   wire [9:0] refill_free_slot = refill_valid ? refill_slot : park_slot;
   wire refill_clk;
@@ -375,7 +381,7 @@ module mce_bucket_manager #(
   always @(posedge refill_clk) begin
     refill_record <= read_data;
     refill_slot <= access_slot;
-    refill_at_tail <= (access_slot == (resolve_go ? resolve_tail : removal_tail));
+    refill_at_tail <= (access_slot == (resume ? park_tail : (resolve_go ? refill_tail : removal_tail)));
     if (resume) begin
       refill_bucket <= park_bucket;
       refill_onehot <= park_onehot;
@@ -387,10 +393,10 @@ module mce_bucket_manager #(
 
   // a rest appended to the bucket while its refill waits moves the tail that the refill stops at
   always @(posedge clk) begin
-    if (refill_load & ~resolve_go)
-      refill_tail <= removal_tail;
-    else if (resume)
+    if (resume)
       refill_tail <= park_tail;
+    else if (refill_load & ~resolve_go)
+      refill_tail <= removal_tail;
     else if ((state == APPEND_START) & |(select & refill_onehot))
       refill_tail <= engine_slot;
   end
@@ -423,8 +429,8 @@ module mce_bucket_manager #(
 
   // the tree bypass of each leaf is selected by its own flop, loaded with the refill register
   // a dead refill holds the pick, so the bypass need not wait for the quantity test
-  wire                refill_valid_next = refill_take ? ~removal_single : ((refill_valid & resolve_refill) | resume);
-  wire [BUCKETS-1:0]  refill_onehot_next = (refill_load & ~resolve_go) ? removal_onehot : (resume ? park_onehot : refill_onehot);
+  wire                refill_valid_next = refill_take ? ~removal_single : ((refill_valid & resolve_read) | resume);
+  wire [BUCKETS-1:0]  refill_onehot_next = resume ? park_onehot : ((refill_load & ~resolve_go) ? removal_onehot : refill_onehot);
 
   always @(posedge clk) begin
     if (!reset_n)
@@ -443,7 +449,7 @@ module mce_bucket_manager #(
     end else if (resume) begin
       refill_valid <= 1'b1;
       refill_follow <= park_cursor_at;
-    end else if (refill_valid & ~(resolve_refill & ~resolve_go)) begin
+    end else if (refill_valid & ~(resolve_read & ~resolve_go)) begin
       refill_valid <= resolve_go;
       refill_follow <= resolve_go & refill_cursor_at;
     end
@@ -847,7 +853,9 @@ module mce_bucket_manager #(
   // successor read can still take it, and the walker then tries again. A write also needs a
   // cycle in which no head of the side can be removed or refilled and no pass step runs.
   wire walk_unlink_new = walk_cut_deep | (walk_held & ~walk_abandon);
-  wire walk_open = (state_next == IDLE) & ~(walk_begin & ~walk_enter) & ~walk_advance;
+  wire park_valid_next = park_enter | (park_valid & ~resume);
+  wire resume_reserve = (state_next == IDLE) & park_valid_next & ~refill_valid_next;
+  wire walk_open = (state_next == IDLE) & ~(walk_begin & ~walk_enter) & ~walk_advance & ~resume_reserve;
   wire walk_go_write = walk_open & walk_unlink_new & walk_calm & (~walk_release | walk_release_done);
   wire walk_go_read = walk_open & ~walk_unlink_new & walk_more_new & (dead_count != 11'd0);
 
@@ -974,6 +982,7 @@ module mce_bucket_manager #(
   reg        port_write_new;
   reg        port_next_new;
   reg        port_chain_new;
+  reg        port_resume_new;
   reg  [9:0] port_slot_new;
 
   always @(*) begin
@@ -981,6 +990,7 @@ module mce_bucket_manager #(
     port_write_new = 1'b0;
     port_next_new = 1'b0;
     port_chain_new = 1'b0;
+    port_resume_new = 1'b0;
     port_slot_new = 10'd0;
     case (state_next)
       APPEND_START, APPEND_WRITE, CANCEL_WRITE: begin
@@ -1024,13 +1034,14 @@ module mce_bucket_manager #(
         port_access_new = ~pass_at_tail_new;
         port_slot_new = pass_next_new;
       end
-      // the walker takes the bank only in cycles that it has reserved a cycle ahead while
-      // the engine was seen to go idle
+      // the parked refill's read and the walker take the bank only in cycles that they have
+      // reserved a cycle ahead while the engine was seen to go idle
       default: begin
-        port_access_new = walk_go_write | walk_go_read;
+        port_access_new = resume_reserve | walk_go_write | walk_go_read;
         port_write_new = walk_go_write;
         port_chain_new = walk_go_read & walk_chain_new;
-        port_slot_new = walk_go_write ? walk_predecessor_new : walk_next_new;
+        port_resume_new = resume_reserve;
+        port_slot_new = resume_reserve ? park_next : (walk_go_write ? walk_predecessor_new : walk_next_new);
       end
     endcase
   end
@@ -1046,6 +1057,7 @@ module mce_bucket_manager #(
       port_write <= 1'b0;
       port_next <= 1'b0;
       port_chain <= 1'b0;
+      port_resume <= 1'b0;
       port_bank <= 4'd0;
       port_address <= 8'd0;
     end else begin
@@ -1053,6 +1065,7 @@ module mce_bucket_manager #(
       port_write <= port_write_new;
       port_next <= port_next_new;
       port_chain <= port_chain_new & ~update_next;
+      port_resume <= port_resume_new;
       port_bank <= (4'd1 << port_slot_new[9:8]) & {4{port_own}};
       port_address <= port_slot_new[7:0] & {8{port_own}};
     end

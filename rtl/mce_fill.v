@@ -71,13 +71,13 @@ module mce_fill #(
   output wire                        buy_residual_valid,
   output wire                        buy_command_valid,
   output wire                        buy_background_grant,
-  output wire                        buy_cancel_near,
-  output wire                        buy_rest_near,
   input  wire [9:0]                  buy_select_slot,
   input  wire [18:0]                 buy_select_id,
   input  wire [15:0]                 buy_select_qty,
   input  wire                        buy_engine_idle,
   input  wire                        buy_cancel_ready,
+  input  wire                        buy_cancel_clash,
+  input  wire                        buy_rest_clash,
   input  wire                        buy_allocate_ok,
   input  wire [9:0]                  buy_allocate_slot,
   input  wire                        buy_cancel_done,
@@ -93,13 +93,13 @@ module mce_fill #(
   output wire                        sell_residual_valid,
   output wire                        sell_command_valid,
   output wire                        sell_background_grant,
-  output wire                        sell_cancel_near,
-  output wire                        sell_rest_near,
   input  wire [9:0]                  sell_select_slot,
   input  wire [18:0]                 sell_select_id,
   input  wire [15:0]                 sell_select_qty,
   input  wire                        sell_engine_idle,
   input  wire                        sell_cancel_ready,
+  input  wire                        sell_cancel_clash,
+  input  wire                        sell_rest_clash,
   input  wire                        sell_allocate_ok,
   input  wire [9:0]                  sell_allocate_slot,
   input  wire                        sell_cancel_done,
@@ -173,7 +173,7 @@ module mce_fill #(
   wire incoming_zero = (incoming_qty == 16'd0);
   wire incoming_foreign = (incoming_handle[10] != incoming_side);
   wire incoming_lookup = incoming_cancel & ~incoming_foreign;
-  wire incoming_book_ready = incoming_side ? sell_cancel_ready : buy_cancel_ready;
+  wire incoming_book_ready = incoming_side ? (sell_cancel_ready & ~sell_cancel_clash) : (buy_cancel_ready & ~buy_cancel_clash);
   wire start = (state == IDLE) & incoming_valid & ~update_request & ~background_hold & (~incoming_lookup | incoming_book_ready);
 
   always @(posedge clk) begin
@@ -235,6 +235,7 @@ module mce_fill #(
   wire [15:0]        contra_qty = aggressor_side ? buy_select_qty : sell_select_qty;
   wire               contra_idle = aggressor_side ? buy_engine_idle : sell_engine_idle;
   wire               own_idle = aggressor_side ? sell_engine_idle : buy_engine_idle;
+  wire               own_rest_clash = aggressor_side ? sell_rest_clash : buy_rest_clash;
   wire               own_allocate_ok = aggressor_side ? sell_allocate_ok : buy_allocate_ok;
   wire [9:0]         own_allocate_slot = aggressor_side ? sell_allocate_slot : buy_allocate_slot;
   wire               own_full = aggressor_side ? sell_full : buy_full;
@@ -341,7 +342,7 @@ module mce_fill #(
   // bucket manager requests
   wire update = (state == UPDATE);
   wire residual = (state == RESIDUAL);
-  wire rest_ready = (state == REST) & own_idle & event_free & (own_full | own_allocate_ok);
+  wire rest_ready = (state == REST) & own_idle & ~own_rest_clash & event_free & (own_full | own_allocate_ok);
   wire rest_command = rest_ready & ~own_full;
   wire cancel_command = start & incoming_lookup;
   wire migrate_command = residual & migrate;
@@ -383,12 +384,6 @@ module mce_fill #(
   assign command_qty = residual ? residual_qty : aggressor_qty;
   assign command_class = residual ? residual_class : aggressor_class;
 
-  wire cancel_near = (state == IDLE) & incoming_valid & ~update_request & ~background_hold & incoming_lookup;
-
-  assign buy_cancel_near = cancel_near & ~incoming_side;
-  assign sell_cancel_near = cancel_near & incoming_side;
-  assign buy_rest_near = (state == REST) & ~aggressor_side;
-  assign sell_rest_near = (state == REST) & aggressor_side;
   assign buy_background_grant = idle_grant | (urgent & ~aggressor_side);
   assign sell_background_grant = idle_grant | (urgent & aggressor_side);
 

@@ -1,6 +1,7 @@
 // Counts the cases of the successor read of a dead refill that run beside the operations,
 // on both sides. Like the walker monitor it reads the bucket manager's own signals, so it is
-// built only by run.sh beside the bench. Engine state 1 is APPEND_START.
+// built only by run.sh beside the bench. Engine state 1 is APPEND_START, and the fill unit's
+// state 3 is REST.
 module mce_refill_monitor;
 
   longint waits = 0;
@@ -9,11 +10,12 @@ module mce_refill_monitor;
   longint held_cancels = 0;
   longint tail_appends = 0;
   longint parked_tail_appends = 0;
-  longint target_cancels = 0;
+  longint target_waits = 0;
+  longint target_evaluates = 0;
   longint landing_lookups = 0;
   longint tail_rests = 0;
 
-  `define MCE_REFILL_CASES(book) \
+  `define MCE_REFILL_CASES(book, side) \
     if (mce_tb.rst_n) begin \
       if (book.resolve_read && !book.resolve_go) \
         waits++; \
@@ -27,25 +29,28 @@ module mce_refill_monitor;
         tail_appends++; \
       if (book.state == 4'd1 && book.park_valid && (book.select & book.park_onehot) != 0) \
         parked_tail_appends++; \
-      if (book.resolve_read && book.resolve_cancel) \
-        target_cancels++; \
+      if (mce_tb.dut.u_fill.incoming_valid && mce_tb.dut.u_fill.incoming_lookup \
+          && mce_tb.dut.u_fill.incoming_side == side && book.cancel_clash) \
+        target_waits++; \
+      if (book.resolve_read && book.target_evaluate) \
+        target_evaluates++; \
       if (book.command_valid && book.command_cancel && book.refill_lookup) \
         landing_lookups++; \
-      if (book.resolve_read && book.resolve_rest) \
+      if (mce_tb.dut.u_fill.state == 3'd3 && mce_tb.dut.u_fill.aggressor_side == side && book.rest_clash) \
         tail_rests++; \
     end
 
   always @(posedge mce_tb.clk) begin
-    `MCE_REFILL_CASES(mce_tb.dut.u_buy_book)
-    `MCE_REFILL_CASES(mce_tb.dut.u_sell_book)
+    `MCE_REFILL_CASES(mce_tb.dut.u_buy_book, 1'b0)
+    `MCE_REFILL_CASES(mce_tb.dut.u_sell_book, 1'b1)
   end
 
   `undef MCE_REFILL_CASES
 
   final begin
-    $display("refill cases: waits %0d parks %0d resumes %0d held_cancels %0d tail_appends %0d parked_tail_appends %0d target_cancels %0d landing_lookups %0d tail_rests %0d",
-             waits, parks, resumes, held_cancels, tail_appends, parked_tail_appends, target_cancels,
-             landing_lookups, tail_rests);
+    $display("refill cases: waits %0d parks %0d resumes %0d held_cancels %0d tail_appends %0d parked_tail_appends %0d target_waits %0d target_evaluates %0d landing_lookups %0d tail_rests %0d",
+             waits, parks, resumes, held_cancels, tail_appends, parked_tail_appends, target_waits,
+             target_evaluates, landing_lookups, tail_rests);
   end
 
 endmodule

@@ -46,7 +46,7 @@ run() {
 
 run walker walker "predecessor_cancels current_cancels tail_appends head_fills" +test=walker
 run wrap walker "pass_steps" +test=wrap +wraps=1
-run throughput refill "waits parks resumes held_cancels tail_appends parked_tail_appends target_cancels landing_lookups tail_rests" +test=throughput
+run throughput refill "waits parks resumes held_cancels tail_appends parked_tail_appends target_waits target_evaluates landing_lookups tail_rests" +test=throughput
 run random refill "waits parks resumes" +test=random
 
 if [ "$failed" -ne 0 ]; then
