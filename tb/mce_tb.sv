@@ -121,6 +121,8 @@ module mce_tb;
   longint last_accept_cycle;
   bit log_accepts;
   longint accept_log [$];
+  longint starved_cycles;
+  longint starved_log [$];
   bit log_fills;
   longint fill_log [$];
   bit log_first;
@@ -247,6 +249,11 @@ module mce_tb;
     return (left > 0) ? left : 0;
   endfunction
 
+  function automatic void clear_accept_log();
+    accept_log.delete();
+    starved_log.delete();
+  endfunction
+
   function automatic bit outstanding();
     return send_queue.size() != 0 || accepted.size() != 0 || expected.size() != 0;
   endfunction
@@ -283,10 +290,14 @@ module mce_tb;
           accepted.push_back(operation);
           accepted_count++;
           last_accept_cycle = cycle;
-          if (log_accepts) accept_log.push_back(cycle);
+          if (log_accepts) begin
+            accept_log.push_back(cycle);
+            starved_log.push_back(starved_cycles);
+          end
         end
       end
     end
+    if (ord_ready && !ord_valid) starved_cycles++;
     if (send_queue.size() != 0 && !hold_orders && !(ord_valid && !ord_ready && chance(drop_valid_percent))
         && !(!ord_valid && chance(gap_percent))) begin
       ord_valid <= 1;
@@ -1670,7 +1681,7 @@ module mce_tb;
     real part;
 
     // resting stream, one side, every class
-    accept_log.delete();
+    clear_accept_log();
     log_accepts = 1;
     for (int i = 0; i < 1000; i++) ids[i] = send_order(BUY, range(1, 60000), i % 8);
     wait_quiet();
@@ -1686,7 +1697,7 @@ module mce_tb;
       ids[i] = ids[j];
       ids[j] = swap;
     end
-    accept_log.delete();
+    clear_accept_log();
     log_accepts = 1;
     for (int i = 0; i < 1000; i++) send_cancel(BUY, ids[i], 11'(handle_of(BUY, ids[i])));
     wait_quiet();
@@ -1697,7 +1708,7 @@ module mce_tb;
     wait_scrubbed();
 
     // mixed stream of orders that rest and fill
-    accept_log.delete();
+    clear_accept_log();
     log_accepts = 1;
     for (int i = 0; i < 600; i++) void'(send_order(i % 2, 10, 0));
     wait_quiet();
@@ -1719,18 +1730,28 @@ module mce_tb;
     wait_scrubbed();
     test_reclaim(part);
     if (part > order_cycles) order_cycles = part;
+    cancel_rate_streams(part);
+    if (part > order_cycles) order_cycles = part;
     print_target("order_cycles", order_cycles, 4);
   endtask
 
   // Every threshold at 65,535, so that a resting order meets only a contra order of exactly
-  // its quantity, and buys of odd quantity only, so nothing crosses. Then 300 buys of classes
-  // 1 and 2 rest in two buckets.
-  task automatic rate_setup();
+  // its quantity, and buys take odd quantities and sells even ones, so nothing crosses. Then
+  // 300 orders of the side of classes 1 and 2 rest in two buckets.
+  function automatic int resting_quantity(bit side);
+    return 2 * range(0, 4000) + 1 + side;
+  endfunction
+
+  // orders of the last rate_setup, oldest first
+  bit [18:0] setup_ids [$];
+
+  task automatic rate_setup(bit side = BUY);
     for (int c = 0; c < 8; c++) set_threshold(c, 16'hffff);
     price_interval = 100;
     price_random = 1;
+    setup_ids.delete();
     for (int i = 0; i < 300; i++) begin
-      void'(send_order(BUY, 2 * range(0, 4000) + 1, 1 + i % 2));
+      setup_ids.push_back(send_order(side, resting_quantity(side), 1 + i % 2));
       while (send_queue.size() > 16) @(posedge clk);
     end
     wait_quiet();
@@ -1765,7 +1786,7 @@ module mce_tb;
       bucket_orders(model.bucket_index(c, top));
       foreach (bucket_list[i]) order_queue[c - 1].push_back(bucket_list[i].id);
     end
-    accept_log.delete();
+    clear_accept_log();
     log_accepts = 1;
     for (int i = 0; i < pairs; i++) begin
       int pick;
@@ -1831,7 +1852,7 @@ module mce_tb;
 
     rate_setup();
     missed = model.not_found;
-    accept_log.delete();
+    clear_accept_log();
     log_accepts = 1;
     for (int i = 0; i < preamble; i++) stream.push_back(send_order(BUY, 2 * range(0, 4000) + 1, 1 + i % 2));
     streaming = 1;
@@ -1883,6 +1904,63 @@ module mce_tb;
     if (model.not_found != missed) fail("a cancel of the reclaim stream found no order");
     worst = (early > late) ? early : late;
     check_counts();
+  endtask
+
+  // closes a stream measured over transfers 400 to 900
+  task automatic end_stream(string name, longint missed, output real rate);
+    wait_quiet();
+    log_accepts = 0;
+    rate = accept_rate(400, 900);
+    print_figure(name, rate);
+    if (starved_log[900] != starved_log[400])
+      fail($sformatf("%s: the bench left ord_valid at 0 in %0d cycles of the window with ord_ready at 1",
+                     name, starved_log[900] - starved_log[400]));
+    if (model.not_found != missed) fail($sformatf("%s: a cancel found no order", name));
+    check_counts();
+  endtask
+
+  // The 300 sells of rate_setup are cancelled youngest first, each behind older live sells,
+  // in pairs with a sell that rests. The last two cancels of that part take the bucket heads,
+  // and a dead run of about 150 records then stands behind each. The pairs go on with cancels
+  // of the stream's own sells that are not heads.
+  task automatic test_dead_run(output real rate);
+    bit [18:0] order_queue [2][$];
+    int pairs = 500;
+    longint missed;
+
+    rate_setup(SELL);
+    missed = model.not_found;
+    clear_accept_log();
+    log_accepts = 1;
+    for (int i = 0; i < pairs; i++) begin
+      bit [18:0] id;
+      int lane = i % 2;
+      order_queue[lane].push_back(send_order(SELL, resting_quantity(SELL), 1 + lane));
+      if (i < setup_ids.size()) begin
+        id = setup_ids[setup_ids.size() - 1 - i];
+      end else begin
+        int pick;
+        forever begin
+          int known = 1;
+          while (known < order_queue[lane].size() && handle_of(SELL, order_queue[lane][known]) >= 0) known++;
+          if (known > 1) begin
+            pick = range(1, known - 1);
+            break;
+          end
+          @(posedge clk);
+        end
+        id = order_queue[lane][pick];
+        order_queue[lane].delete(pick);
+      end
+      send_cancel(SELL, id, 11'(handle_of(SELL, id)));
+      while (send_queue.size() > 8) @(posedge clk);
+    end
+    end_stream("dead_run_order_cycles", missed, rate);
+  endtask
+
+  // the sells of the dead-run stream stay on the book
+  task automatic cancel_rate_streams(output real worst);
+    test_dead_run(worst);
   endtask
 
   // One bucket of class 1 holds a head, a buy behind it, a run of cancelled buys, two buys and a
@@ -2731,7 +2809,17 @@ module mce_tb;
 
   initial begin
     wait (test_started);
-    if (!(test_name inside {"basic", "sweep", "migrate", "cancel", "full", "wrap", "backpressure", "reset", "reset_ready", "reset_read", "config", "status_busy", "throughput", "workload", "random", "order_mix", "walker", "reclaim"})) begin
+    if (test_name == "cancel_rate") begin
+      real worst;
+      cancel_rate_streams(worst);
+      print_target("order_cycles", worst, 4);
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (!(test_name inside {"basic", "sweep", "migrate", "cancel", "full", "wrap", "backpressure", "reset", "reset_ready", "reset_read", "config", "status_busy", "throughput", "workload", "random", "order_mix", "walker", "reclaim", "cancel_rate"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_ended = 1;
     end
