@@ -1737,7 +1737,7 @@ module mce_tb;
 
   // Every threshold at 65,535, so that a resting order meets only a contra order of exactly
   // its quantity, and buys take odd quantities and sells even ones, so nothing crosses. Then
-  // 300 orders of the side of classes 1 and 2 rest in two buckets.
+  // 300 orders of the side rest in classes 1 and 2, or 1 to 7.
   function automatic int resting_quantity(bit side);
     return 2 * range(0, 4000) + 1 + side;
   endfunction
@@ -1745,13 +1745,13 @@ module mce_tb;
   // orders of the last rate_setup, oldest first
   bit [18:0] setup_ids [$];
 
-  task automatic rate_setup(bit side = BUY);
+  task automatic rate_setup(bit side = BUY, int classes = 2);
     for (int c = 0; c < 8; c++) set_threshold(c, 16'hffff);
     price_interval = 100;
     price_random = 1;
     setup_ids.delete();
     for (int i = 0; i < 300; i++) begin
-      setup_ids.push_back(send_order(side, resting_quantity(side), 1 + i % 2));
+      setup_ids.push_back(send_order(side, resting_quantity(side), 1 + i % classes));
       while (send_queue.size() > 16) @(posedge clk);
     end
     wait_quiet();
@@ -1958,9 +1958,70 @@ module mce_tb;
     end_stream("dead_run_order_cycles", missed, rate);
   endtask
 
-  // the sells of the dead-run stream stay on the book
+  // Pairs of a buy that rests and a cancel of a random buy whose REST report is back, heads
+  // and deep records alike. The book holds about 300 buys in 21 buckets.
+  task automatic test_random_cancel(output real rate);
+    bit [18:0] stream [$];
+    int pairs = 500;
+    longint missed;
+
+    rate_setup(BUY, 7);
+    stream = setup_ids;
+    missed = model.not_found;
+    clear_accept_log();
+    log_accepts = 1;
+    for (int i = 0; i < pairs; i++) begin
+      int known;
+      int pick;
+      stream.push_back(send_order(BUY, resting_quantity(BUY), 1 + i % 7));
+      forever begin
+        known = 0;
+        while (known < stream.size() && handle_of(BUY, stream[known]) >= 0) known++;
+        if (known > 0) break;
+        @(posedge clk);
+      end
+      pick = range(0, known - 1);
+      send_cancel(BUY, stream[pick], 11'(handle_of(BUY, stream[pick])));
+      stream.delete(pick);
+      while (send_queue.size() > 8) @(posedge clk);
+    end
+    end_stream("random_cancel_order_cycles", missed, rate);
+  endtask
+
+  // 1,000 buys rest in the 21 buckets and are then cancelled in random order.
+  task automatic test_seven_class_cancel(output real rate);
+    bit [18:0] ids [$];
+    longint missed;
+
+    for (int i = 0; i < 1000; i++) ids.push_back(send_order(BUY, resting_quantity(BUY), 1 + i % 7));
+    wait_quiet();
+    check_counts();
+    shuffle_ids(ids);
+    missed = model.not_found;
+    clear_accept_log();
+    log_accepts = 1;
+    foreach (ids[i]) send_cancel(BUY, ids[i], 11'(handle_of(BUY, ids[i])));
+    end_stream("seven_class_cancel_cycles", missed, rate);
+  endtask
+
+  // Cancels of heads with cancelled records behind them. The sells of the dead-run stream stay
+  // on the book under the buy streams.
   task automatic cancel_rate_streams(output real worst);
+    real part;
+
     test_dead_run(worst);
+
+    // three bands in classes 1 to 7, so that the buys spread over 21 buckets
+    for (int c = 1; c < 8; c++) set_edges(c, 8000 / model.bands, 16000 / model.bands, 24000 / model.bands);
+    cancel_all(BUY);
+    wait_scrubbed();
+    test_random_cancel(part);
+    if (part > worst) worst = part;
+
+    cancel_all(BUY);
+    wait_scrubbed();
+    test_seven_class_cancel(part);
+    if (part > worst) worst = part;
   endtask
 
   // One bucket of class 1 holds a head, a buy behind it, a run of cancelled buys, two buys and a
