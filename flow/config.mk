@@ -61,6 +61,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
+# the timing repair of the global route runs in flow/post_grt.tcl, after the clock leaf split
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # repair
 # with ideal clocks the scan input of most flops already has 15 to 25 ps of hold slack

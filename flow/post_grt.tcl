@@ -279,9 +279,26 @@ estimate_parasitics -global_routing
 puts "post_grt: [expr {[llength [$block getInsts]] - $before_insts}] cells added by the data slew repair"
 slew_and_setup "after the data slew repair,"
 
-# hold on the split tree
-# A copy lengthens its upper clock net, so its registers are clocked later than the hold
-# repair before this step assumed (-18.6 ps at FF in route-7), and hold is repaired again.
+# setup and hold on the split tree
+# The flow's own repair after global routing is skipped (SKIP_INCREMENTAL_REPAIR) and run
+# here instead, because the split moved the clock arrivals that it had repaired against.
+# After route-18's repair ended at -22.9 ps, the split and the data slew repair left setup
+# at -44.4 ps and hold at -90.8 ps at FF, and the hold rounds could not close it.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+set before_insts [llength [$block getInsts]]
+repair_timing_helper
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+route_changed_nets
+estimate_parasitics -global_routing
+puts "post_grt: [expr {[llength [$block getInsts]] - $before_insts}] cells added by the timing repair"
+slew_and_setup "after the timing repair,"
+
+# hold after the incremental route
+# A copy lengthens its upper clock net, so its registers are clocked later than the
+# estimate before the route assumed (-18.6 ps at FF in route-7), and hold is repaired again.
 # The placement estimate comes first, because after the edits above repair_timing stops
 # with EST-0104 on the global route's estimate alone. As after the flow's own repair, the
 # new buffers are legalized and routed by an incremental global route.
