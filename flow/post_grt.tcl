@@ -335,6 +335,33 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 slew_and_setup "after the hold repair,"
+
+# both sides of each macro's half-cycle paths, for a later choice of its clock tap
+proc pins_slack {pins} {
+  set worst ""
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && abs($slack) < 1e6 && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    return "untimed"
+  }
+  return [format "%.1f ps" $worst]
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set inputs {}
+  foreach pattern {ce_in we_in addr_in* wd_in*} {
+    lappend inputs {*}[get_pins $name/$pattern]
+  }
+  puts "post_grt: macro $name reads [pins_slack [get_pins $name/rd_out*]], inputs [pins_slack $inputs]"
+}
+
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getITermCount] + [$net getBTermCount] > 1
