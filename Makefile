@@ -179,7 +179,7 @@ fourstate:
 long:
 	sh tests/long/run.sh
 
-# the scrubber's hazard cases met by the walker and wrap runs
+# the hazard cases of the scrubber and of the successor reads of a dead refill
 walker:
 	sh tests/walker/run.sh
 

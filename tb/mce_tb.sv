@@ -2070,6 +2070,115 @@ module mce_tb;
     check_counts();
   endtask
 
+  // Rounds of the refill run build buckets of one side that hold a head, a run of records that
+  // are then cancelled and live records behind the run. The run's cancels and the head's
+  // cancel go back to back, because the scrubber cuts a record behind a head only in an idle
+  // cycle and would otherwise unlink the run before the head leaves. The next operations are
+  // sent a delay after the report of the second operation before the head's cancel. The delay
+  // steps one cycle at a time from where they queue right behind the head's cancel, so that
+  // they meet the successor reads at every record of the run. Every resting order then leaves
+  // by a contra order of exactly its quantity, in queue order, so that a record lost or brought
+  // back shows as a wrong report.
+  int refill_count;
+  longint refill_mark;
+
+  // buys odd and sells even, distinct within a round
+  function automatic bit [18:0] refill_order(bit side, int min_class);
+    refill_count++;
+    return send_order(side, 2 * refill_count + 1 + side, min_class);
+  endfunction
+
+  function automatic void refill_queue(bit side, int min_class, int length, ref bit [18:0] ids [$]);
+    ids.delete();
+    for (int j = 0; j < length; j++) ids.push_back(refill_order(side, min_class));
+  endfunction
+
+  function automatic void refill_cancel(bit side, bit [18:0] id);
+    send_cancel(side, id, 11'(handle_of(side, id)));
+  endfunction
+
+  // cancels of the run and then of the head
+  function automatic void refill_burst(bit side, ref bit [18:0] ids [$], input int run);
+    for (int j = 1; j <= run; j++) refill_cancel(side, ids[j]);
+    refill_cancel(side, ids[0]);
+    refill_mark = operations_done + send_queue.size() - 2;
+  endfunction
+
+  task automatic refill_delay(int delay);
+    while (operations_done < refill_mark) @(posedge clk);
+    clocks(delay);
+  endtask
+
+  task automatic refill_drain(bit side);
+    wait_quiet();
+    for (int b = 0; b < 8 * model.bands; b++)
+      for (mce_order order = model.head[side][b]; order != null; order = order.next)
+        if (order.live) void'(send_order(!side, order.quantity, 0));
+    wait_quiet();
+  endtask
+
+  task automatic test_refill();
+    int run = 12;
+    int delays = 13;
+
+    for (int c = 0; c < 8; c++) set_threshold(c, 16'hffff);
+    for (int side = 0; side < 2; side++) begin
+      // cancel of the first live record behind the run, alone or after two rests
+      for (int busy = 0; busy < 2; busy++)
+        for (int delay = 0; delay < delays; delay++) begin
+          bit [18:0] first [$];
+          refill_count = 0;
+          refill_queue(side, 1, run + 3, first);
+          repeat (2) void'(refill_order(side, 2));
+          wait_quiet();
+          refill_burst(side, first, run);
+          refill_delay(delay);
+          repeat (2 * busy) void'(refill_order(side, 2));
+          refill_cancel(side, first[run + 1]);
+          refill_drain(side);
+        end
+
+      // rests into the bucket under refill and into a second bucket, with the run reaching the
+      // tail or followed by one live record
+      for (int live = 0; live < 2; live++)
+        for (int delay = 0; delay < delays; delay++) begin
+          bit [18:0] first [$];
+          refill_count = 0;
+          refill_queue(side, 1, run + 1 + live, first);
+          repeat (2) void'(refill_order(side, 2));
+          wait_quiet();
+          refill_burst(side, first, run);
+          refill_delay(delay);
+          for (int k = 0; k < 8; k++) void'(refill_order(side, 1 + k % 2));
+          refill_drain(side);
+        end
+
+      // a second head cancel parks the first refill, rests go into the parked bucket, and a
+      // third head cancel finds a refill waiting and another parked
+      for (int delay = 0; delay < delays; delay++) begin
+        bit [18:0] first [$];
+        bit [18:0] second [$];
+        bit [18:0] third [$];
+        refill_count = 0;
+        refill_queue(side, 1, run + 2, first);
+        refill_queue(side, 2, run + 2, second);
+        refill_queue(side, 3, 2, third);
+        wait_quiet();
+        for (int j = 1; j <= run; j++) refill_cancel(side, second[j]);
+        refill_burst(side, first, run);
+        refill_delay(delay);
+        refill_cancel(side, second[0]);
+        repeat (2) void'(refill_order(side, 1));
+        refill_cancel(side, third[0]);
+        void'(refill_order(side, 2));
+        refill_drain(side);
+      end
+
+      wait_scrubbed();
+      check_counts();
+    end
+  endtask
+
   // Resting orders go in while their classes have a threshold of 65,535, under which an order
   // meets only a contra order of exactly its quantity. Buys take odd quantities and sells even
   // ones, so nothing crosses until the threshold of the large orders' class drops.
@@ -2867,6 +2976,14 @@ module mce_tb;
 
   initial begin
     wait (test_started);
+    if (test_name == "refill") begin
+      test_refill();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
     if (test_name == "reclaim") begin
       real worst;
       test_reclaim(worst);
@@ -2887,7 +3004,7 @@ module mce_tb;
 
   initial begin
     wait (test_started);
-    if (!(test_name inside {"basic", "sweep", "migrate", "cancel", "full", "wrap", "backpressure", "reset", "reset_ready", "reset_read", "config", "status_busy", "throughput", "workload", "random", "order_mix", "walker", "reclaim", "cancel_rate"})) begin
+    if (!(test_name inside {"basic", "sweep", "migrate", "cancel", "full", "wrap", "backpressure", "reset", "reset_ready", "reset_read", "config", "status_busy", "throughput", "workload", "random", "order_mix", "walker", "reclaim", "cancel_rate", "refill"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_ended = 1;
     end
