@@ -601,7 +601,10 @@ module mce_bucket_manager #(
   // engine sequencing
   wire [9:0] append_tail_now = select_tail;
   wire       append_valid_now = select_valid;
-  wire       append_single_now = (select_slot == select_tail);
+  // the head cache entry of a bucket under refill keeps the removed head's slot, which a rest
+  // of the side may already have taken, so such a bucket never counts as a single record
+  wire       select_stale = (refill_valid & |(select & refill_onehot)) | (park_valid & |(select & park_onehot));
+  wire       append_single_now = (select_slot == select_tail) & ~select_stale;
   wire       append_start = (state == APPEND_START);
   wire       append_new_head = append_start & ~append_valid_now;
   wire       append_single = append_start & append_valid_now & append_single_now;
