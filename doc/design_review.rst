@@ -303,7 +303,7 @@ by a reading of its constraints and recipe. Each mend has a test that failed on 
        predecessor write, and restarts on any head removal in the walked bucket
        (specification, Scrubber).
      - ``throughput`` (reclaim stream, 4.000 cycles an operation early and late, DEAD_BUY
-       at most 161), ``cancel`` and ``walker`` (the walker's hazards, counted by ``make
+       at most 168), ``cancel`` and ``walker`` (the walker's hazards, counted by ``make
        walker``)
    * - R3
      - An order reaches an idle engine in the cycle in which a scrub or renumbering-pass
@@ -352,6 +352,19 @@ by a reading of its constraints and recipe. Each mend has a test that failed on 
      - Minor
      - The four-state simulation is the recipe's first step.
      - ``make signoff``
+   * - R9
+     - Sells rest alternating with cancels while ``ord_valid`` is held, the first 300
+       cancels naming resting sells youngest first and then the two bucket heads. The
+       cancel of a head with 61 cancelled records behind it holds the next rest of the
+       side until the refill has freed them one a cycle (4.14 to 4.16 cycles an
+       operation). Random cancels, alone or between rests, read up to 4.014.
+     - Serious
+     - The successor read of a dead refill takes only the bank cycles that Update and the
+       engine leave free, and rests and cancels no longer wait for their side's refill. A
+       head cancel parks a waiting refill, which resumes with a reserved read
+       (specification, Refill of dead records).
+     - ``throughput`` (dead-run, random-cancel and seven-class cancel streams), ``refill``
+       and ``make walker`` (the refill hazards, counted by a monitor)
 
 Review of the changes after release 1.1
 =======================================
@@ -380,7 +393,7 @@ with cases worked cycle by cycle against the specification and the RTL.
      - The specification gives ``L + 3D``, the average of ``D`` near ``L / 3`` and no
        proven bound for the whole round. Keeping the successor's word until the write is
        done is not made.
-     - ``throughput`` (reclaim stream, ``DEAD_BUY`` at most 161). A stream that shows the
+     - ``throughput`` (reclaim stream, ``DEAD_BUY`` at most 168). A stream that shows the
        worst case is not written.
    * - V2
      - ``rst_n`` falls 100 ps before a rising edge. The gate drops ``ord_ready`` after
@@ -391,3 +404,85 @@ with cases worked cycle by cycle against the specification and the RTL.
        asserted as if from a ``clk`` register, which the constraints time) and what
        happens to a word transferred at an earlier edge.
      - Reasoning only. The bench runs without delays and cannot show it.
+
+Review of the successor read beside the operations
+==================================================
+
+The mend of R9 was worked through cycle by cycle against the specification and the RTL
+before its tests were written. Each row is a case that the first form of the mend got
+wrong or that the final form must handle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 29 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - A dead record whose successor read waits several cycles is freed in each of them,
+       so after the first clear the free-slot map hands the slot to a new order and a
+       later clear frees it under that order.
+     - Serious
+     - The slot is freed and the dead count falls once, in the cycle in which the
+       successor read goes or the bucket empties.
+     - ``random``, ``cancel``, ``throughput`` (the bench's count checks)
+   * - W2
+     - A cancel of the record that the successor read reaches next is looked up against
+       the stale head cache, so it is taken as a deep cancel, while the refill makes the
+       record the head and the cancel then writes its quantity 0.
+     - Serious
+     - The cancel waits at its start while its record is the read's target, and a cancel
+       already under way holds the read in its evaluate cycle.
+     - ``refill``, ``throughput``
+   * - W3
+     - A cancel's lookup in the cycle in which the refill lands a live record misses the
+       head that the cache takes at the end of that cycle.
+     - Serious
+     - The lookup also compares the refill register's slot.
+     - ``refill``
+   * - W4
+     - A rest appended to the bucket whose refill waits moves the tail, and the refill
+       then stops at the old tail or reads it before its next pointer is written.
+     - Serious
+     - The refill's copy of the tail follows the append, and a rest waits at its start
+       while the read's target is the old tail.
+     - ``refill``, ``throughput`` (dead-run stream)
+   * - W5
+     - A head cancel while a refill waits overwrites the refill register.
+     - Serious
+     - The waiting refill is parked and resumes later. With a refill waiting and another
+       parked, the head cancel waits and the successor reads go first.
+     - ``throughput``, ``refill``
+   * - W6
+     - In a first form the successor read waited for a cancel that was about to start,
+       through the fill unit's start conditions, and for a rest about to issue, which put
+       compares of 10-bit slots on the bank select. Its trial placement (route-19) ended at
+       -85.9 ps at a bank's address input, where route-18 had ended at +0.2 ps.
+     - Minor
+     - Those cases wait at the operation's start instead (``cancel_clash``,
+       ``rest_clash``), and the parked refill resumes through the request registers, so
+       the bank select keeps the quantity test and registers alone.
+     - Layout of this RTL
+   * - W7
+     - After a head cancel its slot is freed at once, while the head cache keeps it until
+       the refill lands. A rest of the side takes the slot and becomes the bucket's tail,
+       so for the next rest into that bucket the cached head equals the tail, and the
+       append writes its next pointer only into the cache entry that the refill then
+       overwrites. The order drops out of its queue (``refill``, delays 0 to 7, first
+       failure at cycle 5251 of the run).
+     - Serious
+     - A bucket whose refill waits or is parked never counts as a single record for an
+       append (``select_stale``).
+     - ``refill``
+   * - W8
+     - A renumbering pass that is due holds every start, and in the first form the
+       successor read could wait for a cancel about to start, which no pass could clear
+       while the side was unsettled.
+     - Serious
+     - Nothing that waits at a start holds the successor read in the final form, so the
+       side settles and the pass runs.
+     - Reasoning only. ``wrap`` runs passes beside refills but was not aimed at this case.
+

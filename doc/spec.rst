@@ -297,6 +297,10 @@ step while a refill waits or is parked.
        while the read's target is the old tail (``rest_clash``), and the append holds the
        bank until the old tail's next pointer is written, so the refill never reads a
        stale tail
+   * - Rest appended to a bucket whose removed head's slot a new order has taken
+     - The head cache entry keeps the removed head's slot until the refill lands, so the
+       bucket never counts as a single record for an append while its refill waits or is
+       parked, and the old tail's bank word always takes the next pointer
    * - Slot of a dropped record
      - Freed once, in the cycle in which the successor read goes or the bucket empties, so
        a slot that a new order has taken is never freed
@@ -385,7 +389,10 @@ cycles.
 Reclaim needs a walk from a queue's head, so a nearly full book with cancels deep in long
 queues frees slots slowly. An order stream that alternates deep cancels and new orders on
 such a side cannot be served at one operation every 4 cycles. This is a known limitation
-of the singly linked record.
+of the singly linked record. A sustained stream of rests and deep cancels keeps 4 cycles an
+operation up to 750 live orders on a side, as the testbench's reclaim stream measures it
+(``+test=reclaim +reclaim_live=750``, seeds 1 to 6). At 760 its last 500 transfers take
+4.022 cycles each, and at 800 they take 4.198.
 
 Fill loop
 =========
@@ -604,7 +611,7 @@ is ``L / 3`` (150 at 450 live records). This holds on average only. If every can
 record waited a whole round, ``D = (L + 3D) / 3`` would have no solution, so the stream
 has no proven bound short of every slot. The
 testbench's reclaim stream (about 450 live buys, 2,400 pairs) measures 4.0 cycles an
-operation throughout, with ``DEAD_BUY`` between 86 and 161 and at most 612 slots of the
+operation throughout, with ``DEAD_BUY`` between 88 and 168 and at most 619 slots of the
 side in use.
 
 Cycles are counted here from the edge at which an order is accepted, cycle 1 being the one
@@ -1424,7 +1431,10 @@ Changes after the freeze are listed in the table below with their reasons.
        pick at ``selected_address``, its worst path at global routing.
    * - The successor read of a dead refill takes the bank cycles that Update and the
        engine leave free, rests and cancels no longer wait for their side's refill, and a
-       head cancel parks a waiting refill (``resolve_go``, ``park_*``).
+       head cancel parks a waiting refill (``resolve_go``, ``park_*``). A cancel of the
+       read's target and a rest while the target is the old tail wait at their start
+       (``cancel_clash``, ``rest_clash``), and a bucket under refill never counts as a
+       single record for an append (``select_stale``).
      - A failing bench run: a removed head with cancelled records behind it held the next
        operations of its side while they were freed one a cycle, 4.14 cycles an operation
        (design review, R9).
