@@ -267,9 +267,8 @@ because its slot is freed and its successor read in the cycle in which the pick 
 Rests and cancels of the side wait for a refill only in two cases of the table below. The
 successor read takes only the bank cycles that Update and the command engine leave free,
 so a run of cancelled records behind a removed head is resolved beside the operations that
-follow it. Until the refill
-ends, the bucket's entry in the head cache is stale and a cancel lookup does not match it.
-A head cancel that needs the refill register while a refill waits for its successor read
+follow it. Until the refill ends, the bucket's entry in the head cache is stale and a
+cancel lookup does not match it. A head cancel that needs the refill register while a refill waits for its successor read
 parks that refill (its bucket, dead slot, next pointer and tail) and takes the register.
 The parked refill resumes when the register is free, with a read that the engine's request
 registers reserve when the engine is about to be idle, ahead of the scrubber. A head
