@@ -1,19 +1,18 @@
 # clock leaf split
 # The global router keeps only the upper clock nets on M4 to M7, so a leaf net reaches its
 # registers on M2 to M4, and a sink far from its driver, or a leaf with many sinks, can
-# break the clock slew limit once routed (route-6, 114.7 ps at TT). Such a leaf is split
-# here on the global route's estimate. Its far sinks, in groups of 20 um, each get a copy
-# of the driver at their centroid, fed from the same upper net, so no buffer level is
-# added. A driver with no sink near it is moved to its sinks instead, and a leaf that is
-# heavy rather than long gives its farther half to a copy. The trigger of 40 ps at SS is
-# well under the limit because route-6's routed slews read up to 1.3 times this estimate.
+# break the clock slew limit once routed (route-6, 114.7 ps at TT). The clock tree stage
+# has split the leaves that reach far (flow/post_cts.tcl); a leaf that still breaks the
+# trigger is split here on the global route's estimate, as flow/leaf_split.tcl describes.
+# The trigger of 40 ps at SS is well under the limit because route-6's routed slews read
+# up to 1.3 times this estimate.
 # the flow sources this file inside a procedure, so what the procedures below share is global
 set block [ord::get_db_block]
 set ::block $block
 set split_slew 40.0
 set split_distance 45.0
-set keep_distance 25000
-set group_distance 20000
+source $::env(FLOW_DIR)/leaf_split.tcl
+set ::split_index 0
 
 proc clock_sink_slews {} {
   set slews {}
@@ -31,33 +30,6 @@ proc report_slews {slews label} {
     lassign $entry slew pin
     puts [format "post_grt: %s %.1f ps at %s" $label $slew [get_full_name $pin]]
   }
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-proc iterm_xy {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    lassign [[$iterm getInst] getLocation] x y
-  }
-  return [list $x $y]
-}
-
-proc centroid {sinks} {
-  set sum_x 0
-  set sum_y 0
-  foreach sink $sinks {
-    incr sum_x [lindex $sink 1]
-    incr sum_y [lindex $sink 2]
-  }
-  return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
 }
 
 # incremental global route of the nets that changed
@@ -110,7 +82,6 @@ proc legalize_and_route {movable} {
   }
 }
 
-set index 0
 for {set pass 1} {$pass <= 3} {incr pass} {
   estimate_parasitics -global_routing
   set slews [clock_sink_slews]
@@ -146,88 +117,14 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   global_route -start_incremental
   set movable {}
   foreach net_name [dict keys $leaves] {
-    set net [$block findNet $net_name]
-    set driver [net_driver $net]
-    set driver_inst [$driver getInst]
-    lassign [iterm_xy $driver] driver_x driver_y
-
-    # the macros' clock inverters and the tree's dummy loads stay where the tree put them
-    set near {}
-    set far {}
-    foreach iterm [$net getITerms] {
-      if {$iterm eq $driver || [[$iterm getMTerm] getName] ne "CLK"} {
-        continue
-      }
-      lassign [iterm_xy $iterm] x y
-      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-      if {$distance > $keep_distance} {
-        lappend far [list $iterm $x $y $distance]
-      } else {
-        lappend near [list $iterm $x $y $distance]
-      }
-    }
-
-    if {[llength $far] == 0} {
-      set near [lsort -integer -index 3 $near]
-      set half [expr {[llength $near] / 2}]
-      set far [lrange $near $half end]
-      set near [lrange $near 0 [expr {$half - 1}]]
-    }
-
-    # far sinks in groups around the farthest one left
-    set groups {}
-    set rest [lsort -integer -decreasing -index 3 $far]
-    while {[llength $rest] > 0} {
-      lassign [lindex $rest 0] seed seed_x seed_y
-      set group {}
-      set others {}
-      foreach sink $rest {
-        lassign $sink iterm x y
-        if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_distance} {
-          lappend group $sink
-        } else {
-          lappend others $sink
-        }
-      }
-      lappend groups $group
-      set rest $others
-    }
-
-    if {[llength $near] == 0 && [llength $groups] == 1} {
-      $driver_inst setLocation {*}[centroid [lindex $groups 0]]
-      lappend movable $driver_inst
-      puts [format "post_grt: %s moved to its %d sinks" [$driver_inst getName] \
-        [llength [lindex $groups 0]]]
-      continue
-    }
-    foreach group $groups {
-      set copy [odb::dbInst_create $block [$driver_inst getMaster] clock_split_buffer_$index]
-      foreach iterm [$driver_inst getITerms] {
-        if {[$iterm isInputSignal]} {
-          [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-        }
-      }
-      set copy_net [odb::dbNet_create $block clock_split_net_$index]
-      $copy_net setSigType CLOCK
-      [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
-      foreach sink $group {
-        set iterm [lindex $sink 0]
-        $iterm disconnect
-        $iterm connect $copy_net
-      }
-      $copy setLocation {*}[centroid $group]
-      $copy setPlacementStatus PLACED
-      lappend movable $copy
-      puts [format "post_grt: %s split, %d sinks to %s" $net_name [llength $group] [$copy getName]]
-      incr index
-    }
+    lappend movable {*}[split_leaf $net_name ""]
   }
 
   legalize_and_route $movable
 }
 
 estimate_parasitics -global_routing
-puts "post_grt: $index driver copies"
+puts "post_grt: $::split_index driver copies"
 report_slews [clock_sink_slews] "after"
 
 # the limit binds at register clock pins, and the copies' inputs are only reported
