@@ -124,6 +124,28 @@ stays (README, Known limitations). At the end of the stage the macros' half-cycl
 read (``post_grt: macro`` lines): buy banks' inputs -34.0, -16.2, -31.9 and -29.6 ps, buy
 bank 3's read -23.3 ps, sell bank 3's read -34.2 ps; every other macro side is met.
 
+The stage's figures come from its incremental routes, which need not read as a fresh route
+does. Two reads with fresh routes:
+
+- Route-22's global-route database routed again from scratch (a session of its own, 3
+  threads) reads setup -79.5 ps against the stage's -34.2 ps, hold -3.0 ps, and 29 pins
+  over the 320 ps slew limit, the worst 400.8 ps on ``u_sell_book/net20817`` (24 loads, 70
+  um from a BUFx5). The worst setup endpoints are the address inputs of buy banks 2 and 3
+  (-79.5 and -77.2 ps), half-cycle paths, then sell entry 2's head clock gate enable
+  (-55.2 ps); 183 endpoints fail.
+- A trial of the stage that routes the whole design again after each edit, in place of the
+  incremental route, ran on route-22's clock tree database (8 threads, 17:03 to 18:03 UTC).
+  It made 66 driver copies (worst input slew 95.5 ps) and read -131.4 ps before the data
+  slew repair, -123.0 ps after it (784 cells, worst slew 315.4 ps), -60.6 ps after the
+  timing repair (285 cells, worst slew 362.3 ps), -60.1 ps after a second setup repair (69
+  cells), and hold -8.3 ps at FF before its hold rounds. It was stopped in its first hold
+  round, because detailed routing needed its memory (34.8 GB of 47), so its end was not
+  reached.
+
+So the global routing stage does not meet setup on a fresh route, and the slew repair does
+not hold the data slew under the limit once the timing repair has run. Detailed routing
+(under way) and the extraction of the ECO stage give the figures that count.
+
 runs/route-22.png is the placement at the end of the global routing stage.
 
 Not run yet: detailed routing (under way), the ECO stage, the leakage recovery, GDS and the
