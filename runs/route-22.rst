@@ -21,8 +21,8 @@ How it was built
   own make, and its detailed routing step stopped with ``make --no-print-directory eco:
   command not found``. The README now gives ``make orfs-route``, ``make eco`` and ``make
   signoff SIGNOFF_FLOW=true`` instead.
-- Detailed routing and the ECO stage then started at 17:38 UTC with ``make orfs-route
-  NUM_CORES=12 && make eco NUM_CORES=12``.
+- Detailed routing and the ECO stage then ran with ``make orfs-route NUM_CORES=12 && make
+  eco NUM_CORES=12``, from 17:38 to 21:13 UTC.
 
 The cause of route-21's slew blow-up
 ------------------------------------
@@ -148,5 +148,28 @@ not hold the data slew under the limit once the timing repair has run. Detailed 
 
 runs/route-22.png is the placement at the end of the global routing stage.
 
-Not run yet: detailed routing (under way), the ECO stage, the leakage recovery, GDS and the
-sign-off run.
+Detailed routing and the ECO stage
+----------------------------------
+
+Detailed routing took 3 hours 31 minutes at 12 threads (12,636 s, peak 40.7 GB of the
+machine's 47). It left 55,309 violations after its first pass, then 10,965, 9,710, 487 and
+21, then 13 after each of two guide-tile passes, most of them spacing on the upper clock
+nets of gated head and cursor clocks of the sell book, which carry the tree's non-default
+rule (the router's report after its fifth pass), then 1, 1 and 0 after three stubborn-tile
+and guide-tile passes: 928,129 um of wire and 1,348,064 vias.
+
+The ECO stage read the routed wires' extraction:
+
+.. code-block:: text
+
+   eco: before setup -62.7 ps, tns -3219.7 ps, hold at fast -3.9 ps
+   eco: 531 cells swapped to a faster threshold voltage
+   eco: 15 cells swapped to a slower threshold voltage
+   eco: after setup -48.2 ps, tns -986.6 ps, hold at fast 0.1 ps
+
+Setup at SS misses by 48.2 ps after the ECO's threshold-voltage swaps, which cannot close
+it, so this database cannot pass sign-off and the leakage recovery and sign-off run were
+not started on it. The global route's fresh-route figure (-79.5 ps) was the closer guide
+to the routed result than the stage's own (-34.2 ps).
+
+Not run: the leakage recovery, GDS and the sign-off run.

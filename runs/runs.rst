@@ -315,13 +315,13 @@ before routing have no overflow or DRC count yet.
    * - route-22
      - 94fb5b6, route-21's placement, the clock tree and global routing stages by ``make
        orfs-do-cts`` and ``make orfs-do-grt``
-     - global routing (detailed routing under way)
-     - -17.3 after the clock tree's repair (20 ps margin); -34.2 at the end of the global
-       routing stage
-     - n/a
-     - +5.0 at FF at the end of the global routing stage
+     - the ECO stage (routed, extracted)
+     - -48.2 after the ECO stage (-62.7 before it; -34.2 at the end of the global routing
+       stage)
+     - -0.99 after the ECO stage
+     - +0.1 at FF after the ECO stage
      - 0
-     - n/a
+     - 0 (router)
      - n/a
      - n/a
 
