@@ -167,6 +167,15 @@ The ECO stage read the routed wires' extraction:
    eco: 15 cells swapped to a slower threshold voltage
    eco: after setup -48.2 ps, tns -986.6 ps, hold at fast 0.1 ps
 
+On the ECO stage's database with the same extraction (a session of its own, 8 threads),
+the worst setup endpoints at SS are the sell book's engine record register, fed by the
+banks' read data: ``u_sell_book/engine_record[34]`` at -48.2 ps, engine_record[29] at
+-38.3 ps and engine_record[36] at -33.9 ps, then other bits of it and of the refill record
+register; every one of the 60 worst endpoints listed fails. The worst data slew at SS is 279.4 ps, under
+the 320 ps limit, so the 29 pins over the limit on the fresh global route did not come
+back once routed. runs/route-22-routed.png is this database with its signal and clock
+wires.
+
 Setup at SS misses by 48.2 ps after the ECO's threshold-voltage swaps, which cannot close
 it, so this database cannot pass sign-off and the leakage recovery and sign-off run were
 not started on it. The global route's fresh-route figure (-79.5 ps) was the closer guide
