@@ -149,6 +149,7 @@ set half_period [expr {0.5 * [get_property [get_clocks clk] period]}]
 set report [open $::env(REPORTS_DIR)/4_macro_clock.rpt w]
 puts $report [format "register mean arrival %.1f ps; macro arrivals against it plus half a period" $register_mean]
 set current_tap $first_tap
+set tried {}
 foreach pass {1 2} {
   puts $report "\npass $pass"
   puts $report [format "%-40s %-30s %8s %8s %8s   %-30s %8s" macro tap arrival reads inputs "chosen tap" shift]
@@ -156,6 +157,7 @@ foreach pass {1 2} {
   dict for {macro_name tap} $current_tap {
     set inverter [$block findInst [dict get $inverter_of $macro_name]]
     lassign [macro_figures $macro_name $tap] arrival tap_arrival reads inputs
+    dict lappend tried $macro_name [list $tap [expr {min($reads, $inputs)}]]
     set shift [expr {($reads - $inputs) / 2.0}]
     set target [expr {$tap_arrival + $shift}]
     lassign [centre_um $inverter] x y
@@ -188,6 +190,38 @@ foreach pass {1 2} {
   }
   estimate_parasitics -placement
   set current_tap $chosen_tap
+}
+
+# The macros move together, and a tap shared by two of them takes both inverters' load, so
+# a pass can leave a macro worse than before it: in route-24 sell bank 3 went from 8.5 ps on
+# its reads and 1.2 ps on its inputs to -33.1 and 41.5 ps in the second pass. With
+# MACRO_TAP_KEEP = 1, a trial that is off by default, each macro then keeps, of the taps
+# that it was measured on, the one whose worse side read best (route-25, runs/route-23.rst).
+set kept 0
+set tap_keep [expr {[info exists ::env(MACRO_TAP_KEEP)] && $::env(MACRO_TAP_KEEP) eq "1"}]
+if {$tap_keep} {
+  dict for {macro_name tap} $current_tap {
+    lassign [macro_figures $macro_name $tap] arrival tap_arrival reads inputs
+    dict lappend tried $macro_name [list $tap [expr {min($reads, $inputs)}]]
+  }
+  puts $report "\nkept"
+} else {
+  set tried {}
+}
+dict for {macro_name entries} $tried {
+  lassign [lindex [lsort -real -decreasing -index 1 $entries] 0] best_tap best_side
+  if {$best_tap ne [dict get $current_tap $macro_name]} {
+    set input [[$block findInst [dict get $inverter_of $macro_name]] findITerm A]
+    $input disconnect
+    $input connect [[$best_tap findITerm Y] getNet]
+    dict set current_tap $macro_name $best_tap
+    incr kept
+    puts $report [format "%-40s back on %-30s worse side %.1f ps when measured" $macro_name \
+      [$best_tap getName] $best_side]
+  }
+}
+if {$kept} {
+  estimate_parasitics -placement
 }
 
 puts $report "\nresult"

@@ -39,8 +39,10 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# repair after the tree
-repair_timing_helper
+# repair after the tree, with the clock tree's margin of the half-cycle paths
+# (flow/half_cycle.tcl, none by default)
+source $::env(FLOW_DIR)/half_cycle.tcl
+repair_half_cycle cts
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -53,6 +53,59 @@ proc route_changed_nets {} {
   puts "post_grt: incremental route left $cells overflowing cells"
 }
 
+# fresh global route of the whole design after a repair, a trial that is off by default
+# (GRT_FRESH_ROUTE = 0)
+# An incremental global route after repair_design gave the repaired nets routes that read
+# far slower than a fresh route of the same placement (route-21: 1,350.1 ps of slew and
+# setup -1,098.5 ps, against 304.5 ps and -85.8 ps on a fresh route), and after the timing
+# repair it read faster (route-22: -34.2 ps at the end of the stage, -79.5 ps on a fresh
+# route of its database). With GRT_FRESH_ROUTE = 1 each repair is followed by a fresh route
+# of every net instead of the incremental route of the changed ones, so that the next
+# repair, the stage's figures and the guides all come from the same kind of route
+# (route-23 to route-25, runs/route-23.rst). Its overflow is counted as after the
+# incremental route.
+proc reroute_all {} {
+  set report $::env(REPORTS_DIR)/congestion_post_grt.rpt
+  file delete -force $report
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion -congestion_report_file $report
+  set cells 0
+  if {[file exists $report]} {
+    set channel [open $report]
+    foreach line [split [read $channel] "\n"] {
+      if {[string match "violation type:*" $line]} {
+        incr cells
+      }
+    }
+    close $channel
+  }
+  puts "post_grt: fresh route left $cells overflowing cells"
+}
+# GRT_FRESH_ROUTE = 1 routes afresh after every repair, 2 only after the data slew and
+# timing repairs, with the hold rounds routed incrementally (route-26)
+set ::fresh_route 0
+if {[info exists ::env(GRT_FRESH_ROUTE)] && [string trim $::env(GRT_FRESH_ROUTE)] ne ""} {
+  set ::fresh_route [string trim $::env(GRT_FRESH_ROUTE)]
+  if {$::fresh_route ni {0 1 2}} {
+    utl::error FLW 952 "GRT_FRESH_ROUTE is '$::fresh_route', not 0, 1 or 2"
+  }
+}
+
+# after a repair (setup or hold): legalize, then the incremental route of the changed nets,
+# or a fresh route of every net
+proc route_after_repair {kind} {
+  set fresh [expr {$::fresh_route == 1 || ($::fresh_route == 2 && $kind eq "setup")}]
+  if {!$fresh} {
+    global_route -start_incremental
+  }
+  detailed_placement
+  check_placement -verbose
+  if {$fresh} {
+    reroute_all
+  } else {
+    route_changed_nets
+  }
+}
+
 # Only the new and moved cells may move: the rest is locked around the detailed placement,
 # and the incremental global route routes the nets that changed. Each moved cell's output
 # net must have guides afterwards.
@@ -168,10 +221,7 @@ estimate_parasitics -global_routing
 slew_and_setup "before the data slew repair,"
 set before_insts [llength [$block getInsts]]
 repair_design -slew_margin $data_slew_margin -cap_margin $::env(CAP_MARGIN) -verbose
-global_route -start_incremental
-detailed_placement
-check_placement -verbose
-route_changed_nets
+route_after_repair setup
 estimate_parasitics -global_routing
 puts "post_grt: [expr {[llength [$block getInsts]] - $before_insts}] cells added by the data slew repair"
 slew_and_setup "after the data slew repair,"
@@ -184,21 +234,21 @@ slew_and_setup "after the data slew repair,"
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 set before_insts [llength [$block getInsts]]
-repair_timing_helper
-global_route -start_incremental
-detailed_placement
-check_placement -verbose
-route_changed_nets
+# with the global routing stage's margin of the half-cycle paths (flow/half_cycle.tcl, none
+# by default)
+source $::env(FLOW_DIR)/half_cycle.tcl
+repair_half_cycle grt
+route_after_repair setup
 estimate_parasitics -global_routing
 puts "post_grt: [expr {[llength [$block getInsts]] - $before_insts}] cells added by the timing repair"
 slew_and_setup "after the timing repair,"
 
-# hold after the incremental route
+# hold after the route
 # A copy lengthens its upper clock net, so its registers are clocked later than the
 # estimate before the route assumed (-18.6 ps at FF in route-7), and hold is repaired again.
 # The placement estimate comes first, because after the edits above repair_timing stops
-# with EST-0104 on the global route's estimate alone. As after the flow's own repair, the
-# new buffers are legalized and routed by an incremental global route.
+# with EST-0104 on the global route's estimate alone. As after the setup repairs, the new
+# buffers are legalized and routed.
 proc hold_figures {label} {
   foreach scene {slow fast} {
     set slack [expr {[sta::worst_slack_scene [sta::find_scene $scene] min] * 1e12}]
@@ -210,7 +260,7 @@ proc worst_hold {} {
                     [sta::worst_slack_scene [sta::find_scene fast] min]) * 1e12}]
 }
 # The repair reads its new buffers' wires before they are legalized and routed, so after
-# the incremental route hold can read worse than the repair's own last line (on route-7's
+# the route hold can read worse than the repair's own last line (on route-7's
 # global route: +5.0 ps in the repair, -10.1 ps at FF after the route). The repair is
 # therefore run again, up to three rounds, while hold reads below zero.
 estimate_parasitics -global_routing
@@ -220,10 +270,7 @@ for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
   estimate_parasitics -global_routing
   repair_timing_helper -hold
-  global_route -start_incremental
-  detailed_placement
-  check_placement -verbose
-  route_changed_nets
+  route_after_repair hold
   estimate_parasitics -global_routing
   puts "post_grt: [expr {[llength [$block getInsts]] - $before_insts}] cells added by the hold repair after round $round"
   hold_figures "after round $round"
