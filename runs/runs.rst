@@ -324,6 +324,48 @@ before routing have no overflow or DRC count yet.
      - 0 (router)
      - n/a
      - n/a
+   * - route-23
+     - 707226b with the fresh global route after each repair (``GRT_FRESH_ROUTE=1``), on a
+       new machine from an empty build folder
+     - global routing (trial)
+     - -63.3 at the end of the stage (-67.2 after its timing repair; +0.02 after placement)
+     - n/a
+     - -0.3 at FF after three hold rounds
+     - 3 cells after each fresh route
+     - n/a
+     - 13,237.5 (placement)
+     - 52.0% (placement)
+   * - route-24
+     - route-23's, with ``HALF_CYCLE_MARGINS="60 40 20"``, on route-23's global placement
+     - global routing (trial)
+     - -137.8 at the end of the stage (-82.2 after its timing repair; +0.3 after placement)
+     - n/a
+     - -8.4 at FF after three hold rounds
+     - 0 cells after each fresh route
+     - n/a
+     - 13,244.3 (placement)
+     - 52.0% (placement)
+   * - route-25
+     - route-24's, with ``MACRO_TAP_KEEP=1``, on route-24's placement
+     - global routing (trial)
+     - -69.8 at the end of the stage (-59.6 after its timing repair)
+     - n/a
+     - -3.6 at FF after three hold rounds
+     - 1 cell after each fresh route
+     - n/a
+     - 13,244.3 (placement)
+     - 52.0% (placement)
+   * - route-26
+     - f75a3f4, ``GRT_FRESH_ROUTE=2`` with route-25's other settings, on route-25's clock
+       tree
+     - global routing, stopped in its timing repair
+     - -169.9 after the data slew repair, as route-25
+     - n/a
+     - n/a
+     - 1 cell after the fresh route
+     - n/a
+     - 13,244.3 (placement)
+     - 52.0% (placement)
 
 The records are place-1.rst (trial placement), place-2.rst (place-2 and place-3, the
 fill loop and the bank inputs), place-4.rst (BANDS = 3), place-5.rst (bank inputs from registers, repair after
@@ -336,7 +378,7 @@ whole ``make signoff``) and route-8.rst (data slew and hold repaired on the spli
 every design item met), release-1.0.rst holds route-10 (release 1.0, the repeat of
 route-8 from a clean checkout) and route-9 (a repeat stopped unfinished), recover-1.rst the
 first trial of the leakage recovery on route-10's ECO database (34.5%, not judged), and
-release-1.1.rst route-11 (release 1.1, the recovery on route-10's ECO database) and route-12 (the clean build of the release commit, which ended at global routing when its machine was replaced), route-13.rst the trial layouts route-13 and route-14 of the mended RTL, route-15.rst the trial layout route-15 of the registered bank requests with the clock layer trials route-16 and route-17, route-19.rst the trial placement of the first form of the successor read beside the operations, route-20.rst the global route's repair after the clock leaf split on route-18's clock tree, which also gives route-18's figures, route-21.rst the first call of the ``make signoff`` of the mended RTL, and route-22.rst the clock tree's leaf split and the cause of route-21's slew blow-up. place-1 and place-4 ran in
+release-1.1.rst route-11 (release 1.1, the recovery on route-10's ECO database) and route-12 (the clean build of the release commit, which ended at global routing when its machine was replaced), route-13.rst the trial layouts route-13 and route-14 of the mended RTL, route-15.rst the trial layout route-15 of the registered bank requests with the clock layer trials route-16 and route-17, route-19.rst the trial placement of the first form of the successor read beside the operations, route-20.rst the global route's repair after the clock leaf split on route-18's clock tree, which also gives route-18's figures, route-21.rst the first call of the ``make signoff`` of the mended RTL, route-22.rst the clock tree's leaf split and the cause of route-21's slew blow-up, and route-23.rst the trials route-23 to route-26 of the global routing stage's route and of the half-cycle paths. place-1 and place-4 ran in
 build/flow, place-2 in build/core2/flow and place-3 in build/core3/flow, each with
 ``make place`` and the same flow settings. route-1 ran in the variant ``base``, place-5
 and route-2 in the variant ``b`` of build/flow, and route-3 in ``base`` with its ECO in
@@ -344,4 +386,5 @@ and route-2 in the variant ``b`` of build/flow, and route-3 in ``base`` with its
 work folder of its own that then became build/flow, with its ECO in ``eco``. route-6 ran
 in ``base`` and ``eco`` of build/flow, and route-7 to route-10 each in a fresh clone with its own build
 folder. Route-11 ran in a fresh clone whose build folder held a copy of route-10's flow
-results, with the recovery in ``recover``.
+results, with the recovery in ``recover``. Route-23 to route-26 ran in copies of the tree,
+each with a build folder of its own, in ``base``.
