@@ -1620,40 +1620,54 @@ module mce_tb;
     check_counts();
   endtask
 
-  // Single orders on empty queues, each offered 21 to 27 cycles after the last report, while
-  // background work runs between them. Gives the longest first report and a count of each length.
-  task automatic probe_first_report(bit side, int count, int min_class, ref bit [18:0] ids [$],
-                                    output int longest, output string counts);
-    int seen [int];
-    bit price_was_random = price_random;
+  // lengths of the probed first reports, with the count of each
+  int probe_lengths [int];
+
+  // one order on empty queues, 21 to 27 cycles after the last report
+  task automatic probe_single(bit side, int min_class, ref bit [18:0] ids [$]);
+    int gap = range(21, 27);
+    int length;
+    wait_quiet();
+    while (cycle < last_report_cycle + gap) @(posedge clk);
+    first_report_log.delete();
+    log_first = 1;
+    ids.push_back(send_order(side, 2 * range(1, 30000) - ((side == BUY) ? 1 : 0), min_class));
+    wait_quiet();
+    log_first = 0;
+    if (first_report_log.size() != 1) fail("single order gave no first report");
+    length = int'(first_report_log[0]);
+    if (!probe_lengths.exists(length)) probe_lengths[length] = 0;
+    probe_lengths[length]++;
+  endtask
+
+  task automatic probe_summary(output int longest, output string counts);
     longest = 0;
     counts = "";
-    price_random = 1;
-    log_first = 1;
-    for (int i = 0; i < count; i++) begin
-      int gap = range(21, 27);
-      wait_quiet();
-      while (cycle < last_report_cycle + gap) @(posedge clk);
-      first_report_log.delete();
-      ids.push_back(send_order(side, 2 * range(1, 30000) - ((side == BUY) ? 1 : 0), min_class));
-      wait_quiet();
-      if (first_report_log.size() != 1) fail("single order gave no first report");
-      if (!seen.exists(int'(first_report_log[0]))) seen[int'(first_report_log[0])] = 0;
-      seen[int'(first_report_log[0])]++;
-      if (first_report_log[0] > longest) longest = int'(first_report_log[0]);
+    foreach (probe_lengths[length]) begin
+      counts = $sformatf("%s %0d cycles x %0d,", counts, length, probe_lengths[length]);
+      if (length > longest) longest = length;
     end
-    log_first = 0;
+    probe_lengths.delete();
+  endtask
+
+  // Single orders on empty queues while background work runs between them. Gives the longest
+  // first report and a count of each length.
+  task automatic probe_first_report(bit side, int count, int min_class, ref bit [18:0] ids [$],
+                                    output int longest, output string counts);
+    bit price_was_random = price_random;
+    price_random = 1;
+    probe_lengths.delete();
+    for (int i = 0; i < count; i++) probe_single(side, min_class, ids);
     price_random = price_was_random;
-    foreach (seen[length]) counts = $sformatf("%s %0d cycles x %0d,", counts, length, seen[length]);
+    probe_summary(longest, counts);
   endtask
 
   // Thresholds at 65,535 with odd buys and even sells, so nothing crosses. Deep cancels on the
   // sell side leave the scrubber walking its two long queues between the single buys.
-  task automatic first_report_while_scrubbing();
+  task automatic first_report_while_scrubbing(output int longest);
     bit [18:0] sells [$];
     bit [18:0] buys [$];
     int order [$];
-    int longest;
     string counts;
     bit [15:0] dead;
 
@@ -1675,7 +1689,37 @@ module mce_tb;
     check_dead(SELL, dead);
     $display("DEAD_SELL reads %0d after the last buy", dead);
     check_counts();
-    print_target("first_report_cycles", longest, 12);
+    print_figure("scrub_first_report_cycles", longest);
+  endtask
+
+  // Rounds of rate_setup on the sell side and a long idle time, then every sell behind the two
+  // heads is cancelled youngest first with ord_valid held. Each head is then cancelled on its
+  // own, which leaves a run of about 150 cancelled records behind it, and a single buy follows
+  // its report. The heads go in either order.
+  task automatic first_report_after_dead_run(output int longest);
+    bit [18:0] buys [$];
+    int rounds = 10;
+    string counts;
+
+    probe_lengths.delete();
+    for (int round = 0; round < rounds; round++) begin
+      rate_setup(SELL);
+      clocks(2000);
+
+      for (int i = setup_ids.size() - 1; i >= 2; i--) send_cancel(SELL, setup_ids[i], 11'(handle_of(SELL, setup_ids[i])));
+      wait_quiet();
+
+      for (int k = 0; k < 2; k++) begin
+        bit [18:0] head = setup_ids[(round + k) % 2];
+        send_cancel(SELL, head, 11'(handle_of(SELL, head)));
+        probe_single(BUY, range(1, 2), buys);
+      end
+      wait_scrubbed();
+    end
+    probe_summary(longest, counts);
+    $display("first report of a single buy after a sell head cancel with a dead run behind it:%s", counts);
+    print_figure("dead_run_first_report_cycles", longest);
+    check_counts();
   endtask
 
   task automatic test_throughput();
@@ -1683,6 +1727,8 @@ module mce_tb;
     real order_cycles;
     real cancel_cycles;
     real part;
+    int first_report;
+    int longest;
 
     // resting stream, one side, every class
     clear_accept_log();
@@ -1721,13 +1767,19 @@ module mce_tb;
     check_counts();
 
     // first report on a quiet engine while the scrubber walks
-    first_report_while_scrubbing();
-
-    // orders that rest alternating with cancels of the same side, then the same with the
-    // cancelled records reclaimed under the stream
+    first_report_while_scrubbing(first_report);
     cancel_all(SELL);
     cancel_all(BUY);
     wait_scrubbed();
+
+    // first report behind a head cancel that leaves a dead run
+    first_report_after_dead_run(longest);
+    if (longest > first_report) first_report = longest;
+    cancel_all(BUY);
+    wait_scrubbed();
+
+    // orders that rest alternating with cancels of the same side, then the same with the
+    // cancelled records reclaimed under the stream
     test_order_mix(part);
     if (part > order_cycles) order_cycles = part;
     cancel_all(BUY);
@@ -1736,6 +1788,10 @@ module mce_tb;
     if (part > order_cycles) order_cycles = part;
     cancel_rate_streams(part);
     if (part > order_cycles) order_cycles = part;
+
+    // Both targets are checked last, because the first miss ends the run and would leave
+    // the later streams unmeasured.
+    print_target("first_report_cycles", first_report, 12);
     print_target("order_cycles", order_cycles, 4);
   endtask
 
@@ -1913,29 +1969,40 @@ module mce_tb;
     check_counts();
   endtask
 
-  // closes a stream measured over transfers 400 to 900
-  task automatic end_stream(string name, longint missed, output real rate);
+  // closes a stream measured over transfers 400 to 900 unless given
+  task automatic end_stream(string name, longint missed, output real rate, input int first = 400, int last = 900);
     wait_quiet();
     log_accepts = 0;
-    rate = accept_rate(400, 900);
+    rate = accept_rate(first, last);
     print_figure(name, rate);
-    if (starved_log[900] != starved_log[400])
+    if (starved_log[last] != starved_log[first])
       fail($sformatf("%s: the bench left ord_valid at 0 in %0d cycles of the window with ord_ready at 1",
-                     name, starved_log[900] - starved_log[400]));
+                     name, starved_log[last] - starved_log[first]));
     if (model.not_found != missed) fail($sformatf("%s: a cancel found no order", name));
     check_counts();
   endtask
 
-  // The 300 sells of rate_setup are cancelled youngest first, each behind older live sells,
-  // in pairs with a sell that rests. The last two cancels of that part take the bucket heads,
-  // and a dead run of about 150 records then stands behind each. The pairs go on with cancels
-  // of the stream's own sells that are not heads.
-  task automatic test_dead_run(output real rate);
+  // The 300 sells of rate_setup, over two buckets or more, are cancelled youngest first, each
+  // behind older live sells, in pairs with a sell of class 1 or 2 that rests. The last cancels
+  // of that part take the bucket heads within a few pairs of each other, and a dead run then
+  // stands behind each. The pairs go on with cancels of the stream's own sells that are not
+  // heads.
+  task automatic test_dead_run(int classes, string name, output real rate);
     bit [18:0] order_queue [2][$];
+    int live = 300;
     int pairs = 500;
+    int first = 400;
+    int last = 900;
     longint missed;
 
-    rate_setup(SELL);
+    // more live sells and a longer stream, measured over its last 500 transfers
+    if ($value$plusargs("dead_run_live=%d", live)) begin
+      pairs = 2400;
+      first = 2 * pairs - 501;
+      last = 2 * pairs - 1;
+    end
+
+    rate_setup(SELL, classes, live);
     missed = model.not_found;
     clear_accept_log();
     log_accepts = 1;
@@ -1962,7 +2029,7 @@ module mce_tb;
       send_cancel(SELL, id, 11'(handle_of(SELL, id)));
       while (send_queue.size() > 8) @(posedge clk);
     end
-    end_stream("dead_run_order_cycles", missed, rate);
+    end_stream(name, missed, rate, first, last);
   endtask
 
   // Pairs of a buy that rests and a cancel of a random buy whose REST report is back, heads
@@ -2015,8 +2082,18 @@ module mce_tb;
   // on the book under the buy streams.
   task automatic cancel_rate_streams(output real worst);
     real part;
+    int spread [3] = '{3, 5, 7};
+    string spread_name [3] = '{"three", "five", "seven"};
 
-    test_dead_run(worst);
+    test_dead_run(2, "dead_run_order_cycles", worst);
+
+    // the same over more buckets, so that several heads leave within a few pairs
+    foreach (spread[i]) begin
+      cancel_all(SELL);
+      wait_scrubbed();
+      test_dead_run(spread[i], $sformatf("dead_run_%s_order_cycles", spread_name[i]), part);
+      if (part > worst) worst = part;
+    end
 
     // three bands in classes 1 to 7, so that the buys spread over 21 buckets
     for (int c = 1; c < 8; c++) set_edges(c, 8000 / model.bands, 16000 / model.bands, 24000 / model.bands);
@@ -2807,7 +2884,7 @@ module mce_tb;
 
     case (test_name)
       "wrap": watchdog_cycles = 2_000_000;
-      "random", "full", "reset", "config": watchdog_cycles = 400_000;
+      "random", "full", "reset", "config", "throughput": watchdog_cycles = 400_000;
       default: watchdog_cycles = 200_000;
     endcase
 
