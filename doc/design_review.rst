@@ -365,6 +365,33 @@ by a reading of its constraints and recipe. Each mend has a test that failed on 
        (specification, Refill of dead records).
      - ``throughput`` (dead-run, random-cancel and seven-class cancel streams), ``refill``
        and ``make walker`` (the refill hazards, counted by a monitor)
+   * - R10
+     - The stream of R9 with the 300 resting sells over three, five or seven buckets. The
+       heads are cancelled within a few pairs of each other, and a third head cancel finds
+       one refill waiting for its successor reads and another parked. It waits until the
+       register is free, and the operations behind it wait in the ingress (4.040, 4.044
+       and 4.086 cycles an operation).
+     - Serious
+     - Every bucket can hold a parked refill: a flag of the bucket marks it and its head
+       cache entry takes the dead record, so a head cancel never waits for the register
+       (specification, Refill of dead records).
+     - ``throughput`` and ``cancel_rate`` (dead-run streams over three, five and seven
+       buckets), ``refill``
+   * - R11
+     - 300 sells rest in two buckets, the 298 that are not heads are cancelled youngest
+       first, and a head is then cancelled. A single buy offered 21 to 27 cycles after
+       that report gets its first report 73 to 88 cycles after acceptance, because the
+       pick of the sell side holds until the refill has freed the run behind the removed
+       head one record a cycle.
+     - Serious
+     - Each side counts its live orders by class. The pick waits for a bucket whose head is
+       a dead record only while a live order of its class is not a head of another bucket,
+       and the leaf of such a bucket is masked in the tree. A refill read of Update parks a
+       waiting refill, and a parked refill does not resume in the cycle after Update. A
+       live order of the class behind the run still holds the pick (Known limitations in
+       the README).
+     - ``throughput`` (first report after a head cancel with a dead run behind it),
+       ``refill`` (fills and a migration of another class beside the successor reads)
 
 Review of the changes after release 1.1
 =======================================
@@ -408,8 +435,8 @@ with cases worked cycle by cycle against the specification and the RTL.
 Review of the successor read beside the operations
 ==================================================
 
-The mend of R9 was worked through cycle by cycle against the specification and the RTL
-before its tests were written. Each row is a case that the first form of the mend got
+The mends of R9 to R11 were worked through cycle by cycle against the specification and
+the RTL before their tests were written. Each row is a case that the first form of the mend got
 wrong or that the final form must handle.
 
 .. list-table::
@@ -453,8 +480,8 @@ wrong or that the final form must handle.
    * - W5
      - A head cancel while a refill waits overwrites the refill register.
      - Serious
-     - The waiting refill is parked and resumes later. With a refill waiting and another
-       parked, the head cancel waits and the successor reads go first.
+     - The waiting refill is parked and resumes later. Since the mend of R10 every bucket
+       can be parked, so the head cancel never waits.
      - ``throughput``, ``refill``
    * - W6
      - In a first form the successor read waited for a cancel that was about to start,
@@ -485,4 +512,36 @@ wrong or that the final form must handle.
      - Nothing that waits at a start holds the successor read in the final form, so the
        side settles and the pass runs.
      - Reasoning only. ``wrap`` runs passes beside refills but was not aimed at this case.
-
+   * - W9
+     - Once the pick goes on beside a dead refill (R11), Update's refill read can come
+       while a refill waits for its successor read, and it overwrites the refill register.
+     - Serious
+     - Update's read parks the waiting refill in the same cycle.
+     - ``refill`` (the monitor's ``update_parks``)
+   * - W10
+     - A parked refill resumes in the residual cycle after Update and overwrites the read
+       that a migration of the filled head then takes as its refill.
+     - Serious
+     - A resume is not granted in the residual cycle, nor in any cycle in which the engine
+       takes a command, as the migration's append is.
+     - Reasoning. The ``refill`` run migrates beside the successor reads, but its monitor
+       counts no reserved resume in a residual cycle (``residual_resumes`` 0).
+   * - W11
+     - A dead record in the refill register reaches the tree through the leaf's bypass
+       with quantity 0, which is eligible when the aggressor's class threshold is 0.
+     - Serious
+     - The leaf of a bucket whose head is a dead record, in the refill register or
+       parked, is masked in the tree view.
+     - Reasoning. No bench run sets a class threshold of 0 while a refill resolves.
+   * - W12
+     - With several refills parked, a cancel of a parked refill's target, or a rest while
+       any parked refill's target was its bucket's tail, waited at its start until that
+       refill resumed, which waits for the whole run in the refill register (4.008 cycles
+       an operation in the seven-bucket stream of R10).
+     - Serious
+     - A parked refill does not resume in a cycle in which the engine takes a command, so
+       the command's cancel write or append is done before the resumed read. Only the
+       refill register's target holds a cancel at its start, and a rest waits only for
+       its own bucket's refill.
+     - ``throughput`` and ``cancel_rate`` (dead-run stream over seven buckets, 4.000),
+       ``refill``

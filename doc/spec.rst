@@ -258,23 +258,30 @@ of the side drops by one at once and its dead count rises by one.
 Refill of dead records
 ----------------------
 
-A refill that brings a dead record to the head frees its slot and reads its successor. The
-pick of that side holds until the bucket's head is live or the bucket is empty, so the
-pick never passes over a bucket whose head is being resolved. A dead record is never
-reported and never filled. Each dead record reached by a refill adds one cycle to a sweep,
-because its slot is freed and its successor read in the cycle in which the pick holds.
+A refill that brings a dead record to the head frees its slot and reads its successor,
+until the bucket's head is live or the bucket is empty. A dead record is never reported and
+never filled, and the leaf of a bucket whose head is a dead record is not eligible in the
+tree. The pick of the side waits while such a bucket may still hold a live order. Each
+bucket manager counts the live orders of each class, and the pick goes on when every live
+order of the bucket's class is the head of another bucket, because the bucket then holds
+cancelled records alone. Otherwise each dead record that the refill still has to reach
+adds one cycle to the pick, because its slot is freed and its successor read in a cycle in
+which the pick waits.
 
 Rests and cancels of the side wait for a refill only in two cases of the table below. The
 successor read takes only the bank cycles that Update and the command engine leave free,
 so a run of cancelled records behind a removed head is resolved beside the operations that
 follow it. Until the refill ends, the bucket's entry in the head cache is stale and a
-cancel lookup does not match it. A head cancel that needs the refill register while a refill waits for its successor read
-parks that refill (its bucket, dead slot, next pointer and tail) and takes the register.
-The parked refill resumes when the register is free, with a read that the engine's request
-registers reserve when the engine is about to be idle, ahead of the scrubber. A head
-cancel that finds a refill waiting and another parked waits, and the successor reads go
-ahead of it until the register is free. The scrubber and the renumbering pass start no
-step while a refill waits or is parked.
+cancel lookup does not match it. A head cancel or the refill read of Update that needs the
+refill register while a refill waits for its successor read parks that refill and takes
+the register. The parked bucket's head cache entry takes the dead record (its slot and
+next pointer) and a flag of the bucket marks it parked, so every bucket of a side can be
+parked at once and a head cancel never waits for the register. Parked refills resume one
+at a time, the lowest bucket first, when the register is free. The read that resumes one
+is reserved by the engine's request registers when the engine is about to be idle, ahead
+of the scrubber. It is not granted in the cycle after Update, whose read the register
+still holds for a migration, nor in a cycle in which the engine takes a command. The
+scrubber and the renumbering pass start no step while a refill waits or is parked.
 
 .. list-table:: Refill hazards
    :header-rows: 1
@@ -283,26 +290,37 @@ step while a refill waits or is parked.
    * - Case
      - Handling
    * - Cancel of the record that the next successor read reaches
-     - The cancel does not start while its record is that read's target
-       (``cancel_clash``). A cancel already under way whose record becomes the target holds
-       the read in its evaluate cycle, and its check and write hold the bank themselves.
-       The refill then reads the record with quantity 0 and drops it, so a cancelled order
-       never becomes a head
+     - The cancel does not start while its record is the target of the refill register's
+       read (``cancel_clash``). A cancel already under way whose record becomes the target
+       holds the read in its evaluate cycle, and its check and write hold the bank
+       themselves. A parked refill does not resume in the cycle in which a command is
+       taken, and the engine is busy until the cancel's write. The refill then reads the
+       record with quantity 0 and drops it, so a cancelled order never becomes a head
    * - Cancel lookup in the cycle in which the refill lands a live record
      - The lookup also compares the refill register's slot, so the cancel is taken as a
        head cancel
    * - Rest appended to the bucket while its refill waits or is parked
-     - The refill's copy of the tail follows the append. A rest of the side does not issue
-       while the read's target is the old tail (``rest_clash``), and the append holds the
-       bank until the old tail's next pointer is written, so the refill never reads a
-       stale tail
+     - The refill's copy of the tail follows the append, and a parked refill takes the
+       bucket's tail pointer when it resumes. A rest into the bucket does not issue while
+       the refill register's read has the old tail as its target (``rest_clash``), a parked
+       refill does not resume in the cycle in which the rest or migration is taken, and
+       the append holds the bank until the old tail's next pointer is written, so the
+       refill never reads a stale tail
    * - Rest appended to a bucket whose removed head's slot a new order has taken
-     - The head cache entry keeps the removed head's slot until the refill lands, so the
-       bucket never counts as a single record for an append while its refill waits or is
-       parked, and the old tail's bank word always takes the next pointer
+     - The head cache entry keeps the removed head's slot until the refill lands or is
+       parked, so the bucket never counts as a single record for an append while its
+       refill waits or is parked, and the old tail's bank word always takes the next
+       pointer
    * - Slot of a dropped record
      - Freed once, in the cycle in which the successor read goes or the bucket empties, so
-       a slot that a new order has taken is never freed
+       a slot that a new order has taken is never freed. A parked dead record is freed by
+       the read that resumes its refill
+   * - Refill read of Update while a refill waits for its successor read
+     - The waiting refill is parked in the same cycle, so Update's read never overwrites
+       it
+   * - Resume in the cycle after Update
+     - Not granted, because the refill register holds Update's read until the residual
+       cycle decides on a migration
 
 Scrubber
 --------
@@ -498,9 +516,7 @@ Each side makes one bank access a cycle, on one of its four banks. The refill re
 Update comes first, then the command engine, which serves appends (rests and migrations),
 cancels and the renumbering pass one command at a time, then the successor read of a dead
 refill, then the read that resumes a parked refill, and last the scrubber (see
-`Scrubber`_). The successor read goes ahead
-of the engine only while a head cancel waits for the refill register (see `Refill of dead
-records`_). The pass runs only between operations,
+`Scrubber`_ and `Refill of dead records`_). The pass runs only between operations,
 so no operation sees half a step. It runs when the core is idle or an order waits for a
 slot, and a step is forced after every 16 stamps. The core counts as idle only while the
 fill unit is idle and no word waits in the issue register or the fill unit's incoming
@@ -637,6 +653,14 @@ are those that begin in cycle 1 or earlier. The table gives the longest hold.
 
 A pass step forced after 16 stamps and an order that waits for a slot are contention and
 are not bounded by this table.
+
+The first pick can also wait for a refill of the contra side while a live order of the
+refilling bucket's class may stand behind its cancelled records (see `Refill of dead
+records`_), one cycle for each cancelled record that the refill has still to reach. This
+wait has no bound short of the queue's length. The testbench measures first reports of
+86 and 92 cycles behind about 150 cancelled records (``live_tail_first_report_cycles``,
+seeds 1 and 2). A refill whose bucket holds cancelled records alone
+delays no pick.
 
 Fill storm
 ==========
@@ -1437,6 +1461,15 @@ Changes after the freeze are listed in the table below with their reasons.
      - A failing bench run: a removed head with cancelled records behind it held the next
        operations of its side while they were freed one a cycle, 4.14 cycles an operation
        (design review, R9).
+   * - Every bucket can hold a parked refill, flagged in ``parked`` with the dead record in
+       its head cache entry, and the refill read of Update parks a waiting refill as a head
+       cancel does. The pick waits for a bucket whose head is a dead record only while live
+       orders of its class may stand behind it (``class_live``, ``view_hold``), and the
+       leaf of such a bucket is masked in the tree view.
+     - Failing bench runs: a third head cancel waited while one refill resolved and another
+       was parked, 4.04 to 4.09 cycles an operation (design review, R10), and the first
+       report of an order waited 73 to 88 cycles for a refill of the contra side that
+       freed a run of cancelled records (design review, R11).
 
 Leakage recovery
 ================

@@ -127,6 +127,9 @@ module mce_bucket_manager #(
   endfunction
 
   integer k;
+  // verilator lint_off UNUSEDSIGNAL
+  integer bucket_class;
+  // verilator lint_on UNUSEDSIGNAL
   genvar b;
   genvar i;
   genvar j;
@@ -157,6 +160,10 @@ module mce_bucket_manager #(
   wire [BUCKETS-1:0]     cursor_valid;
   wire [BUCKETS*10-1:0]  cursor_slot;
   wire [BUCKETS*15-1:0]  cursor_count;
+  wire [BUCKETS-1:0]     head_live;
+  wire [BUCKETS-1:0]     head_dead;
+  reg  [8*11-1:0]        class_live;
+  reg  [8*4-1:0]         class_heads;
 
   // refill register
   reg                    refill_valid;
@@ -168,14 +175,11 @@ module mce_bucket_manager #(
   reg                    refill_at_tail;
   reg                    refill_follow;
 
-  // a refill parked by a head cancel, resumed when the refill register is free
-  reg                    park_valid;
-  reg  [BUCKETS-1:0]     park_onehot;
-  reg  [INDEX_BITS-1:0]  park_bucket;
-  reg  [9:0]             park_slot;
-  reg  [9:0]             park_next;
-  reg  [9:0]             park_tail;
-  reg                    park_cursor_at;
+  // parked refills, one flag a bucket; the head cache entry holds the dead record
+  reg  [BUCKETS-1:0]     parked;
+  reg  [BUCKETS-1:0]     parked_cursor;
+  reg  [INDEX_BITS-1:0]  resume_bucket;
+  wire                   parked_any = |parked;
   // verilator lint_off UNUSEDSIGNAL
   reg  [63:0]            refill_record;
   // verilator lint_on UNUSEDSIGNAL
@@ -290,22 +294,39 @@ module mce_bucket_manager #(
   // The successor read of a dead refill takes only cycles that Update and the engine leave
   // free, so that operations of the side go on beside a run of cancelled records behind a
   // removed head, and it waits in the evaluate cycle of a cancel of its record. A head
-  // cancel parks a waiting refill and takes the refill register, and when both are taken
-  // it waits, with the successor read going first. A parked refill resumes with a read
-  // that the engine's request registers reserve, as the scrubber's are.
+  // cancel or a refill read of Update parks a waiting refill in its bucket's head cache
+  // entry and takes the refill register. A parked refill resumes with a read that the
+  // engine's request registers reserve, as the scrubber's are. It never resumes in the
+  // cycle after Update, whose read the refill register still holds for a migration, nor
+  // in a cycle in which a command is taken, so that the command's cancel or append is
+  // done before the resumed read can reach its record.
   wire        update_read = update_valid;
   wire        resolve_read = refill_drop & ~refill_at_tail;
   wire        engine_port = port_access & ~walk_go;
-  wire        refill_hold = (state == CANCEL_CHECK) & cancel_head_hit & refill_valid & park_valid;
   wire        target_evaluate = (state == CANCEL_EVALUATE) & target_cancel;
-  wire        resolve_go = resolve_read & ~update_read & (refill_hold | ~(engine_port | target_evaluate));
+  wire        resolve_go = resolve_read & ~update_read & ~(engine_port | target_evaluate);
   wire        engine_granted = ~update_read & ~resolve_go;
-  wire        resume = port_resume & engine_granted & ~refill_valid;
+  wire        resume = port_resume & engine_granted & ~refill_valid & ~residual_valid & ~command_valid;
+
+  reg  [BUCKETS-1:0] resume_onehot;
+  reg  [9:0]         resume_slot;
+  reg  [9:0]         resume_tail;
+
+  always @(*) begin
+    resume_slot = 10'd0;
+    resume_tail = 10'd0;
+    for (k = 0; k < BUCKETS; k = k + 1) begin
+      resume_onehot[k] = (resume_bucket == k[INDEX_BITS-1:0]);
+      resume_slot = resume_slot | (head_slot[10*k +: 10] & {10{resume_onehot[k]}});
+      resume_tail = resume_tail | (tail[10*k +: 10] & {10{resume_onehot[k]}});
+    end
+  end
 
   // Operations that must not meet a successor read wait at their start instead: a cancel
-  // of the record that the read reaches next, and a rest while that record is the old tail.
-  assign cancel_clash = (resolve_read & (lookup_slot == refill_next)) | (park_valid & (lookup_slot == park_next));
-  assign rest_clash = (resolve_read & (refill_next == refill_tail)) | (park_valid & (park_next == park_tail));
+  // of the record that the read reaches next, and a rest into the bucket while that record
+  // is its old tail.
+  assign cancel_clash = resolve_read & (lookup_slot == refill_next);
+  assign rest_clash = resolve_read & (refill_next == refill_tail) & (command_bucket == refill_bucket);
 
   // a deep cancel's check sees the record that the successor read would reach next
   always @(posedge clk)
@@ -351,7 +372,7 @@ module mce_bucket_manager #(
 
   // head removal by a fill, a migration or a cancel; a migrating head keeps its slot
   wire                  cancel_head_match = (select_id == engine_id);
-  wire                  refill_open = ~refill_valid | (resolve_read & ~park_valid);
+  wire                  refill_open = ~refill_valid | resolve_read;
   wire                  engine_refill = (state == CANCEL_CHECK) & cancel_head_hit & cancel_head_match & refill_open;
   wire                  cancel_remove = engine_refill & engine_granted;
   wire                  removal = ((update_valid | residual_valid) & update_remove) | cancel_remove;
@@ -367,7 +388,7 @@ module mce_bucket_manager #(
   wire refill_take = removal & ~(refill_valid & removal_single);
   wire refill_load = update_read | resolve_go | resume | (engine_done & engine_refill & ~(refill_valid & removal_single));
   wire refill_free = (refill_drop & (resolve_go | refill_at_tail)) | resume;
-  wire [9:0] refill_free_slot = refill_valid ? refill_slot : park_slot;
+  wire [9:0] refill_free_slot = refill_valid ? refill_slot : resume_slot;
   wire refill_clk;
 
   mce_clock_gate u_refill_gate (
@@ -381,10 +402,10 @@ module mce_bucket_manager #(
   always @(posedge refill_clk) begin
     refill_record <= read_data;
     refill_slot <= access_slot;
-    refill_at_tail <= (access_slot == (resume ? park_tail : (resolve_go ? refill_tail : removal_tail)));
+    refill_at_tail <= (access_slot == (resume ? resume_tail : (resolve_go ? refill_tail : removal_tail)));
     if (resume) begin
-      refill_bucket <= park_bucket;
-      refill_onehot <= park_onehot;
+      refill_bucket <= resume_bucket;
+      refill_onehot <= resume_onehot;
     end else if (~resolve_go) begin
       refill_bucket <= removal_bucket;
       refill_onehot <= removal_onehot;
@@ -394,43 +415,33 @@ module mce_bucket_manager #(
   // a rest appended to the bucket while its refill waits moves the tail that the refill stops at
   always @(posedge clk) begin
     if (resume)
-      refill_tail <= park_tail;
+      refill_tail <= resume_tail;
     else if (refill_load & ~resolve_go)
       refill_tail <= removal_tail;
     else if ((state == APPEND_START) & |(select & refill_onehot))
       refill_tail <= engine_slot;
   end
 
-  // parked refill; its dead record is freed when the successor read goes
-  wire park_enter = cancel_remove & refill_valid & ~removal_single;
+  // parked refills; the dead record is freed when the successor read goes
+  wire park_enter = (cancel_remove & refill_valid & ~removal_single) | (update_read & resolve_read);
 
   always @(posedge clk) begin
     if (!reset_n)
-      park_valid <= 1'b0;
+      parked <= {BUCKETS{1'b0}};
     else if (park_enter)
-      park_valid <= 1'b1;
+      parked <= parked | refill_onehot;
     else if (resume)
-      park_valid <= 1'b0;
+      parked <= parked & ~resume_onehot;
   end
 
   always @(posedge clk) begin
-    if (park_enter) begin
-      park_onehot <= refill_onehot;
-      park_bucket <= refill_bucket;
-      park_slot <= refill_slot;
-      park_next <= refill_next;
-      park_cursor_at <= refill_cursor_at;
-    end
     if (park_enter)
-      park_tail <= refill_tail;
-    else if ((state == APPEND_START) & |(select & park_onehot))
-      park_tail <= engine_slot;
+      parked_cursor <= (parked_cursor & ~refill_onehot) | (refill_onehot & {BUCKETS{refill_cursor_at}});
   end
 
   // the tree bypass of each leaf is selected by its own flop, loaded with the refill register
-  // a dead refill holds the pick, so the bypass need not wait for the quantity test
-  wire                refill_valid_next = refill_take ? ~removal_single : ((refill_valid & resolve_read) | resume);
-  wire [BUCKETS-1:0]  refill_onehot_next = resume ? park_onehot : ((refill_load & ~resolve_go) ? removal_onehot : refill_onehot);
+  wire                refill_valid_next = refill_take ? ~removal_single : ((refill_valid & resolve_read & ~park_enter) | resume);
+  wire [BUCKETS-1:0]  refill_onehot_next = resume ? resume_onehot : ((refill_load & ~resolve_go) ? removal_onehot : refill_onehot);
 
   always @(posedge clk) begin
     if (!reset_n)
@@ -448,14 +459,17 @@ module mce_bucket_manager #(
       refill_follow <= removal_cursor & ~removal_single;
     end else if (resume) begin
       refill_valid <= 1'b1;
-      refill_follow <= park_cursor_at;
+      refill_follow <= |(parked_cursor & resume_onehot);
+    end else if (park_enter) begin
+      refill_valid <= 1'b0;
+      refill_follow <= 1'b0;
     end else if (refill_valid & ~(resolve_read & ~resolve_go)) begin
       refill_valid <= resolve_go;
       refill_follow <= resolve_go & refill_cursor_at;
     end
   end
 
-  wire settled = ~refill_valid & ~park_valid;
+  wire settled = ~refill_valid & ~parked_any;
 
   // engine port requests
   wire [15:0] new_stamp = {stamp_phase, stamp_count};
@@ -531,7 +545,7 @@ module mce_bucket_manager #(
 
   always @(*) begin
     for (k = 0; k < BUCKETS; k = k + 1)
-      cancel_hit[k] = (head_valid[k] & ~(refill_valid & refill_onehot[k]) & ~(park_valid & park_onehot[k]) & (head_slot[10*k +: 10] == lookup_slot)) | (refill_lookup & refill_onehot[k]);
+      cancel_hit[k] = (head_valid[k] & ~(refill_valid & refill_onehot[k]) & ~parked[k] & (head_slot[10*k +: 10] == lookup_slot)) | (refill_lookup & refill_onehot[k]);
   end
 
   wire                  pass_work;
@@ -563,7 +577,7 @@ module mce_bucket_manager #(
   // the next pointer of every leaf, masked by the new selection, so that the bank address
   // and enable of the next record are an OR of flops in the half cycle before the bank edge
   // a leaf refilled in this cycle takes the next pointer of the refill register, and as a
-  // dead refill holds the pick, the choice need not wait for the quantity test
+  // dead refill's leaf never wins, the choice need not wait for the quantity test
   // the walker changes a head's next pointer only in a cycle in which no selection loads
   // (walk_cut_head), so a selection never holds the slot that the walker frees
   generate
@@ -603,7 +617,7 @@ module mce_bucket_manager #(
   wire       append_valid_now = select_valid;
   // the head cache entry of a bucket under refill keeps the removed head's slot, which a rest
   // of the side may already have taken, so such a bucket never counts as a single record
-  wire       select_stale = (refill_valid & |(select & refill_onehot)) | (park_valid & |(select & park_onehot));
+  wire       select_stale = (refill_valid & |(select & refill_onehot)) | (|(select & parked));
   wire       append_single_now = (select_slot == select_tail) & ~select_stale;
   wire       append_start = (state == APPEND_START);
   wire       append_new_head = append_start & ~append_valid_now;
@@ -856,8 +870,24 @@ module mce_bucket_manager #(
   // successor read can still take it, and the walker then tries again. A write also needs a
   // cycle in which no head of the side can be removed or refilled and no pass step runs.
   wire walk_unlink_new = walk_cut_deep | (walk_held & ~walk_abandon);
-  wire park_valid_next = park_enter | (park_valid & ~resume);
-  wire resume_reserve = (state_next == IDLE) & park_valid_next & ~refill_valid_next;
+  wire resume_reserve = (state_next == IDLE) & parked_any & ~refill_valid_next;
+  reg  [INDEX_BITS-1:0] resume_first;
+  reg  [9:0]            resume_next;
+
+  always @(*) begin
+    resume_first = {INDEX_BITS{1'b0}};
+    for (k = BUCKETS - 1; k >= 0; k = k - 1)
+      if (parked[k])
+        resume_first = k[INDEX_BITS-1:0];
+    resume_next = head_next[10*resume_first +: 10];
+  end
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      resume_bucket <= {INDEX_BITS{1'b0}};
+    else if (resume_reserve)
+      resume_bucket <= resume_first;
+  end
   wire walk_open = (state_next == IDLE) & ~(walk_begin & ~walk_enter) & ~walk_advance & ~resume_reserve;
   wire walk_go_write = walk_open & walk_unlink_new & walk_calm & (~walk_release | walk_release_done);
   wire walk_go_read = walk_open & ~walk_unlink_new & walk_more_new & (dead_count != 11'd0);
@@ -1044,7 +1074,7 @@ module mce_bucket_manager #(
         port_write_new = walk_go_write;
         port_chain_new = walk_go_read & walk_chain_new;
         port_resume_new = resume_reserve;
-        port_slot_new = resume_reserve ? park_next : (walk_go_write ? walk_predecessor_new : walk_next_new);
+        port_slot_new = resume_reserve ? resume_next : (walk_go_write ? walk_predecessor_new : walk_next_new);
       end
     endcase
   end
@@ -1233,7 +1263,7 @@ module mce_bucket_manager #(
     for (b = 0; b < BUCKETS; b = b + 1) begin : entry
       wire here_refill = refill_onehot[b];
       wire here_focus = select[b];
-      wire write_refill = refill_write & here_refill;
+      wire write_refill = refill_valid & here_refill & (~refill_dead | park_enter);
       wire write_new = append_new_head & here_focus;
       wire write_single = append_single & here_focus;
       wire write_update = residual_valid & here_focus;
@@ -1370,12 +1400,28 @@ module mce_bucket_manager #(
       assign cursor_count[15*b +: 15] = cursor_count_q;
 
       // tree view with the refill bypass at this leaf
-      assign view_valid[b] = valid_q;
+      assign view_valid[b] = valid_q & ~parked[b] & ~(refill_bypass[b] & refill_dead);
       assign view_qty[16*b +: 16] = refill_bypass[b] ? refill_qty : qty_q;
+      assign head_live[b] = valid_q & ~parked[b] & ~(refill_valid & here_refill);
+      assign head_dead[b] = parked[b] | (refill_drop & here_refill);
     end
   endgenerate
 
-  assign view_hold = refill_drop | park_valid;
+  // A bucket whose head is a cancelled record may still hold live orders behind it, and
+  // then the pick waits until its refill reaches one. It need not wait when every live
+  // order of the bucket's class is a head of another bucket.
+  reg [BUCKETS-1:0] class_hidden;
+
+  always @(*) begin
+    for (k = 0; k < 8; k = k + 1)
+      class_heads[4*k +: 4] = 4'd0;
+    for (k = 0; k < BUCKETS; k = k + 1)
+      class_heads[4*(k / BANDS) +: 4] = class_heads[4*(k / BANDS) +: 4] + {3'd0, head_live[k]};
+    for (k = 0; k < BUCKETS; k = k + 1)
+      class_hidden[k] = (class_live[11*(k / BANDS) +: 11] != {7'd0, class_heads[4*(k / BANDS) +: 4]});
+  end
+
+  assign view_hold = |(head_dead & class_hidden);
 
   // allocation map
   wire       allocate_set = command_valid & command_allocate;
@@ -1439,13 +1485,24 @@ module mce_bucket_manager #(
   assign allocate_slot = {free_bank, free_index};
 
   // live and dead counts
-  reg  live_down;
+  reg        live_down;
+  reg  [2:0] live_down_class;
+  reg  [2:0] removal_class;
+
+  always @(*) begin
+    removal_class = 3'd0;
+    for (k = 0; k < BUCKETS; k = k + 1) begin
+      bucket_class = k / BANDS;
+      removal_class = removal_class | (bucket_class[2:0] & {3{select[k]}});
+    end
+  end
 
   always @(posedge clk) begin
     if (!reset_n)
       live_down <= 1'b0;
     else
       live_down <= (removal & removal_free) | cancel_deep_found;
+    live_down_class <= cancel_deep_found ? engine_record[28:26] : removal_class;
   end
 
   wire live_up = allocate_set;
@@ -1461,5 +1518,20 @@ module mce_bucket_manager #(
       dead_count <= dead_count + {10'd0, dead_up} - {10'd0, dead_down};
     end
   end
+
+  // live orders of each class
+  generate
+    for (b = 0; b < 8; b = b + 1) begin : class_count
+      wire up = live_up & (command_class == b);
+      wire down = live_down & (live_down_class == b);
+
+      always @(posedge clk) begin
+        if (!reset_n)
+          class_live[11*b +: 11] <= 11'd0;
+        else
+          class_live[11*b +: 11] <= class_live[11*b +: 11] + {10'd0, up} - {10'd0, down};
+      end
+    end
+  endgenerate
 
 endmodule

@@ -1722,6 +1722,29 @@ module mce_tb;
     check_counts();
   endtask
 
+  // The same with the youngest sell of each bucket left live, so that a live order of the
+  // bucket's class stands behind the run and the pick of the sell side waits for the refill
+  // to reach it. The figure is printed and not held to a target.
+  task automatic first_report_behind_live_run(output int longest);
+    bit [18:0] buys [$];
+    string counts;
+
+    probe_lengths.delete();
+    rate_setup(SELL);
+    clocks(2000);
+    for (int i = setup_ids.size() - 3; i >= 2; i--) send_cancel(SELL, setup_ids[i], 11'(handle_of(SELL, setup_ids[i])));
+    wait_quiet();
+    for (int k = 0; k < 2; k++) begin
+      send_cancel(SELL, setup_ids[k], 11'(handle_of(SELL, setup_ids[k])));
+      probe_single(BUY, range(1, 2), buys);
+    end
+    wait_scrubbed();
+    probe_summary(longest, counts);
+    $display("first report of a single buy after a sell head cancel with a dead run and a live tail behind it:%s", counts);
+    print_figure("live_tail_first_report_cycles", longest);
+    check_counts();
+  endtask
+
   task automatic test_throughput();
     bit [18:0] ids [1000];
     real order_cycles;
@@ -1775,6 +1798,10 @@ module mce_tb;
     // first report behind a head cancel that leaves a dead run
     first_report_after_dead_run(longest);
     if (longest > first_report) first_report = longest;
+    cancel_all(BUY);
+    wait_scrubbed();
+    first_report_behind_live_run(longest);
+    cancel_all(SELL);
     cancel_all(BUY);
     wait_scrubbed();
 
@@ -2250,6 +2277,39 @@ module mce_tb;
         void'(refill_order(side, 2));
         refill_drain(side);
       end
+
+      // Contra orders fill the heads of class 4 while the successor reads of a removed class 1
+      // head run, one taking a whole head and one leaving a residual that migrates. With the
+      // run reaching the tail no live order of class 1 is left, so the picks go on beside the
+      // reads. With a class 1 rest behind the run the picks wait for it. The contra orders'
+      // class has a threshold of 0, under which a dead record in the tree would be eligible.
+      set_threshold(4, 1);
+      set_threshold(0, 0);
+      set_edges(4, 500, 2000, 3000);
+      for (int live = 0; live < 2; live++)
+        for (int delay = 0; delay < delays; delay++) begin
+          bit [18:0] first [$];
+          refill_count = 0;
+          refill_queue(side, 1, run + 1, first);
+          void'(send_order(side, 1001 + side, 4));
+          void'(send_order(side, 1003 + side, 4));
+          void'(send_order(side, 1005 + side, 4));
+          wait_quiet();
+          refill_burst(side, first, run);
+          refill_delay(delay);
+          if (live) void'(refill_order(side, 1));
+          void'(send_order(!side, 700, 0));
+          void'(send_order(!side, 1003 + side, 0));
+          wait_quiet();
+          set_threshold(4, 16'hffff);
+          set_threshold(0, 16'hffff);
+          refill_drain(side);
+          set_threshold(4, 1);
+          set_threshold(0, 0);
+        end
+      set_threshold(4, 16'hffff);
+      set_threshold(0, 16'hffff);
+      set_edges(4, 0, 0, 0);
 
       wait_scrubbed();
       check_counts();

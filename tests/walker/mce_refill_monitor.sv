@@ -7,7 +7,10 @@ module mce_refill_monitor;
   longint waits = 0;
   longint parks = 0;
   longint resumes = 0;
-  longint held_cancels = 0;
+  longint update_parks = 0;
+  longint parked_more = 0;
+  longint open_picks = 0;
+  longint residual_resumes = 0;
   longint tail_appends = 0;
   longint parked_tail_appends = 0;
   longint target_waits = 0;
@@ -23,11 +26,17 @@ module mce_refill_monitor;
         parks++; \
       if (book.resume) \
         resumes++; \
-      if (book.refill_hold) \
-        held_cancels++; \
+      if (book.park_enter && book.update_read) \
+        update_parks++; \
+      if ($countones(book.parked) > 1) \
+        parked_more++; \
+      if (book.pick_valid && book.head_dead != 0 && !book.view_hold) \
+        open_picks++; \
+      if (book.port_resume && book.engine_granted && !book.refill_valid && book.residual_valid) \
+        residual_resumes++; \
       if (book.state == 4'd1 && book.refill_valid && (book.select & book.refill_onehot) != 0) \
         tail_appends++; \
-      if (book.state == 4'd1 && book.park_valid && (book.select & book.park_onehot) != 0) \
+      if (book.state == 4'd1 && (book.select & book.parked) != 0) \
         parked_tail_appends++; \
       if (mce_tb.dut.u_fill.incoming_valid && mce_tb.dut.u_fill.incoming_lookup \
           && mce_tb.dut.u_fill.incoming_side == side && book.cancel_clash) \
@@ -48,9 +57,9 @@ module mce_refill_monitor;
   `undef MCE_REFILL_CASES
 
   final begin
-    $display("refill cases: waits %0d parks %0d resumes %0d held_cancels %0d tail_appends %0d parked_tail_appends %0d target_waits %0d target_evaluates %0d landing_lookups %0d tail_rests %0d",
-             waits, parks, resumes, held_cancels, tail_appends, parked_tail_appends, target_waits,
-             target_evaluates, landing_lookups, tail_rests);
+    $display("refill cases: waits %0d parks %0d resumes %0d update_parks %0d parked_more %0d open_picks %0d residual_resumes %0d tail_appends %0d parked_tail_appends %0d target_waits %0d target_evaluates %0d landing_lookups %0d tail_rests %0d",
+             waits, parks, resumes, update_parks, parked_more, open_picks, residual_resumes, tail_appends,
+             parked_tail_appends, target_waits, target_evaluates, landing_lookups, tail_rests);
   end
 
 endmodule

@@ -46,8 +46,8 @@ run() {
 
 run walker walker "predecessor_cancels current_cancels tail_appends head_fills" +test=walker
 run wrap walker "pass_steps" +test=wrap +wraps=1
-run refill refill "waits parks resumes held_cancels tail_appends parked_tail_appends target_waits target_evaluates landing_lookups tail_rests" +test=refill
-run throughput refill "waits parks resumes held_cancels" +test=throughput
+run refill refill "waits parks resumes update_parks parked_more open_picks tail_appends parked_tail_appends target_waits target_evaluates landing_lookups tail_rests" +test=refill
+run throughput refill "waits parks resumes parked_more open_picks" +test=throughput
 # the random run meets no refill case and only has to pass
 run random refill "" +test=random
 
