@@ -511,13 +511,14 @@ Reclaim of cancelled records, the scrubber and the renumbering pass do not set b
 bucket head stays linked until the engine reclaims it, so ``DEAD_BUY`` and ``DEAD_SELL``
 depend on timing. Each is at most the number of cancelled records that would still be
 linked if a cancelled record were reclaimed on reaching the head of its bucket, plus the
-records that the engine is still reclaiming behind a removed head. When an operation
-removes a head, the cancelled records directly behind it are reclaimed at one a cycle, and
-this can go on after the operation's last report. If k cancelled records of a side
-reached a head in an operation, that side's count may exceed the first term by at most
-k - n in the n-th cycle after the operation's last report is first valid on ``rpt_data``.
-Live plus dead never exceeds
-1,024 on a side, and the dead counts fall to 0 while the engine is idle.
+records that the engine is still reclaiming behind removed heads. Those are reclaimed one
+head after another, in the bank cycles that operations leave free, and this can go on after
+the operations' last reports. If, since a side's count last equalled the first term, k
+cancelled records of the side reached the heads of h buckets in operations, and no
+operation has started since the last report of the last of them, that side's count may
+exceed the first term by at most k + h + 3 - n in the n-th cycle after that report is first
+valid on ``rpt_data``. Live plus dead never exceeds 1,024 on a side, and the dead counts
+fall to 0 while the engine is idle.
 
 Handshake
 ---------

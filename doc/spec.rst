@@ -407,9 +407,13 @@ Reclaim needs a walk from a queue's head, so a nearly full book with cancels dee
 queues frees slots slowly. An order stream that alternates deep cancels and new orders on
 such a side cannot be served at one operation every 4 cycles. This is a known limitation
 of the singly linked record. A sustained stream of rests and deep cancels keeps 4 cycles an
-operation up to 750 live orders on a side, as the testbench's reclaim stream measures it
-(``+test=reclaim +reclaim_live=750``, seeds 1 to 6). At 760 its last 500 transfers take
-4.022 cycles each, and at 800 they take 4.198.
+operation up to 650 live orders on a side. The testbench's dead-run streams, whose first
+cancels leave runs of cancelled records behind the bucket heads before the heads are
+cancelled, measure 4.000 at 650 live orders over two to seven buckets, and 4.000 to 4.168
+cycles an operation over their last 500 transfers at 700 (``+test=cancel_rate
++dead_run_live=650``, seeds 1 to 3). The reclaim stream, whose cancels never name a head,
+keeps 4.000 up to 750 (``+test=reclaim +reclaim_live=750``, seeds 1 to 3) and takes
+4.174 to 4.373 at 800.
 
 Fill loop
 =========
