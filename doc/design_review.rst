@@ -541,7 +541,6 @@ wrong or that the final form must handle.
      - Serious
      - A parked refill does not resume in a cycle in which the engine takes a command, so
        the command's cancel write or append is done before the resumed read. Only the
-       refill register's target holds a cancel at its start, and a rest waits only for
-       its own bucket's refill.
+       refill register's target holds a cancel or a rest at its start.
      - ``throughput`` and ``cancel_rate`` (dead-run stream over seven buckets, 4.000),
        ``refill``

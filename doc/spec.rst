@@ -274,8 +274,9 @@ so a run of cancelled records behind a removed head is resolved beside the opera
 follow it. Until the refill ends, the bucket's entry in the head cache is stale and a
 cancel lookup does not match it. A head cancel or the refill read of Update that needs the
 refill register while a refill waits for its successor read parks that refill and takes
-the register. The parked bucket's head cache entry takes the dead record (its slot and
-next pointer) and a flag of the bucket marks it parked, so every bucket of a side can be
+the register. The head cache entry of a bucket under refill takes each record that the
+register holds, so a parked bucket's entry holds its dead record (its slot and next
+pointer), and a flag of the bucket marks it parked, so every bucket of a side can be
 parked at once and a head cancel never waits for the register. Parked refills resume one
 at a time, the lowest bucket first, when the register is free. The read that resumes one
 is reserved by the engine's request registers when the engine is about to be idle, ahead
@@ -301,16 +302,16 @@ scrubber and the renumbering pass start no step while a refill waits or is parke
        head cancel
    * - Rest appended to the bucket while its refill waits or is parked
      - The refill's copy of the tail follows the append, and a parked refill takes the
-       bucket's tail pointer when it resumes. A rest into the bucket does not issue while
-       the refill register's read has the old tail as its target (``rest_clash``), a parked
-       refill does not resume in the cycle in which the rest or migration is taken, and
+       bucket's tail pointer when it resumes. A rest of the side does not issue while the
+       refill register's read has its bucket's old tail as its target (``rest_clash``), a
+       parked refill does not resume in the cycle in which the rest or migration is taken,
+       and
        the append holds the bank until the old tail's next pointer is written, so the
        refill never reads a stale tail
    * - Rest appended to a bucket whose removed head's slot a new order has taken
-     - The head cache entry keeps the removed head's slot until the refill lands or is
-       parked, so the bucket never counts as a single record for an append while its
-       refill waits or is parked, and the old tail's bank word always takes the next
-       pointer
+     - A bucket never counts as a single record for an append while its refill waits or is
+       parked (``select_stale``), whatever slot its head cache entry holds, so the old
+       tail's bank word always takes the next pointer
    * - Slot of a dropped record
      - Freed once, in the cycle in which the successor read goes or the bucket empties, so
        a slot that a new order has taken is never freed. A parked dead record is freed by

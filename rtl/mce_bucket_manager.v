@@ -323,10 +323,9 @@ module mce_bucket_manager #(
   end
 
   // Operations that must not meet a successor read wait at their start instead: a cancel
-  // of the record that the read reaches next, and a rest into the bucket while that record
-  // is its old tail.
+  // of the record that the read reaches next, and a rest while that record is the old tail.
   assign cancel_clash = resolve_read & (lookup_slot == refill_next);
-  assign rest_clash = resolve_read & (refill_next == refill_tail) & (command_bucket == refill_bucket);
+  assign rest_clash = resolve_read & (refill_next == refill_tail);
 
   // a deep cancel's check sees the record that the successor read would reach next
   always @(posedge clk)
@@ -386,7 +385,10 @@ module mce_bucket_manager #(
 
   // refill register
   wire refill_take = removal & ~(refill_valid & removal_single);
-  wire refill_load = update_read | resolve_go | resume | (engine_done & engine_refill & ~(refill_valid & removal_single));
+  // a reserved resume loads the register even when a command withholds it, as the register
+  // is then free, so that the gate's enable does not wait for the command
+  wire resume_load = port_resume & ~residual_valid;
+  wire refill_load = update_read | resolve_go | resume_load | (engine_done & engine_refill & ~(refill_valid & removal_single));
   wire refill_free = (refill_drop & (resolve_go | refill_at_tail)) | resume;
   wire [9:0] refill_free_slot = refill_valid ? refill_slot : resume_slot;
   wire refill_clk;
@@ -870,7 +872,8 @@ module mce_bucket_manager #(
   // successor read can still take it, and the walker then tries again. A write also needs a
   // cycle in which no head of the side can be removed or refilled and no pass step runs.
   wire walk_unlink_new = walk_cut_deep | (walk_held & ~walk_abandon);
-  wire resume_reserve = (state_next == IDLE) & parked_any & ~refill_valid_next;
+  wire refill_busy_next = refill_take ? ~removal_single : ((refill_valid & resolve_read & ~park_enter) | port_resume);
+  wire resume_reserve = (state_next == IDLE) & parked_any & ~refill_busy_next;
   reg  [INDEX_BITS-1:0] resume_first;
   reg  [9:0]            resume_next;
 
@@ -1263,7 +1266,7 @@ module mce_bucket_manager #(
     for (b = 0; b < BUCKETS; b = b + 1) begin : entry
       wire here_refill = refill_onehot[b];
       wire here_focus = select[b];
-      wire write_refill = refill_valid & here_refill & (~refill_dead | park_enter);
+      wire write_refill = refill_valid & here_refill;
       wire write_new = append_new_head & here_focus;
       wire write_single = append_single & here_focus;
       wire write_update = residual_valid & here_focus;
