@@ -384,12 +384,12 @@ by a reading of its constraints and recipe. Each mend has a test that failed on 
        pick of the sell side holds until the refill has freed the run behind the removed
        head one record a cycle.
      - Serious
-     - Each side counts its live orders by class. The pick waits for a bucket whose head is
-       a dead record only while a live order of its class is not a head of another bucket,
-       and the leaf of such a bucket is masked in the tree. A refill read of Update parks a
-       waiting refill, and a parked refill does not resume in the cycle after Update. A
-       live order of the class behind the run still holds the pick (Known limitations in
-       the README).
+     - Each side compares its live count with the number of its live heads. The pick waits
+       for a bucket whose head is a dead record only while a live order of the side is not
+       a head of a bucket, and the leaf of such a bucket is masked in the tree. A refill
+       read of Update parks a waiting refill, and a parked refill does not resume in the
+       cycle after Update. A live order of the side that is not a head still holds the pick
+       (Known limitations in the README).
      - ``throughput`` (first report after a head cancel with a dead run behind it),
        ``refill`` (fills and a migration of another class beside the successor reads)
 
@@ -544,3 +544,11 @@ wrong or that the final form must handle.
        refill register's target holds a cancel or a rest at its start.
      - ``throughput`` and ``cancel_rate`` (dead-run stream over seven buckets, 4.000),
        ``refill``
+   * - W13
+     - The pick goes on while every live order of the side is a bucket's head. A parked
+       bucket's head is a cancelled record, and counted as a live head it would let the pick
+       go on while the parked run hides a live order, with the parked leaf masked.
+     - Serious
+     - A bucket under refill or parked never counts as a live head (``head_live``).
+     - ``refill`` (a second head cancel parks a refill whose run hides the side's only live
+       order, and a contra order of that order's quantity follows)

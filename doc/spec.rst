@@ -262,9 +262,9 @@ A refill that brings a dead record to the head frees its slot and reads its succ
 until the bucket's head is live or the bucket is empty. A dead record is never reported and
 never filled, and the leaf of a bucket whose head is a dead record is not eligible in the
 tree. The pick of the side waits while such a bucket may still hold a live order. Each
-bucket manager counts the live orders of each class, and the pick goes on when every live
-order of the bucket's class is the head of another bucket, because the bucket then holds
-cancelled records alone. Otherwise each dead record that the refill still has to reach
+bucket manager compares the live count of its side with the number of its buckets whose
+head is live, and the pick goes on when every live order of the side is the head of a
+bucket, because each bucket under refill then holds cancelled records alone. Otherwise each dead record that the refill still has to reach
 adds one cycle to the pick, because its slot is freed and its successor read in a cycle in
 which the pick waits.
 
@@ -659,13 +659,13 @@ are those that begin in cycle 1 or earlier. The table gives the longest hold.
 A pass step forced after 16 stamps and an order that waits for a slot are contention and
 are not bounded by this table.
 
-The first pick can also wait for a refill of the contra side while a live order of the
-refilling bucket's class may stand behind its cancelled records (see `Refill of dead
-records`_), one cycle for each cancelled record that the refill has still to reach. This
-wait has no bound short of the queue's length. The testbench measures first reports of
-86 and 92 cycles behind about 150 cancelled records (``live_tail_first_report_cycles``,
-seeds 1 and 2). A refill whose bucket holds cancelled records alone
-delays no pick.
+The first pick can also wait for a refill of the contra side while a live order of that
+side is not the head of a bucket, since it may stand behind the refill's cancelled records
+(see `Refill of dead records`_), one cycle for each cancelled record that the refill has
+still to reach. This wait has no bound short of the queue's length. The testbench measures
+first reports of 86 and 92 cycles behind about 150 cancelled records
+(``live_tail_first_report_cycles``, seeds 1 and 2). A refill delays no pick while every
+live order of its side is the head of a bucket.
 
 Fill storm
 ==========
@@ -1468,8 +1468,8 @@ Changes after the freeze are listed in the table below with their reasons.
        (design review, R9).
    * - Every bucket can hold a parked refill, flagged in ``parked`` with the dead record in
        its head cache entry, and the refill read of Update parks a waiting refill as a head
-       cancel does. The pick waits for a bucket whose head is a dead record only while live
-       orders of its class may stand behind it (``class_live``, ``view_hold``), and the
+       cancel does. The pick waits for a bucket whose head is a dead record only while a
+       live order of the side is not the head of a bucket (``view_hold``), and the
        leaf of such a bucket is masked in the tree view.
      - Failing bench runs: a third head cancel waited while one refill resolved and another
        was parked, 4.04 to 4.09 cycles an operation (design review, R10), and the first

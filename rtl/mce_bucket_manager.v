@@ -127,9 +127,6 @@ module mce_bucket_manager #(
   endfunction
 
   integer k;
-  // verilator lint_off UNUSEDSIGNAL
-  integer bucket_class;
-  // verilator lint_on UNUSEDSIGNAL
   genvar b;
   genvar i;
   genvar j;
@@ -162,8 +159,7 @@ module mce_bucket_manager #(
   wire [BUCKETS*15-1:0]  cursor_count;
   wire [BUCKETS-1:0]     head_live;
   wire [BUCKETS-1:0]     head_dead;
-  reg  [8*11-1:0]        class_live;
-  reg  [8*4-1:0]         class_heads;
+  reg  [5:0]             heads_live;
 
   // refill register
   reg                    refill_valid;
@@ -1412,19 +1408,14 @@ module mce_bucket_manager #(
 
   // A bucket whose head is a cancelled record may still hold live orders behind it, and
   // then the pick waits until its refill reaches one. It need not wait when every live
-  // order of the bucket's class is a head of another bucket.
-  reg [BUCKETS-1:0] class_hidden;
-
+  // order of the side is the head of a bucket.
   always @(*) begin
-    for (k = 0; k < 8; k = k + 1)
-      class_heads[4*k +: 4] = 4'd0;
+    heads_live = 6'd0;
     for (k = 0; k < BUCKETS; k = k + 1)
-      class_heads[4*(k / BANDS) +: 4] = class_heads[4*(k / BANDS) +: 4] + {3'd0, head_live[k]};
-    for (k = 0; k < BUCKETS; k = k + 1)
-      class_hidden[k] = (class_live[11*(k / BANDS) +: 11] != {7'd0, class_heads[4*(k / BANDS) +: 4]});
+      heads_live = heads_live + {5'd0, head_live[k]};
   end
 
-  assign view_hold = |(head_dead & class_hidden);
+  assign view_hold = |head_dead & (live_count != {5'd0, heads_live});
 
   // allocation map
   wire       allocate_set = command_valid & command_allocate;
@@ -1489,23 +1480,12 @@ module mce_bucket_manager #(
 
   // live and dead counts
   reg        live_down;
-  reg  [2:0] live_down_class;
-  reg  [2:0] removal_class;
-
-  always @(*) begin
-    removal_class = 3'd0;
-    for (k = 0; k < BUCKETS; k = k + 1) begin
-      bucket_class = k / BANDS;
-      removal_class = removal_class | (bucket_class[2:0] & {3{select[k]}});
-    end
-  end
 
   always @(posedge clk) begin
     if (!reset_n)
       live_down <= 1'b0;
     else
       live_down <= (removal & removal_free) | cancel_deep_found;
-    live_down_class <= cancel_deep_found ? engine_record[28:26] : removal_class;
   end
 
   wire live_up = allocate_set;
@@ -1521,20 +1501,5 @@ module mce_bucket_manager #(
       dead_count <= dead_count + {10'd0, dead_up} - {10'd0, dead_down};
     end
   end
-
-  // live orders of each class
-  generate
-    for (b = 0; b < 8; b = b + 1) begin : class_count
-      wire up = live_up & (command_class == b);
-      wire down = live_down & (live_down_class == b);
-
-      always @(posedge clk) begin
-        if (!reset_n)
-          class_live[11*b +: 11] <= 11'd0;
-        else
-          class_live[11*b +: 11] <= class_live[11*b +: 11] + {10'd0, up} - {10'd0, down};
-      end
-    end
-  endgenerate
 
 endmodule

@@ -1722,9 +1722,9 @@ module mce_tb;
     check_counts();
   endtask
 
-  // The same with the youngest sell of each bucket left live, so that a live order of the
-  // bucket's class stands behind the run and the pick of the sell side waits for the refill
-  // to reach it. The figure is printed and not held to a target.
+  // The same with the youngest sell of each bucket left live, so that a live sell stands
+  // behind the run and the pick of the sell side waits for the refill to reach it. The figure
+  // is printed and not held to a target.
   task automatic first_report_behind_live_run(output int longest);
     bit [18:0] buys [$];
     string counts;
@@ -2278,14 +2278,35 @@ module mce_tb;
         refill_drain(side);
       end
 
+      // A second head cancel parks the first refill, whose run hides the side's only live order,
+      // while the second bucket's run reaches its tail. A contra order of that order's
+      // quantity, sent at once, must wait for the parked refill to resume and reach it, since
+      // the parked bucket's leaf is masked and the order is the oldest eligible one.
+      for (int delay = 0; delay < delays; delay++) begin
+        bit [18:0] first [$];
+        bit [18:0] second [$];
+        refill_count = 0;
+        refill_queue(side, 1, run + 2, first);
+        refill_queue(side, 2, run + 1, second);
+        wait_quiet();
+        for (int j = 1; j <= run; j++) refill_cancel(side, second[j]);
+        refill_burst(side, first, run);
+        refill_delay(delay);
+        refill_cancel(side, second[0]);
+        void'(send_order(!side, model.find_live(side, first[run + 1]).quantity, 0));
+        refill_drain(side);
+      end
+
       // Contra orders fill the heads of class 4 while the successor reads of a removed class 1
-      // head run, one taking a whole head and one leaving a residual that migrates. With the
-      // run reaching the tail no live order of class 1 is left, so the picks go on beside the
-      // reads. With a class 1 rest behind the run the picks wait for it. The contra orders'
-      // class has a threshold of 0, under which a dead record in the tree would be eligible.
+      // head run, one leaving a residual that migrates and one taking a whole head. Every live
+      // order of the side is a bucket's head: the class 4 orders stand in two bands and the
+      // third order is of class 5, which the contra orders do not meet. With the run reaching
+      // the tail, the picks go on beside the reads. With a class 1 rest behind the run the
+      // picks wait for it. The contra orders' class has a threshold of 0, under which a dead
+      // record in the tree would be eligible.
       set_threshold(4, 1);
       set_threshold(0, 0);
-      set_edges(4, 500, 2000, 3000);
+      set_edges(4, 500, 1002, 3000);
       for (int live = 0; live < 2; live++)
         for (int delay = 0; delay < delays; delay++) begin
           bit [18:0] first [$];
@@ -2293,7 +2314,7 @@ module mce_tb;
           refill_queue(side, 1, run + 1, first);
           void'(send_order(side, 1001 + side, 4));
           void'(send_order(side, 1003 + side, 4));
-          void'(send_order(side, 1005 + side, 4));
+          void'(send_order(side, 1005 + side, 5));
           wait_quiet();
           refill_burst(side, first, run);
           refill_delay(delay);
