@@ -551,4 +551,6 @@ wrong or that the final form must handle.
      - Serious
      - A bucket under refill or parked never counts as a live head (``head_live``).
      - ``refill`` (a second head cancel parks a refill whose run hides the side's only live
-       order, and a contra order of that order's quantity follows)
+       order, and a contra order of that order's quantity follows). Built with
+       ``head_live`` counting a parked bucket as a live head, the ``refill`` run fails at
+       cycle 14,698, where that contra order rests instead of filling.

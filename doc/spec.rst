@@ -410,7 +410,7 @@ such a side cannot be served at one operation every 4 cycles. This is a known li
 of the singly linked record. A sustained stream of rests and deep cancels keeps 4 cycles an
 operation up to 650 live orders on a side. The testbench's dead-run streams, whose first
 cancels leave runs of cancelled records behind the bucket heads before the heads are
-cancelled, measure 4.000 at 650 live orders over two to seven buckets, and 4.000 to 4.168
+cancelled, measure 4.000 at 650 live orders over two to seven buckets, and 4.000 to 4.140
 cycles an operation over their last 500 transfers at 700 (``+test=cancel_rate
 +dead_run_live=650``, seeds 1 to 3). The reclaim stream, whose cancels never name a head,
 keeps 4.000 up to 750 (``+test=reclaim +reclaim_live=750``, seeds 1 to 3) and takes
