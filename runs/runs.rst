@@ -377,6 +377,17 @@ before routing have no overflow or DRC count yet.
      - n/a
      - 13,597.2 (placement)
      - 52.8% (placement)
+   * - route-28
+     - e97fb14, ``make signoff NUM_CORES=10`` from an empty build folder in a fresh clone
+     - global routing, not ended when recorded
+     - -47.4 after the clock tree stage's repair with its 20 ps margin (-3.1 after
+       placement, -150.4 before the placement's repair)
+     - -0.63 after the clock tree stage's repair
+     - +5.0 at FF after the clock tree stage
+     - n/a
+     - n/a
+     - 13,302.1 (placement)
+     - 52.1% (placement)
 
 The records are place-1.rst (trial placement), place-2.rst (place-2 and place-3, the
 fill loop and the bank inputs), place-4.rst (BANDS = 3), place-5.rst (bank inputs from registers, repair after
@@ -389,7 +400,7 @@ whole ``make signoff``) and route-8.rst (data slew and hold repaired on the spli
 every design item met), release-1.0.rst holds route-10 (release 1.0, the repeat of
 route-8 from a clean checkout) and route-9 (a repeat stopped unfinished), recover-1.rst the
 first trial of the leakage recovery on route-10's ECO database (34.5%, not judged), and
-release-1.1.rst route-11 (release 1.1, the recovery on route-10's ECO database) and route-12 (the clean build of the release commit, which ended at global routing when its machine was replaced), route-13.rst the trial layouts route-13 and route-14 of the mended RTL, route-15.rst the trial layout route-15 of the registered bank requests with the clock layer trials route-16 and route-17, route-19.rst the trial placement of the first form of the successor read beside the operations, route-20.rst the global route's repair after the clock leaf split on route-18's clock tree, which also gives route-18's figures, route-21.rst the first call of the ``make signoff`` of the mended RTL, route-22.rst the clock tree's leaf split and the cause of route-21's slew blow-up, route-23.rst the trials route-23 to route-26 of the global routing stage's route and of the half-cycle paths, and route-27.rst the ``make signoff`` of the parked refills and the class-counted pick hold. place-1 and place-4 ran in
+release-1.1.rst route-11 (release 1.1, the recovery on route-10's ECO database) and route-12 (the clean build of the release commit, which ended at global routing when its machine was replaced), route-13.rst the trial layouts route-13 and route-14 of the mended RTL, route-15.rst the trial layout route-15 of the registered bank requests with the clock layer trials route-16 and route-17, route-19.rst the trial placement of the first form of the successor read beside the operations, route-20.rst the global route's repair after the clock leaf split on route-18's clock tree, which also gives route-18's figures, route-21.rst the first call of the ``make signoff`` of the mended RTL, route-22.rst the clock tree's leaf split and the cause of route-21's slew blow-up, route-23.rst the trials route-23 to route-26 of the global routing stage's route and of the half-cycle paths, route-27.rst the ``make signoff`` of the parked refills and the class-counted pick hold, and route-28.rst the ``make signoff`` of the side's pick hold and the registered enables. place-1 and place-4 ran in
 build/flow, place-2 in build/core2/flow and place-3 in build/core3/flow, each with
 ``make place`` and the same flow settings. route-1 ran in the variant ``base``, place-5
 and route-2 in the variant ``b`` of build/flow, and route-3 in ``base`` with its ECO in
