@@ -62,6 +62,34 @@ design area after the stage is 22,246 um2 with the macros, 53.4% of the core.
 Global routing
 --------------
 
-The global routing stage started at 19:57 and had not ended when this record was written.
+The global routing stage took 74 minutes and left no overflow (29.6% of the routing
+resource used, 1,142,016 um of wire). The clock leaf split's incremental routes left 0
+overflowing cells. Its own lines (``post_grt``):
 
-Not run: detailed routing and every later stage.
+.. code-block:: text
+
+   post_grt: before the data slew repair, setup at slow -150.6 ps, worst slew 528.8 ps at read_split_84/A1
+   post_grt: 843 cells added by the data slew repair
+   post_grt: after the data slew repair, setup at slow -146.3 ps, worst slew 424.4 ps at u_sell_book/_58329_/A
+   final | 1 | 684 | 178 | 9 | 100 | +0.1% | -68.056 | -90173.3 | -1727.3 | 87 | u_buy_book/bank\[2\].u_bank/u_ram/addr_in[3]
+   post_grt: after the timing repair, setup at slow -80.6 ps, worst slew 424.4 ps at u_sell_book/_58329_/A
+   post_grt: hold after round 1 at fast 5.1 ps
+   post_grt: macro u_buy_book/bank\[0\].u_bank/u_ram reads 37.6 ps, inputs -15.0 ps
+   post_grt: macro u_buy_book/bank\[1\].u_bank/u_ram reads 27.4 ps, inputs -59.1 ps
+   post_grt: macro u_buy_book/bank\[2\].u_bank/u_ram reads 19.4 ps, inputs -80.6 ps
+   post_grt: macro u_buy_book/bank\[3\].u_bank/u_ram reads 23.0 ps, inputs -77.8 ps
+   post_grt: macro u_sell_book/bank\[0\].u_bank/u_ram reads 56.8 ps, inputs 14.9 ps
+   post_grt: macro u_sell_book/bank\[3\].u_bank/u_ram reads 12.5 ps, inputs 1.9 ps
+
+The stage ended at -80.6 ps of setup at SS and +5.1 ps of hold at FF, against route-22's
+-34.2 ps and route-23's -63.3 ps. Every failing macro input is a buy bank's, as in
+route-22 and route-23: the sell banks' inputs end at +1.9 ps or better. The worst data
+slew, 424.4 ps, is over the 320 ps limit. The design area before the stage's repairs was
+22,367 um2 with the macros, 53.7% of the core.
+
+Detailed routing started at 21:14 at 10 threads. At -80.6 ps before extraction it cannot
+reach sign-off through the ECO stage, which took route-22 from -62.7 to -48.2 ps, so the
+run is a record of the stage and not a candidate; the machine session ends before it
+would. The buy banks' input paths need a change before the next layout.
+
+Not run to an end: detailed routing and every later stage.

@@ -379,12 +379,12 @@ before routing have no overflow or DRC count yet.
      - 52.8% (placement)
    * - route-28
      - e97fb14, ``make signoff NUM_CORES=10`` from an empty build folder in a fresh clone
-     - global routing, not ended when recorded
-     - -47.4 after the clock tree stage's repair with its 20 ps margin (-3.1 after
-       placement, -150.4 before the placement's repair)
-     - -0.63 after the clock tree stage's repair
-     - +5.0 at FF after the clock tree stage
-     - n/a
+     - detailed routing, not ended when recorded
+     - -80.6 at the end of the global routing stage (-47.4 after the clock tree stage's
+       repair with its 20 ps margin; -3.1 after placement, -150.4 before its repair)
+     - -1.73 after the global routing stage's repair
+     - +5.1 at FF after the global routing stage
+     - 0
      - n/a
      - 13,302.1 (placement)
      - 52.1% (placement)
