@@ -438,6 +438,18 @@ before routing have no overflow or DRC count yet.
      - 13,107 (global placement)
      - 52.1% (global placement), over the floorplan check's 52.0%
 
+   * - route-32
+     - a8e889e, ``make orfs-grt NUM_CORES=8`` from an empty build folder in a new checkout
+     - global routing (detailed routing started)
+     - -27.1 at the end of the global routing stage, as route-31 (-17.4 after the clock
+       tree stage's repair with its 20 ps margin; -30.8 after placement)
+     - -0.24 at the end of the global routing stage
+     - +5.1 at FF at the end of the global routing stage
+     - 0
+     - n/a
+     - 13,969 (global routing stage)
+     - 54.1% (global routing stage), over the floorplan check's routed window of 54%
+
 The records are place-1.rst (trial placement), place-2.rst (place-2 and place-3, the
 fill loop and the bank inputs), place-4.rst (BANDS = 3), place-5.rst (bank inputs from registers, repair after
 placement), route-1.rst (first clock tree and global route), route-2.rst (first full
@@ -449,7 +461,7 @@ whole ``make signoff``) and route-8.rst (data slew and hold repaired on the spli
 every design item met), release-1.0.rst holds route-10 (release 1.0, the repeat of
 route-8 from a clean checkout) and route-9 (a repeat stopped unfinished), recover-1.rst the
 first trial of the leakage recovery on route-10's ECO database (34.5%, not judged), and
-release-1.1.rst route-11 (release 1.1, the recovery on route-10's ECO database) and route-12 (the clean build of the release commit, which ended at global routing when its machine was replaced), route-13.rst the trial layouts route-13 and route-14 of the mended RTL, route-15.rst the trial layout route-15 of the registered bank requests with the clock layer trials route-16 and route-17, route-19.rst the trial placement of the first form of the successor read beside the operations, route-20.rst the global route's repair after the clock leaf split on route-18's clock tree, which also gives route-18's figures, route-21.rst the first call of the ``make signoff`` of the mended RTL, route-22.rst the clock tree's leaf split and the cause of route-21's slew blow-up, route-23.rst the trials route-23 to route-26 of the global routing stage's route and of the half-cycle paths, route-27.rst the ``make signoff`` of the parked refills and the class-counted pick hold, route-28.rst the ``make signoff`` of the side's pick hold and the registered enables, route-29.rst the trial placement of the successor read before the quantity test, route-30.rst the layout of that read with the smaller allocation map, through global routing, and route-31.rst the probes of the global route's layer assignment and the trial of a bank select for each pair of banks. place-1 and place-4 ran in
+release-1.1.rst route-11 (release 1.1, the recovery on route-10's ECO database) and route-12 (the clean build of the release commit, which ended at global routing when its machine was replaced), route-13.rst the trial layouts route-13 and route-14 of the mended RTL, route-15.rst the trial layout route-15 of the registered bank requests with the clock layer trials route-16 and route-17, route-19.rst the trial placement of the first form of the successor read beside the operations, route-20.rst the global route's repair after the clock leaf split on route-18's clock tree, which also gives route-18's figures, route-21.rst the first call of the ``make signoff`` of the mended RTL, route-22.rst the clock tree's leaf split and the cause of route-21's slew blow-up, route-23.rst the trials route-23 to route-26 of the global routing stage's route and of the half-cycle paths, route-27.rst the ``make signoff`` of the parked refills and the class-counted pick hold, route-28.rst the ``make signoff`` of the side's pick hold and the registered enables, route-29.rst the trial placement of the successor read before the quantity test, route-30.rst the layout of that read with the smaller allocation map, through global routing, route-31.rst the probes of the global route's layer assignment and the trial of a bank select for each pair of banks, and route-32.rst the causes of the sign-off misses of commit a8e889e. place-1 and place-4 ran in
 build/flow, place-2 in build/core2/flow and place-3 in build/core3/flow, each with
 ``make place`` and the same flow settings. route-1 ran in the variant ``base``, place-5
 and route-2 in the variant ``b`` of build/flow, and route-3 in ``base`` with its ECO in
@@ -459,4 +471,5 @@ in ``base`` and ``eco`` of build/flow, and route-7 to route-10 each in a fresh c
 folder. Route-11 ran in a fresh clone whose build folder held a copy of route-10's flow
 results, with the recovery in ``recover``. Route-23 to route-26 ran in copies of the tree,
 each with a build folder of its own, in ``base``. Route-27 ran in a fresh clone with its
-own build folder, and so did route-29, route-30 and route-31.
+own build folder, and so did route-29, route-30 and route-31. Route-32 ran in a new checkout
+of its commit with an empty build folder.
