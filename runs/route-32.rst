@@ -83,6 +83,14 @@ route-32's placement, stopped after the tree was built) created 2,046 buffers ag
 and read 22,185 um2 against 22,197 um2 before the stage's repair, so the tree's buffer list
 is not where the area can come from.
 
+Global placement without its kept repairs (``GPL_KEEP_OVERFLOW=0``, variant ``kr`` on
+route-32's pin placement, at 2 threads) ended at 50.0% with no repair buffer, but the
+resizing step's ``repair_design`` after it then added 12,918 buffers and ended at
+22,745 um2 (54.6%, 9.1% more area) with 15,646 endpoints failing setup, against route-32's
+21,659 um2 (52.0%) at the same point. The run was stopped there. The buffers that the
+timing-driven placement keeps are therefore fewer than the ones that a later repair
+needs, and the setting stays.
+
 Setup after routing
 -------------------
 
