@@ -800,7 +800,12 @@ one ``clk`` period.
 Clock tree
 ----------
 
-Each clock has one tree of BUFx12 buffers, estimated on M5. The upper levels are routed
+Each clock has one tree of BUFx12 buffers with BUFx6f leaf buffers, each over a cluster
+of up to 20 registers within 60 um, and without the tree builder's dummy loads, estimated
+on M5. Against a tree of BUFx12 alone over clusters of 10 with dummy loads, this takes the
+tree from 591 to 457 um2 at the end of the global routing stage (route-32 and route-35,
+with the clock gates' delay buffers below),
+which the block's fixed outline needs. The upper levels are routed
 on M4 to M7, and most leaf nets end up on M2 to M4 (1,339 of 2,005 clock nets of route-3,
 whose upper levels were held to M5 to M7, had no M5 to M7 wire). M4 has about the
 resistance of M5. Held to M5 to M7, the upper nets of the bucket entries' gated clocks
@@ -817,7 +822,13 @@ because both are half-cycle paths and a later macro edge moves slack from the re
 inputs.
 
 The port budgets count from the mean arrival at the registers, so the constraints are read
-again once the tree is built, and only then is timing repaired. Two reports of the flow
+again once the tree is built, and only then is timing repaired. A clock gate is clocked
+early by the delay of its own branch, so an enable that comes from a port loses that lead:
+the report queue's slot gates, enabled from ``rpt_ready``, are clocked about 200 ps
+before the register mean. Before the repair, each clock gate whose enable misses setup and
+whose registers launch with at least 300 ps of setup slack gets up to three BUFx4 buffers
+in front of its clock pin, one at a time, until its enable has gained 60 ps. Its registers
+are clocked later by the same delay, and the repair's hold rounds see the new arrivals. Two reports of the flow
 give the result. ``4_macro_clock.rpt`` lists each macro's tap, its arrival against the
 register mean plus half a period, and both slacks for each pass. ``4_clock_tree.rpt``
 gives the insertion delay and skew of each clock, and the arrival of the port registers and
@@ -1512,8 +1523,8 @@ Each batch takes every candidate, ranks them by the leakage saved at SS for each
 setup slack used, and swaps those that fit. A candidate is a cell off the clock network
 with a slower flavour of the same width. The clock network keeps its flavours: tree
 buffers and inverters, clock gates, the macros' clock inverters, the leaf split's copies
-and the tree's dummy loads, which are all the cells with a pin on a clock net except the
-registers that it clocks. Lockup latches and clock gates are never swapped.
+and the clock gates' delay buffers, which are all the cells with a pin on a clock net
+except the registers that it clocks. Lockup latches and clock gates are never swapped.
 
 .. list-table:: Guards of the recovery
    :header-rows: 1

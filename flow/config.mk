@@ -49,9 +49,17 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(SCAN_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
 
-# clock tree: a BUFx12 tree, estimated on M5 and routed on M4 and above, with the timing repair
-# run after the SDC is read again on the built tree
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# clock tree: a BUFx12 tree with BUFx6f leaves over clusters of up to 20 registers within
+# 60 um, without the tree builder's dummy loads, estimated on M5 and routed on M4 and above,
+# with the timing repair run after the SDC is read again on the built tree. Route-32's tree
+# of BUFx12 alone, with the builder's own clusters of 10 and its dummy loads, took 591 um2,
+# and the layout stood at 54.1% at the end of global routing, over the floorplan check's
+# routed window of 54%; this tree took 457.0 um2
+# at the end of route-35's global routing stage, 53.86% (runs/route-33.rst). CTS_ARGS replaces
+# the flow's own arguments, so the two that it always passes are repeated.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
+                  -sink_clustering_buffer BUFx6f_ASAP7_75t_L -sink_clustering_size 20 \
+                  -sink_clustering_max_diameter 60 -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl

@@ -6,6 +6,10 @@ estimate_parasitics -placement
 
 source $::env(FLOW_DIR)/macro_clock.tcl
 
+# clock gates whose enables from the ports miss setup are clocked later
+# (flow/gate_skew.tcl), before the leaf split and the repair below see the tree
+source $::env(FLOW_DIR)/gate_skew.tcl
+
 # clock leaf split on the built tree
 # The tree builder puts a leaf buffer at a branch point of its tree rather than among its
 # registers. In route-21's tree the gated cursor leaf clknet_1_1_0 of buy entry 12 stood

@@ -19,7 +19,7 @@ proc recover_load {odb sdc spef} {
 
 # the clock network is every cell with a pin on a clock net, apart from the registers and
 # latches that the clock reaches only at their clock pin: tree buffers and inverters, clock
-# gates, the macros' clock inverters, the leaf split's copies and the tree's dummy loads
+# gates, the macros' clock inverters, the leaf split's copies and the clock gates' delay buffers
 proc on_clock_network {inst} {
   set sequential [[$inst getMaster] isSequential]
   foreach iterm [$inst getITerms] {

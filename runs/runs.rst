@@ -449,6 +449,41 @@ before routing have no overflow or DRC count yet.
      - n/a
      - 13,969 (global routing stage)
      - 54.1% (global routing stage), over the floorplan check's routed window of 54%
+   * - route-33
+     - a8e889e with trial t6's clock tree (``CTS_ARGS``), from route-32's placed database,
+       ``make orfs-do-cts`` and ``orfs-do-5_1_grt`` at 7 threads
+     - global routing
+     - -48.0 at the end of the global routing stage (-40.3 after the clock tree stage's
+       repair), the report queue's slot clock gate enables
+     - -0.65 at the end of the global routing stage
+     - +5.0 at FF at the end of the global routing stage
+     - 0
+     - n/a
+     - 13,847 (global routing stage)
+     - 53.84% (global routing stage)
+   * - route-34
+     - a8e889e with trial t8's clock tree of BUFx6f alone, as route-33
+     - global routing
+     - -48.2 at the end of the global routing stage (-53.0 after the clock tree stage's
+       repair), the report queue's slot clock gate enables
+     - -0.71 at the end of the global routing stage
+     - +4.4 at FF at the end of the global routing stage
+     - 0
+     - n/a
+     - 13,725 (global routing stage)
+     - 53.54% (global routing stage)
+   * - route-35
+     - this commit's flow (route-33's tree and the clock gate skew), from route-32's placed
+       database, ``make orfs-do-cts`` and ``orfs-do-5_1_grt`` at 8 threads
+     - global routing
+     - -16.6 at the end of the global routing stage (-24.3 after the clock tree stage's
+       repair), the sell book's engine record register
+     - -0.04 at the end of the global routing stage
+     - +1.0 at FF at the end of the global routing stage
+     - 0
+     - n/a
+     - 13,856 (global routing stage)
+     - 53.86% (global routing stage)
 
 The records are place-1.rst (trial placement), place-2.rst (place-2 and place-3, the
 fill loop and the bank inputs), place-4.rst (BANDS = 3), place-5.rst (bank inputs from registers, repair after
@@ -461,7 +496,7 @@ whole ``make signoff``) and route-8.rst (data slew and hold repaired on the spli
 every design item met), release-1.0.rst holds route-10 (release 1.0, the repeat of
 route-8 from a clean checkout) and route-9 (a repeat stopped unfinished), recover-1.rst the
 first trial of the leakage recovery on route-10's ECO database (34.5%, not judged), and
-release-1.1.rst route-11 (release 1.1, the recovery on route-10's ECO database) and route-12 (the clean build of the release commit, which ended at global routing when its machine was replaced), route-13.rst the trial layouts route-13 and route-14 of the mended RTL, route-15.rst the trial layout route-15 of the registered bank requests with the clock layer trials route-16 and route-17, route-19.rst the trial placement of the first form of the successor read beside the operations, route-20.rst the global route's repair after the clock leaf split on route-18's clock tree, which also gives route-18's figures, route-21.rst the first call of the ``make signoff`` of the mended RTL, route-22.rst the clock tree's leaf split and the cause of route-21's slew blow-up, route-23.rst the trials route-23 to route-26 of the global routing stage's route and of the half-cycle paths, route-27.rst the ``make signoff`` of the parked refills and the class-counted pick hold, route-28.rst the ``make signoff`` of the side's pick hold and the registered enables, route-29.rst the trial placement of the successor read before the quantity test, route-30.rst the layout of that read with the smaller allocation map, through global routing, route-31.rst the probes of the global route's layer assignment and the trial of a bank select for each pair of banks, and route-32.rst the causes of the sign-off misses of commit a8e889e. place-1 and place-4 ran in
+release-1.1.rst route-11 (release 1.1, the recovery on route-10's ECO database) and route-12 (the clean build of the release commit, which ended at global routing when its machine was replaced), route-13.rst the trial layouts route-13 and route-14 of the mended RTL, route-15.rst the trial layout route-15 of the registered bank requests with the clock layer trials route-16 and route-17, route-19.rst the trial placement of the first form of the successor read beside the operations, route-20.rst the global route's repair after the clock leaf split on route-18's clock tree, which also gives route-18's figures, route-21.rst the first call of the ``make signoff`` of the mended RTL, route-22.rst the clock tree's leaf split and the cause of route-21's slew blow-up, route-23.rst the trials route-23 to route-26 of the global routing stage's route and of the half-cycle paths, route-27.rst the ``make signoff`` of the parked refills and the class-counted pick hold, route-28.rst the ``make signoff`` of the side's pick hold and the registered enables, route-29.rst the trial placement of the successor read before the quantity test, route-30.rst the layout of that read with the smaller allocation map, through global routing, route-31.rst the probes of the global route's layer assignment and the trial of a bank select for each pair of banks, route-32.rst the causes of the sign-off misses of commit a8e889e, and route-33.rst the clock tree trials, route-33 and route-34 with two smaller trees, and route-35 with the clock gate skew. place-1 and place-4 ran in
 build/flow, place-2 in build/core2/flow and place-3 in build/core3/flow, each with
 ``make place`` and the same flow settings. route-1 ran in the variant ``base``, place-5
 and route-2 in the variant ``b`` of build/flow, and route-3 in ``base`` with its ECO in
